@@ -1,0 +1,668 @@
+Gully-STAG specification
+========================
+
+Gully-STAG (``gully_stag``) is the shadow-tag and back-invalidation block of
+one core's L2 controller. The core has a private, inclusive 1 MB L2 and two
+64 KB, four-way L1 caches (instruction and data) with 64-byte lines and 44-bit
+physical addresses. The block keeps a copy of both L1 tag arrays, so that
+interconnect snoops and L2 victims reach an L1 only when it holds the line.
+It answers snoops from that copy, invalidates the L1 copies of each L2 victim
+and recalls modified data through a checked buffer, and replays an L1 miss
+whose fill has crossed a victim of the same line, so inclusion holds under
+concurrent fills.
+
+The block is one flat hard block in ASAP7 with one main clock at 1.0 GHz,
+about 48,000 placed cells and eleven SRAM macros. What is seen at its ports
+and registers is specified in *Gully-STAG interface*. This document describes
+how the block produces that behaviour.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - unit (module)
+     - count
+     - function
+   * - ``gully_stag``
+     - 1
+     - top level: port registers, unit clock gates, reset synchronizers,
+       error merge
+   * - ``stag_tag_side``
+     - 2
+     - one for each L1 (I, D): four way arrays, write queue, bypass, compare,
+       parity check, way-hit merge
+   * - ``stag_tag_arb``
+     - 1
+     - gives each array a lookup or a write slot in each cycle
+   * - ``stag_snoop_pipe``
+     - 1
+     - snoop queue, compare with open victims, answer
+   * - ``stag_binv_engine``
+     - 1
+     - victim queue, victim table of 16 open victims, invalidations, drop
+       masks, completion to L2
+   * - ``stag_replay_tracker``
+     - 1
+     - ``REPLAY_ENTRIES`` tracked L1 misses, marks and wait masks, fill check,
+       replay to L2
+   * - ``stag_recall_buffer``
+     - 1
+     - recall input register, SEC-DED stage, 64-line buffer, drain to L2
+   * - ``stag_secded_check``
+     - 8
+     - (72,64) Hsiao check and correction of one 64-bit word
+   * - ``stag_csr``
+     - 1
+     - registers, error counters and error injection, on ``clk``
+   * - ``stag_cfg_port``
+     - 1
+     - register port on ``clk_cfg`` and its crossing to ``clk``
+   * - ``stag_parity_check``
+     - 16
+     - checker pair of one parity group (two groups, four ways, two sides)
+   * - ``stag_two_rail_tree``
+     - 1
+     - 79 ``stag_two_rail`` cells merging 80 checker pairs
+   * - wrappers
+     -
+     - ``stag_sram_tag`` (8), ``stag_sram_data`` (2), ``stag_sram_check``
+       (1), ``stag_clock_gate``, ``stag_sync``, ``stag_reset_sync``
+
+``REPLAY_ENTRIES`` is the sizing parameter of the block. It is 32 in the
+first synthesis and is then set, within 24 to 48, to the value that brings the
+placed cell count nearest 48,000 (see Budgets).
+
+Tag pipeline
+------------
+
+Shadow entry
+~~~~~~~~~~~~
+
+Each tag macro word is one shadow entry, addressed by the set (address bits
+13 to 6).
+
+======= ======== ====================================================
+bits    field    contents
+======= ======== ====================================================
+29:0    tag      address bits 43 to 14
+31:30   state    I 0, S 1, E 2, M 3
+32      p0       even parity over tag bits 14 to 0
+33      p1       even parity over tag bits 29 to 15 and the state
+======= ======== ====================================================
+
+For the checker, each parity group is split in two halves, and the pair
+(parity of half A, inverted parity of half B) is 01 or 10 for a good entry.
+Because the pair depends on the data, the checker cells downstream see both
+code words in normal traffic.
+
+===== =================== ===========================
+group half A              half B
+===== =================== ===========================
+0     tag[7:0]            p0, tag[14:8]
+1     tag[23:15]          p1, state, tag[29:24]
+===== =================== ===========================
+
+Lookup timing
+~~~~~~~~~~~~~
+
+Cycles are counted from the edge that accepts a snoop (E0). A lookup reads
+all eight arrays of its set at once, and its read edge (R) is E1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - what is registered at that edge
+   * - E0
+     - the snoop, in the queue register near the north pins
+   * - E1 (R)
+     - address and chip enable at the eight tag macros, after the arbiter
+       has granted the lookup in the cycle before
+   * - E2
+     - in each tag side: read data (218 ps typical) merged with the bypass,
+       tag compare, parity pairs and way-hit merge
+   * - E3
+     - I and D results and the open-victim compare combined into the answer,
+       ``snp_rsp_valid`` high
+   * - E4, E5
+     - unused without contention, kept for a register that timing may need
+
+Without contention the answer is launched at E3, three cycles after
+acceptance, against the five allowed. A victim lookup runs the same stages
+from the edge at which its lookup is granted.
+
+Write queue and write cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tag side has a write queue of four entries (way, set, tag, state and
+parity), kept in commit order. Three sources can enqueue on a side at the
+same edge, in this order: a committed eviction, a committed fill, and a victim
+invalidation write. A fill and an eviction are committed at the edge after
+their acceptance. ``l1_s_fill_ready`` and ``l1_s_evict_ready`` are low unless
+the queue has room for what may be committed, so the queue cannot
+overflow.
+If four entries turn out to throttle the L1s below one fill and one eviction
+per side every two cycles, the depth is raised and the reason recorded in
+runs/.
+
+An array takes one access a cycle. In a write cycle, each of the eight arrays
+writes the oldest queued write that targets it, on both sides at once.
+Lookups and write cycles alternate while both are waiting, so a waiting
+lookup is granted within two cycles and so is a queued write. The snoop queue
+and the victim queue share the lookup slots round robin. With no write
+waiting, a lookup is granted in each cycle, which gives one snoop a cycle.
+
+After reset the arbiter runs 256 write cycles (the sweep), each writing set
+k of all eight arrays invalid with tag 0, state I and parity 00, which is a good
+entry.
+
+Bypass
+~~~~~~
+
+Both snoop and victim lookups use the bypass. During the read cycle, the
+queue content just after R (the writes committed at or before R and not yet
+written) is compared with the lookup's set. For each side and way, the
+youngest matching queued write replaces the macro data in the compare.
+Writes committed after R are not seen. Parity is checked on the macro data
+only, so a damaged entry is reported even when a queued write will replace it.
+A lookup, snoop or victim, that finds a parity error counts once in
+``TAG_ERRORS``.
+
+The set compare runs in parallel with the macro access, so only a two-input
+select is added ahead of the tag compare.
+
+Snoop answer
+~~~~~~~~~~~~
+
+The answer is formed at E3 in ``stag_snoop_pipe`` from the tag compare of
+both sides and a compare of the snoop's line with the victim table as it
+stands after E2. The priority of the outcomes is the one given in
+*Gully-STAG interface*, section Snoops.
+
+Back-invalidation
+-----------------
+
+A victim accepted from L2 at edge V is written at V into a free entry of the
+victim table, so that a miss or a fill compared in the cycle after V sees it.
+It then waits in the victim queue for a lookup. An entry holds the line
+address, the L2 victim ID, the invalidations still to send (per side and
+way), a count of recall answers outstanding, a drop mask (per side and way)
+and a dirty flag. The entry number is the 4-bit tag carried by
+``l1_s_inv_tag`` and returned on ``l1_d_rcl_tag``.
+
+The lookup result, at E3 of the victim's lookup, sets the invalidations to
+send:
+
+===================================== ======================================
+way of a side                          action
+===================================== ======================================
+valid entry of the line, parity good  invalidation, with recall on L1D when
+                                      the entry is E or M; shadow entry
+                                      written invalid when it is sent
+parity error                          invalidation, with recall on L1D;
+                                      shadow entry left unchanged
+any other                             none
+===================================== ======================================
+
+L1I invalidations are posted. Each invalidation carries the line address, and
+the L1 acts on it only if that way holds the line.
+
+Drop rule. From edge R+1 on, each commit of a fill that was not cancelled, or
+of an eviction, on the victim's side and set sets the drop bit of its way. A
+victim does not send an invalidation on a side while a fill or an eviction of
+that side and the victim's set is in its input register. The fill's verdict
+is therefore known, and the drop bit final, when the invalidation is sent.
+When the invalidation of a valid hit is sent and its drop bit is clear, the
+invalid write is enqueued on that side.
+
+Completion. A victim closes when all its invalidations are sent, all recall
+answers are received, and its modified line, if any, has been accepted on
+``l2_rcl`` (the recall buffer reports the transfer). ``l2_vic_done_valid``
+is then launched, one completion a cycle, and the entry is freed at that
+edge.
+
+Because a victim keeps its entry until its line has left on ``l2_rcl``, and
+at most one L1D way holds the line, the recall buffer holds at most 16
+lines at a time. The 64 lines of the buffer are what the requirements fix.
+
+Replay tracker
+--------------
+
+Each tracker entry holds a valid bit, the side, the miss ID, the line
+address, a mark, a 16-bit wait mask (one bit per victim entry) and a
+cancelled flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - event
+     - tracker action
+   * - miss accepted at M
+     - in the cycle after M, the miss input register is compared with all
+       open victims (table after edge M). At M+1 the entry is written, with
+       a wait bit for each matching victim and marked if there is one.
+   * - victim accepted at V
+     - in the cycle after V, compared with all tracker entries, which sets
+       the mark and the victim's wait bit on a match. A miss in its input
+       register sees the victim through the table.
+   * - fill accepted at F
+     - in the cycle after F, a CAM on (side, ID) reads the entry, and the
+       fill's line is compared with all open victims, which also sets wait
+       bits. The fill is cancelled when the entry is marked or the line
+       matches.
+   * - edge F+1
+     - the cancel register drives ``l1_s_fill_cancel``. A fill that is not
+       cancelled is committed to the write queue and frees its entry. A
+       cancelled fill keeps its entry, with the cancelled flag set.
+   * - victim closes at D
+     - its wait bit is cleared in all entries
+   * - cancelled entry, wait mask empty
+     - ``l2_replay_valid`` is raised, at least one cycle after the last
+       ``l2_vic_done_valid``. After the handshake the entry is unmarked and
+       waits for its new fill.
+
+The fill check is fixed to one cycle, from the fill's input register to the
+cancel register, through the CAM over ``REPLAY_ENTRIES`` entries and the
+compare with 16 victims. It cannot be pipelined, since the cancel must reach
+the L1 in the second cycle after acceptance and the fill's shadow write waits
+for the verdict.
+
+Recall buffer
+-------------
+
+An invalidation with recall is answered on ``l1_d_rcl``. An answer without
+data only reports to the victim engine. A line with data passes three stages:
+
+1. The input register at the west pins takes the 512 data bits, 64 check
+   bits, tag and dirty flag.
+2. Eight ``stag_secded_check`` units correct single errors and flag
+   uncorrectable words, recompute the check bits and form the checker pairs.
+   The result is registered.
+3. The line is written, data words 0 to 3 into one 64x256 macro, words 4 to
+   7 into the other and the check bits into the 64x64 register file. Each
+   slot's victim tag and uncorrectable flag are kept in flops.
+
+The buffer is a FIFO of lines. Writes and reads alternate, so it sustains one
+line every two cycles in each direction. Read data is registered beside the
+macros and sent east on ``l2_rcl`` with the victim's L2 ID, which the victim
+engine looks up by tag. The code is the (72,64) Hsiao code whose columns are
+listed in *Gully-STAG interface*, section Recall buffer. For an uncorrectable
+word the data and check bits are passed on as received.
+
+Error merge
+-----------
+
+The checker follows the self-checking checkers of I. E. Schreiber Jansch,
+"Conception de contrôleurs autotestables pour des hypothèses de pannes
+analytiques", thesis, INP Grenoble, 1985. The parity groups of the shadow
+entries are checked as in section II.2.1, split into two halves with the
+parity of one half inverted. The pairs are merged by the two-rail checker of
+section II.2.2, whose cell gives f = a1 b2 + b1 a2 and g = a1 a2 + b1 b2 from
+the input pairs (a1, b1) and (a2, b2).
+
+Eighty pairs enter one tree:
+
+* 16 tag pairs from each lookup (two groups, four ways, two sides),
+* 64 SEC-DED pairs from each recall line, one for each check bit, formed from
+  the recomputed check bit and the inverted received check bit.
+
+The pair registers load on a lookup or a line and hold otherwise, with reset
+value 01. The tree output is registered into ``l2_err_rail``. Any parity
+failure, any SEC-DED syndrome other than zero (corrected errors included) and
+any fault in a checker cell make the output 00 or 11. ``stag_parity_check``,
+``stag_two_rail`` and the tree keep their hierarchy through synthesis,
+because their redundancy is their function and would otherwise be optimized
+away. The counters in ``stag_csr`` tell the kinds of error apart.
+
+Register port
+-------------
+
+The register port runs on ``clk_cfg`` and reaches ``stag_csr`` through one
+request flag and one acknowledge, each crossing through a two-flop
+synchronizer. The address, write flag and write data are copied into held
+registers when a request starts. These registers have no reset and change
+only when a request starts, so the ``clk`` side can sample them whenever the
+synchronized request flag is high.
+
+======= ========= ============ ==========================================
+state   cfg_ack   request flag left when
+======= ========= ============ ==========================================
+IDLE    0         0            ``cfg_req`` high, acknowledge low and not in
+                               reset: fields held, to REQ
+REQ     0         1            acknowledge seen: read data captured, to ACK
+ACK     1         1            ``cfg_req`` low: to WAIT
+WAIT    0         0            acknowledge low: to IDLE
+FLUSH   0         1            acknowledge seen, or ``clk`` reset seen: to
+                               WAIT
+======= ========= ============ ==========================================
+
+"Acknowledge" is the synchronized acknowledge from the ``clk`` side. A
+``clk_cfg`` reset lowers ``cfg_ack`` and moves REQ and ACK to FLUSH, which
+keeps the request flag and the held fields unchanged until the ``clk`` side
+has answered, or is seen to be in reset through a two-flop synchronizer of
+the ``clk`` reset. On the ``clk`` side, a request seen while the side is out
+of reset and the sweep has ended accesses ``stag_csr`` in one cycle and
+raises the acknowledge, which stays high until the request flag falls.
+
+No reset crosses between the domains as a reset. Apart from the
+synchronized copy of the ``clk`` reset, every signal that crosses is a level
+that its source holds stable until the other side has answered. A reset of
+either domain in any cycle of a transfer therefore gives one access or none,
+and never an access to another address.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 7 17 30
+
+   * - instance
+     - macro
+     - count
+     - size (um)
+     - ports
+   * - tag I ways 0 to 3, tag D ways 0 to 3
+     - ``fakeram7_256x34``
+     - 8
+     - 8.93 x 42.0
+     - one port, read or write, pins on the left edge (M4)
+   * - recall data, words 0 to 3 and 4 to 7
+     - ``fakeram7_64x256``
+     - 2
+     - 33.25 x 46.8
+     - one port, read or write, pins on the left edge (M4)
+   * - recall check bits
+     - ``fakeregfile_64x64``
+     - 1
+     - 8.36 x 28.0
+     - one read and one write port, both on ``clk``
+
+The kit gives each macro a LEF abstract and a Liberty view at the typical
+corner only, and no layout. The Liberty arcs are derated by 10% at all
+corners, so macro timing and power are estimates. Simulation uses behavioural
+models written for the project, because the kit's model of the 64x256 is an
+empty stub and that of the register file has other ports.
+
+Each macro sits behind a wrapper that holds its chip enable low in any cycle
+without an access and while ``scan_en`` is 1. Hold at the macro inputs (50 ps
+at every corner, on about 1,000 inputs) is met by clocking the macros a little
+ahead of the registers that drive them, where the read paths allow it, and
+otherwise by delay cells, which the cell budget counts.
+
+Clocks and modes
+----------------
+
+=========== ============= ============== ================================
+clock       ``func``      ``shift``      domain
+=========== ============= ============== ================================
+``clk``     1.0 ns        10 ns          everything except the
+                                         ``clk_cfg`` side of the port
+``clk_cfg`` 5.0 ns        10 ns          ``stag_cfg_port`` front end,
+                                         asynchronous to ``clk``
+=========== ============= ============== ================================
+
+Uncertainty is 30 ps for setup and 8 ps for hold in both modes. In ``shift``,
+``scan_en`` and ``test_mode`` are 1. In ``func`` both are 0. Setup is closed
+at SS (0.63 V, 100 C), hold at SS and FF, and power is taken at TT.
+
+Resets
+------
+
+Each domain has its own active-low reset, ``rst_n`` for ``clk`` and
+``rst_cfg_n`` for ``clk_cfg``. Each is asserted asynchronously at its
+``stag_reset_sync`` and released through it two edges after the pin rises.
+Logic behind the synchronizer resets synchronously. The unit-gate enables
+include the synchronized reset, stretched over the enable flop and the ICG
+latch, so a unit whose gate was closed is still clocked through its reset.
+
+Minimum lengths. Both clocks run during reset.
+
+* ``rst_n``. Inside the ``clk`` domain five cycles would do: two for the
+  reset synchronizer, one for the unit-gate enable flop, one for the ICG
+  latch and one gated edge to load the reset state. The longer need is on
+  the ``clk_cfg`` side, which learns of a ``clk`` reset through its two-flop
+  synchronizer and must have registered it before the ``clk`` side leaves
+  reset, so that a request abandoned there, or left in the held registers at
+  power-up, is dropped. That takes up to one ``clk_cfg`` period before an
+  edge samples the reset cleanly, two synchronizer stages and the port state
+  register, 4 x 5 ns = 20 ns. ``rst_n`` must be held low for at least 20 ns
+  (20 ``clk`` cycles).
+* ``rst_cfg_n``. The assertion can fall anywhere in a ``clk_cfg`` period,
+  and the reset then passes the port's synchronizer (two cycles) and the
+  port state register (one cycle). ``rst_cfg_n`` must be held low for at
+  least four ``clk_cfg`` cycles, 20 ns.
+
+A reset of one domain alone:
+
+* ``rst_n`` alone resets all ``clk`` registers, the victim table, the
+  tracker, the recall buffer and ``stag_csr``, and the sweep follows. A
+  snoop accepted before the reset gets no answer. The ``clk_cfg`` side keeps
+  its state, and no acknowledge reaches ``cfg_ack`` until the sweep has
+  ended. A request that is open then is completed after the sweep. If the
+  ``clk`` side had already made the access but its acknowledge had not
+  crossed, the reset has cleared the access's effect and it is made again.
+* ``rst_cfg_n`` alone lowers ``cfg_ack`` and leaves the ``clk`` domain
+  running. A request whose flag was already raised is completed once
+  in the ``clk`` domain (FLUSH), and no other access is made.
+
+No port accepts a transfer while the logic behind it is in reset. All readies
+are registered and low from the assertion of ``rst_n`` until the sweep has
+ended, and all valid outputs are low in that time. The ``clk_cfg`` side
+starts no request while it is in reset, and the ``clk`` side makes no access
+while it is in reset or sweeping.
+
+Clock gating and wake-up
+------------------------
+
+Clock gating has two levels. One ``stag_clock_gate`` for each unit (the two
+tag sides with the arbiter, the snoop pipe, the victim engine, the replay
+tracker, the recall buffer and ``stag_csr``) sits high in the ``clk`` tree,
+at the unit's branch. Its enable is registered in an always-on flop and is
+the OR of the unit's own work, the always-on valid flops of its input ports,
+the stretched synchronized reset and the sweep. Below the unit gates,
+register banks are gated by their load enables, which synthesis infers.
+While the core is parked, only the port valid flops, the synchronizers, the
+reset synchronizers and the gate-enable flops are clocked.
+
+A unit's input readies are low while its gate is closed. A valid input is
+caught by the unit's always-on valid flop, which sets the registered gate
+enable at the next edge, and the ready rises within the four cycles that
+*Gully-STAG interface* (section Idle and wake-up) allows. The snoop latency
+counts from acceptance. The enable is registered because a gate near the
+root cannot be opened from the pin in the same cycle. After the snoop input budget, the uncertainty and the gate's
+setup, 1,000 - 550 - 30 - 45 = 375 ps remain, against about 405 to 480 ps of
+insertion, wire and logic.
+
+The test enable of each clock gate is ``scan_en``.
+
+Test
+----
+
+Every flop is a scan flop except those of the synchronizers and the reset
+synchronizers, which stay out of the chains. There are 16 chains, 15 on
+``clk`` and one (chain 15) on ``clk_cfg``, so that no chain crosses a clock.
+The chains are stitched by placement after the first global placement, and
+``scan_en`` gets a buffer tree. While ``test_mode`` is 1 the reset
+synchronizers are bypassed, and the reset pins drive the logic directly.
+SRAM chip enables are held low while ``scan_en`` is 1. With about 6,400 flops
+the ``clk`` chains are roughly 420 flops long (estimate).
+
+Floorplan
+---------
+
+The outline is a rectangle of 2:3 (width to height) at 54% starting
+utilization, with the L1 interface on the west edge, the L2 pipeline on the
+east, the snoop channel on the north, and the register port, scan and clocks
+on the south. Signals route on M1 to M7, and M8 and M9 carry power only.
+
+=================== ================== ========================================
+region              place              contents
+=================== ================== ========================================
+tag cluster         north-west corner  I and D pair columns of the eight tag
+                                       macros, ways facing 15 um channels
+L1 control          I channel and      ``l1_`` port registers
+                    below the cluster
+snoop and victims   north-east         snoop pipe and victim engine
+recall column       south-east corner  both 64x256 macros and the 64x64,
+                                       facing a 15 um channel to the west
+recall lane         south-west to the  recall input registers, SEC-DED, write
+                    recall column      and read registers
+tracker             centre             replay tracker
+register port       south centre       port, registers, clock and reset entry,
+                                       scan ports
+=================== ================== ========================================
+
+The outline, the fit condition, the channels, pin layers, the power grid and
+the bump array are derived in *Gully-STAG floorplan*.
+
+Budgets
+-------
+
+Figures marked as estimates come from the plan and are replaced by the
+figures of runs as they arrive. The others are the specification's limits or
+rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 40 12
+
+   * - item
+     - figure
+     - basis
+     - kind
+   * - placed cells
+     - 48,000
+     - requirements, about 2,000 hold cells at the macro inputs included;
+       the sign-off ceiling is 96,000
+     - estimate
+   * - ``REPLAY_ENTRIES``
+     - 32, within 24 to 48
+     - about 150 cells an entry, so the range moves the count by -1,200 to
+       +2,400 cells
+     - estimate
+   * - flops
+     - about 6,400
+     - recall 2,300, tracker 1,600, victims 900, tag and snoop 1,000,
+       registers 600
+     - estimate
+   * - tag read path
+     - 720 ps of 1,000
+     - macro 240 ps (218 ps typical plus 10%), compare and merge 450 ps and
+       uncertainty 30 ps, which leaves 280 ps for setup, wire and the
+       macros' clock offset
+     - estimate
+   * - fill check
+     - one cycle
+     - input register to cancel register, over 16 victims and
+       ``REPLAY_ENTRIES`` entries
+     - rule
+   * - placement timing
+     - worst setup slack at least -50 ps at SS
+     - scan flops, clock gates, 5% OCV and uncertainty included
+     - target
+   * - snoop answer
+     - 3 cycles planned, 5 at most
+     - without contention, counted from acceptance
+     - limit
+   * - SLVT share
+     - at most 35% of standard cells, 25% planned
+     - spent on the tag compare and the fill check
+     - limit
+   * - idle power
+     - at most 15% of full load
+     - standard cells, core parked, no snoops, TT
+     - limit
+   * - snoop-only power
+     - at most 35% of full load
+     - standard cells, one snoop every four cycles, TT
+     - limit
+   * - static IR drop
+     - 2.4% of the supply at full-load power (16.8 mV at 0.7 V)
+     - 3% at 1.25 times full load, since the drop is linear in current
+     - limit
+   * - full-load power
+     - about 20 mW of cells, about 36 mW of macros as sign-off counts them
+     - see Power
+     - estimate
+
+Full load is an offered load: back-to-back snoops, refills and evictions at
+the L1s' rate (one fill and one eviction per side every two cycles) and a
+dirty victim every other cycle. That asks for 1.5 lookups a cycle, more than
+the arrays can serve, so the arrays are busy in all cycles. The testbench
+prints the served rates with the power figures.
+
+Power
+-----
+
+For IR, the requirements take each macro at full rate as 1.5 mW for a tag
+macro, 4 mW for a 64x256 and 2 mW for the 64x64. Sign-off counts each
+macro's Liberty power and adds ``power.macro_mw`` for it. The kit's views
+charge 1.345 pJ on each edge of each clock pin, 2.69 pJ a cycle, which is
+2.69 mW at 1 GHz for each clock pin, whether or not the macro is enabled.
+Leakage (0.13 mW a macro) and the data pins add a little more.
+
+======================== ===== ============ ============ =============
+macro                    count Liberty (mW) required     added (mW)
+                               at 1 GHz     (mW)
+======================== ===== ============ ============ =============
+``fakeram7_256x34``      8     2.69         1.5          0
+``fakeram7_64x256``      2     2.69         4.0          1.31
+``fakeregfile_64x64``    1     5.38 (two    2.0          0
+                               clock pins)
+======================== ===== ============ ============ =============
+
+Only the 64x256 falls short, by 4.0 - 2.69 = 1.31 mW, and that is what the
+sign-off configuration adds to each of the two. The addition assumes that the
+recall buffer's clock runs throughout the full-load run, which holds
+because writes and reads alternate at a dirty recall every other cycle. The
+macros' clock pins are then counted at 8 x 2.69 + 2 x 4.0 + 5.38 = 34.9 mW,
+and about 36 mW with leakage, against the 22 mW that the requirements'
+figures give, so the IR run is judged at more than the requirements ask.
+
+Changes since the reviewed plan
+-------------------------------
+
+The plan was reviewed before design work (*Gully-STAG design review*). A
+second review found six further cases against it, and the decisions below
+answer them. The victim, replay and pipeline rules were model-checked before
+the RTL was written (*Gully-STAG protocol models*).
+
+* Victims close after the ``l2_rcl`` transfer, not when the line reaches the
+  buffer. A replayed miss could otherwise reach L2 before the modified line
+  and be served from stale memory.
+* Snoops are compared with the open victims and answer dirty while a victim
+  of the line has sent or will send an invalidation with recall. Between the
+  invalidation and the completion the shadow entry is already invalid while
+  the modified data is still in L1D or in the recall path.
+* The in-flight write bypass serves victim lookups as well as snoops. A
+  victim that read the array before a queued refill was written would
+  otherwise invalidate the entry of the refilled line.
+* A way with a parity error gets an invalidation (with recall on L1D) and
+  keeps its shadow entry. Its tag cannot be trusted either to skip the way or
+  to overwrite it.
+* A victim drops its shadow write only for a committed fill or eviction, and
+  holds its invalidation while a fill of its side and set waits for its
+  verdict. A cancelled fill changes no entry, so it must not make a victim
+  skip its write.
+* No reset crosses between the clock domains as a reset. An asynchronously
+  asserted reset into running logic that resets synchronously can clear the
+  capture flops at different times around one edge and complete a request
+  with a mixed address.
+* The bypass merge moved from E3 into the tag sides at E2, because victim
+  lookups, which do not pass the snoop pipe, need it too.
+
+Figures from runs
+-----------------
+
+Measured figures (cell count, slack, SLVT share, power ratios, IR drop,
+snoop latency, served rates) are not given here. They are recorded for each
+run in runs/, and the README sets the latest against the targets above.
+Where a figure rests on the typical-only macro views, it is marked there as
+an estimate. The testbench and its runs are described in *Gully-STAG
+verification*.
