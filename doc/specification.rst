@@ -337,20 +337,20 @@ IDLE    0         0            ``cfg_req`` high, acknowledge low and not in
 REQ     0         1            acknowledge seen: read data captured, to ACK
 ACK     1         1            ``cfg_req`` low: to WAIT
 WAIT    0         0            acknowledge low: to IDLE
-FLUSH   0         1            acknowledge seen, or ``clk`` reset seen: to
-                               WAIT
+FLUSH   0         1            acknowledge seen, or ``clk`` side seen in
+                               reset or sweep: to WAIT
 ======= ========= ============ ==========================================
 
 "Acknowledge" is the synchronized acknowledge from the ``clk`` side. A
 ``clk_cfg`` reset lowers ``cfg_ack`` and moves REQ and ACK to FLUSH, which
 keeps the request flag and the held fields unchanged until the ``clk`` side
-has answered, or is seen to be in reset through a two-flop synchronizer of
-the ``clk`` reset. On the ``clk`` side, a request seen while the side is out
+has answered, or is seen to be in reset or in its sweep through a two-flop
+synchronizer of that state. On the ``clk`` side, a request seen while the side is out
 of reset and the sweep has ended accesses ``stag_csr`` in one cycle and
 raises the acknowledge, which stays high until the request flag falls.
 
 No reset crosses between the domains as a reset. Apart from the
-synchronized copy of the ``clk`` reset, every signal that crosses is a level
+synchronized state of the ``clk`` side, every signal that crosses is a level
 that its source holds stable until the other side has answered. A reset of
 either domain in any cycle of a transfer therefore gives one access or none,
 and never an access to another address.
