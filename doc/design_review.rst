@@ -92,7 +92,8 @@ by their plusargs, as listed in *Gully-STAG verification*.
      - serious
      - Each parity group is split into halves that give data-dependent
        pairs, and the SEC-DED check bits enter the same two-rail tree as
-       pairs (thesis sections II.2.1 and II.2.2). Checker hierarchy kept
+       pairs, as in the Schreiber Jansch thesis cited in the specification
+       (sections II.2.1 and II.2.2). Checker hierarchy kept
        through synthesis.
      - ``+test=errors`` (injection per group and per word), coverage of
        the code inputs of each two-rail cell, a stuck rail as a project

@@ -524,8 +524,8 @@ the bump array are derived in *Gully-STAG floorplan*.
 Budgets
 -------
 
-Figures marked as estimates come from the plan and are replaced by the
-figures of runs as they arrive. The others are the specification's limits or
+Figures marked as estimates are planning figures, replaced by those of the
+runs as they arrive. The others are the specification's limits or
 rules.
 
 .. list-table::
