@@ -1,0 +1,112 @@
+module stag_tag_arb (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        snoop_valid,
+  input  logic [43:6] snoop_line,
+  input  logic        victim_valid,
+  input  logic [43:6] victim_line,
+  input  logic [3:0]  victim_index,
+  input  logic        write_pending,
+
+  output logic        lookup_cycle,
+  output logic [7:0]  lookup_set,
+  output logic        write_cycle,
+  output logic        sweep_cycle,
+  output logic [7:0]  sweep_set,
+  output logic        snoop_grant,
+  output logic        victim_grant,
+
+  output logic        read_valid,
+  output logic [43:6] read_line,
+  output logic        read_victim,
+  output logic [3:0]  read_index,
+
+  output logic        result_valid,
+  output logic        result_victim,
+  output logic [3:0]  result_index,
+
+  output logic        sweep_active,
+  output logic        busy
+);
+
+  logic        lookup_wanted;
+  logic        last_was_write;
+  logic        prefer_victim;
+  logic [43:6] lookup_line;
+
+  // slot choice
+  // a waiting lookup and waiting writes take turns, so neither waits more
+  // than one cycle for the other
+  assign lookup_wanted = snoop_valid | victim_valid;
+  assign sweep_cycle = rst_n & sweep_active;
+  assign lookup_cycle = rst_n & ~sweep_active & lookup_wanted & (~write_pending | last_was_write);
+  assign write_cycle = rst_n & ~sweep_active & write_pending & (~lookup_wanted | ~last_was_write);
+
+  assign victim_grant = lookup_cycle & victim_valid & (~snoop_valid | prefer_victim);
+  assign snoop_grant = lookup_cycle & snoop_valid & ~victim_grant;
+
+  assign lookup_line = victim_grant ? victim_line : snoop_line;
+  assign lookup_set = lookup_line[13:6];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_was_write <= 1'b0;
+      prefer_victim <= 1'b0;
+    end else begin
+      if (write_cycle) begin
+        last_was_write <= 1'b1;
+      end else if (lookup_cycle) begin
+        last_was_write <= 1'b0;
+      end
+
+      if (snoop_grant) begin
+        prefer_victim <= 1'b1;
+      end else if (victim_grant) begin
+        prefer_victim <= 1'b0;
+      end
+    end
+  end
+
+  // sweep after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_active <= 1'b1;
+      sweep_set <= 8'd0;
+    end else if (sweep_cycle) begin
+      sweep_set <= sweep_set + 8'd1;
+      if (sweep_set == 8'd255) begin
+        sweep_active <= 1'b0;
+      end
+    end
+  end
+
+  // read and result stages
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      read_valid <= lookup_cycle;
+      result_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_cycle) begin
+      read_line <= lookup_line;
+      read_victim <= victim_grant;
+      read_index <= victim_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      result_victim <= read_victim;
+      result_index <= read_index;
+    end
+  end
+
+  assign busy = sweep_active | read_valid | result_valid;
+
+endmodule
