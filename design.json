@@ -1,6 +1,7 @@
 {
   "top": "gully_stag",
   "files": [
+    "rtl/stag_pkg.sv",
     "rtl/stag_sync.sv",
     "rtl/stag_reset_sync.sv",
     "rtl/stag_clock_gate.sv",
@@ -23,28 +24,64 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_cfg", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_cfg_n", "active": "low", "sync": false}
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "gully_stag_tb",
-    "files": ["tb/gully_stag_tb.sv"],
+    "files": [
+      "tb/gully_stag_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=full_load"]
+    "plusargs": [
+      "+test=full_load"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/stag_model.py",
-  "macros": ["fakeram7_256x34", "fakeram7_64x256", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_256x34",
+    "fakeram7_64x256",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/gully_stag.func.sdc", "constraints/gully_stag.shift.sdc"]},
-  "goal": {"figure": "bench_snoop_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": [
-    "I. E. Schreiber Jansch, Conception de controleurs autotestables pour des hypotheses de pannes analytiques, thesis, INP Grenoble, 1985, sections II.2.1 and II.2.2"
-  ]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/gully_stag.func.sdc",
+      "constraints/gully_stag.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_snoop_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "I. E. Schreiber Jansch, Conception de controleurs autotestables pour des hypotheses de pannes analytiques, thesis, INP Grenoble, 1985, sections II.2.1 and II.2.2"
+    ]
+  }
 }
