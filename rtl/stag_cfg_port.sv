@@ -49,8 +49,8 @@ module stag_cfg_port (
 
   // clk_cfg side
 
-  // the port takes its reset through two more flops, so a reset that asserts
-  // close to an edge cannot load part of the held fields
+  // the port takes its reset through two more flops. a reset that asserts
+  // close to an edge could otherwise load part of the held fields
   stag_sync #(
     .WIDTH(1)
   ) u_cfg_live (

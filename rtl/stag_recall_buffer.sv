@@ -75,8 +75,9 @@ module stag_recall_buffer (
   logic [63:0]  read_check;
 
   // slot schedule
-  // the single-port data macros take a write on one edge and a read on the
-  // next, so one line every two cycles passes in each direction
+  // the single-port data macros take writes and reads on alternate edges,
+  // which passes one line every two cycles each way. l2_rcl_ready goes
+  // straight to the macro enables within its cycle
   assign write_grant = stage2_valid & write_phase & (stored != SLOTS);
   assign read_grant = ~write_phase & (stored != 7'd0) & (~l2_rcl_valid | l2_rcl_ready);
 
@@ -85,8 +86,8 @@ module stag_recall_buffer (
   assign stage1_leave = stage1_valid & (~stage1_dirty | stage1_move);
 
   // input ready
-  // ready is raised only for a waiting answer and only when stage 1 is sure
-  // to be free at the next edge, so the unit clock can stop while idle
+  // ready rises only for a waiting answer and only when stage 1 is sure to be
+  // free at the next edge. an idle buffer keeps ready low and its clock can stop
   assign stage1_valid_next = stage1_load | (stage1_valid & ~stage1_leave);
   assign stage1_dirty_next = rcl_ready ? rcl_dirty : stage1_dirty;
   assign stage2_valid_next = stage1_move | (stage2_valid & ~write_grant);
@@ -95,8 +96,8 @@ module stag_recall_buffer (
                     & (~stage1_valid_next | ~stage1_dirty_next | ~stage2_valid_next
                        | (~write_phase & (stored_next != SLOTS)));
 
-  // control flops clear at the assertion of reset, so no handshake is seen
-  // at the first edge of a reset and none needs the gated clock to run
+  // control flops clear at the assertion of reset. no handshake is then seen
+  // at the first edge of a reset, and none needs the gated clock to run
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rcl_ready <= 1'b0;
@@ -243,7 +244,7 @@ module stag_recall_buffer (
 
   // drain to L2
   // a read is granted only when the output register is free at the next
-  // edge, so the macro output is always taken the cycle after the read
+  // edge, and the macro output is always taken the cycle after the read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       l2_rcl_valid <= 1'b0;

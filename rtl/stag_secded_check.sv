@@ -54,8 +54,8 @@ module stag_secded_check (
 
   assign data_out = data_in ^ flip;
 
-  // after a data bit is corrected its check bits are the received ones, so no
-  // second encoder is needed
+  // after a data bit is corrected its check bits are the received ones, which
+  // saves a second encoder
   assign check_out = data_error ? check_in : recomputed;
 
   // pair i is 01 or 10 while syndrome bit i is 0

@@ -5,8 +5,8 @@ module stag_two_rail_tree #(
   output logic [1:0]         pair_out
 );
 
-  // heap order: node n combines nodes 2n+1 and 2n+2, the pairs are the last
-  // PAIRS nodes, so the depth is the ceiling of log2(PAIRS)
+  // heap order: node n combines nodes 2n+1 and 2n+2 and the pairs are the
+  // last PAIRS nodes, which gives a depth of ceil(log2(PAIRS))
   localparam int NODES = 2 * PAIRS - 1;
 
   logic [1:0] node [NODES];
