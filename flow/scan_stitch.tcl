@@ -42,7 +42,7 @@ proc scan_clock_root {net} {
 
 proc scan_port_x {bterm} {
   set box [$bterm getBBox]
-  if {[$box getDX] == 0 && [$box getDY] == 0 && [$box xMin] == 0 && [$box yMin] == 0} {
+  if {[$box xMin] == [$box xMax] && [$box yMin] == [$box yMax]} {
     return ""
   }
   return [expr {([$box xMin] + [$box xMax]) / 2.0}]
