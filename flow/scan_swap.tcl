@@ -244,6 +244,10 @@ foreach name $sync_names {
     puts "scan swap: warning, no flop found for synchronizer instance $name"
   }
 }
-foreach item [concat $async_outside $unknown] {
+set left [concat $async_outside $unknown]
+foreach item [lrange $left 0 9] {
   puts "scan swap: warning, not replaced: $item"
+}
+if {[llength $left] > 10} {
+  puts "scan swap: warning, [expr {[llength $left] - 10}] more flops not replaced, listed in $report_file"
 }
