@@ -123,6 +123,7 @@ if {[info exists ::env(SCAN_CHAINS)]} {
 }
 
 # scan flops by clock
+array unset by_clock
 set unplaced 0
 set untraced {}
 foreach inst [$block getInsts] {
