@@ -40,15 +40,15 @@ proc scan_clock_root {net} {
   return {}
 }
 
-proc scan_port_x {bterm} {
+proc scan_port_xy {bterm micron} {
   set box [$bterm getBBox]
   if {[$box xMin] == [$box xMax] && [$box yMin] == [$box yMax]} {
-    return ""
+    return {}
   }
-  return [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
 }
 
-# serpentine through a region in bands, rising from the south edge
+# serpentine in bands from the south edge up
 proc scan_serpentine {flops from_right} {
   if {[llength $flops] <= 1} {
     return $flops
@@ -219,15 +219,15 @@ foreach {clock count} $chain_plan {
   set indexes {}
   for {set k 0} {$k < $count} {incr k} {
     set index [expr {$first_chain + $k}]
-    set port_x [scan_port_x [$block findBTerm "scan_in\[$index\]"]]
-    lappend indexes [list $index [expr {$port_x eq "" ? $index : $port_x}]]
+    set port [scan_port_xy [$block findBTerm "scan_in\[$index\]"] $micron]
+    lappend indexes [list $index [expr {$port eq {} ? $index : [lindex $port 0]}]]
   }
   set indexes [lmap item [lsort -real -index 1 $indexes] {lindex $item 0}]
 
   foreach region $regions index $indexes {
     set center [expr {[tcl::mathop::+ {*}[lmap flop $region {lindex $flop 1}]] / [llength $region]}]
-    set port_x [scan_port_x [$block findBTerm "scan_in\[$index\]"]]
-    set from_right [expr {$port_x ne "" && $port_x / $micron > $center}]
+    set port [scan_port_xy [$block findBTerm "scan_in\[$index\]"] $micron]
+    set from_right [expr {$port ne {} && [lindex $port 0] > $center}]
 
     # falling-edge flops shift first so that no bit passes two stages in one cycle
     set falling {}
@@ -239,7 +239,18 @@ foreach {clock count} $chain_plan {
         lappend rising $flop
       }
     }
-    set order [concat [scan_serpentine $falling $from_right] [scan_serpentine $rising $from_right]]
+
+    # up the half nearer the port and down the other, so that both ends lie south
+    set rising [lsort -real -index 1 $rising]
+    set half [expr {([llength $rising] + 1) / 2}]
+    set west [lrange $rising 0 [expr {$half - 1}]]
+    set east [lrange $rising $half end]
+    if {$from_right} {
+      set rising [concat [scan_serpentine $east 1] [lreverse [scan_serpentine $west 1]]]
+    } else {
+      set rising [concat [scan_serpentine $west 0] [lreverse [scan_serpentine $east 0]]]
+    }
+    set order [concat [scan_serpentine $falling $from_right] $rising]
     lappend chains [list $index $clock $order]
   }
   incr first_chain $count
@@ -260,7 +271,10 @@ foreach chain [lsort -integer -index 0 $chains] {
     $scan_in connect $net
   }
   set wire 0.0
-  set previous {}
+  set previous [scan_port_xy $scan_in $micron]
+  if {$previous ne {}} {
+    set previous [list {} {*}$previous]
+  }
   foreach flop $order {
     set inst [lindex $flop 0]
     scan_connect [$inst findITerm SI] $net
@@ -274,6 +288,11 @@ foreach chain [lsort -integer -index 0 $chains] {
       set wire [expr {$wire + abs([lindex $flop 1] - [lindex $previous 1]) + abs([lindex $flop 2] - [lindex $previous 2])}]
     }
     set previous $flop
+  }
+
+  set port [scan_port_xy $scan_out $micron]
+  if {$port ne {}} {
+    set wire [expr {$wire + abs([lindex $port 0] - [lindex $previous 1]) + abs([lindex $port 1] - [lindex $previous 2])}]
   }
 
   # the RTL ties scan_out low; that driver goes
