@@ -106,8 +106,8 @@ def read_def(path):
     for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
         site, x, y, count_x, count_y, step_x, step_y = match.groups()
         x, y = int(x) / scale, int(y) / scale
-        width = int(count_x) * int(step_x) / scale if int(count_x) > 1 else 0.0
-        height = int(count_y) * int(step_y) / scale if int(count_y) > 1 else 0.0
+        width = int(count_x) * int(step_x) / scale
+        height = (int(count_y) - 1) * int(step_y) / scale
         rows.append((site, x, y, width, height))
     if not rows:
         raise ReadError(f"{path}: no ROW")
@@ -170,10 +170,6 @@ def read_def(path):
     return {"die": die_box, "rows": rows, "components": components, "pins": pins, "nets": nets, "wiring": wiring}
 
 
-def core_of(design):
-    return design["core"]
-
-
 def set_core(design, sites):
     rows = design["rows"]
     for row in rows:
@@ -191,6 +187,12 @@ def box_of(component, masters):
     if component["orient"] in ("E", "W", "FE", "FW"):
         width, height = height, width
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def shortened(problems, limit=20):
+    if len(problems) <= limit:
+        return problems
+    return problems[:limit] + [f"and {len(problems) - limit} more"]
 
 
 def overlap(low_a, high_a, low_b, high_b):
@@ -221,7 +223,7 @@ def twin_area(name, masters):
 def check_utilization(floorplan, masters):
     if floorplan is None:
         return False, ["no floorplan DEF given, so utilization at the floorplan was not measured"]
-    core = core_of(floorplan)
+    core = floorplan["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cells = 0.0
     macros = 0.0
@@ -273,7 +275,7 @@ def check_orientation(design, masters):
 
 
 def check_channels(design, masters):
-    core = core_of(design)
+    core = design["core"]
     boxes = macro_boxes(design, masters)
     problems = []
     names = sorted(boxes)
@@ -305,7 +307,7 @@ def check_channels(design, masters):
         for side, gap in gaps.items():
             if ABUTTED_UM < gap < CHANNEL_MIN_UM - 1e-6:
                 problems.append(f"{name}: {gap:.2f} um channel on the {side} side")
-    return not problems, problems or [f"{len(boxes)} macros; every channel 0 or at least {CHANNEL_MIN_UM:.0f} um"]
+    return not problems, shortened(problems) or [f"{len(boxes)} macros; every channel 0 or at least {CHANNEL_MIN_UM:.0f} um"]
 
 
 def check_keepouts(design, masters):
@@ -326,8 +328,7 @@ def check_keepouts(design, masters):
         for macro, keepout in boxes.items():
             if overlap(box[0], box[2], keepout[0], keepout[2]) > 1e-6 and overlap(box[1], box[3], keepout[1], keepout[3]) > 1e-6:
                 problems.append(f"{name} lies in the keep-out of {macro}")
-    return not problems, problems[:20] + ([f"and {len(problems) - 20} more"] if len(problems) > 20 else []) or \
-        ["no standard cell in a macro or its halo"]
+    return not problems, shortened(problems) or ["no standard cell in a macro or its halo"]
 
 
 def pin_side(pin, die):
@@ -357,12 +358,12 @@ def check_pin_sides(design):
             problems.append(f"{name} has no side rule")
         elif side != wanted[0]:
             problems.append(f"{name} is on the {side} edge, not {wanted[0]}")
-    return not problems, problems or [f"{count} pins on their sides"]
+    return not problems, shortened(problems) or [f"{count} pins on their sides"]
 
 
 def check_pin_layers(design, masters, layers):
     problems = []
-    core = core_of(design)
+    core = design["core"]
     boxes = macro_boxes(design, masters)
     for name, pin in signal_pins(design):
         if pin["x"] is None or pin["layer"] is None:
@@ -386,7 +387,7 @@ def check_pin_layers(design, masters, layers):
             blocked = masters[design["components"][macro]["master"]]["layers"]
             if any(layers.index(layer) >= layers.index(pin["layer"]) for layer in blocked if layer in layers):
                 problems.append(f"{name} on {pin['layer']} is blocked by {macro}")
-    return not problems, problems or ["pins on M4 or M6 at the west and east, M5 or M7 at the north and south"]
+    return not problems, shortened(problems) or ["pins on M4 or M6 at the west and east, M5 or M7 at the north and south"]
 
 
 def make_value(config, name):
@@ -422,7 +423,7 @@ def check_routing_layers(design, config, layers):
         if above:
             problems.append(f"signal net {net} is routed on {', '.join(sorted(above))}")
     detail = f"settings {lowest} to {highest}; {routed} routed signal nets in the DEF"
-    return not problems, problems or [detail]
+    return not problems, shortened(problems) or [detail]
 
 
 def check_hooks(config):
@@ -682,8 +683,8 @@ def check_scan(design, masters, rtl_dir, chain_list):
             problems.append(f"scan flop {name} is on no chain")
         else:
             problems.append(f"{name} ({netlist.master(name)}) is not a scan flop")
-    results.append(("full scan", not problems, problems[:20] + ([f"and {len(problems) - 20} more"] if len(problems) > 20 else [])
-                    or [f"{len(in_chain)} flops in chains, every flop outside the synchronizers"]))
+    results.append(("full scan", not problems,
+                    shortened(problems) or [f"{len(in_chain)} flops in chains, every flop outside the synchronizers"]))
 
     # scan enable: every SE reached from the port, in a tree
     problems = []
@@ -717,7 +718,7 @@ def check_scan(design, masters, rtl_dir, chain_list):
         problems.append(f"a scan_en net drives {widest} loads, more than {SCAN_EN_FANOUT}")
     if scan_flops and levels == 0:
         problems.append("scan_en has no buffer tree")
-    results.append(("scan enable", not problems, problems[:20] or
+    results.append(("scan enable", not problems, shortened(problems) or
                     [f"{len(scan_flops)} scan flops and {len(gates)} clock gates on scan_en, "
                      f"{levels} buffer levels, at most {widest} loads a net"]))
 
