@@ -22,7 +22,7 @@ proc scan_en_place {block inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# buffers level by level until one drives the whole group; returns the input of the top buffer
+# buffer levels up to a single top buffer, whose input is returned
 proc scan_en_build {block sinks limit master prefix keep} {
   set level 0
   while {1} {

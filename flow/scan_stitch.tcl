@@ -181,7 +181,7 @@ foreach {clock count} $chain_plan {
     lappend sizes [expr {$total / $count + ($k < $total % $count ? 1 : 0)}]
   }
 
-  # regions: columns by x, then rows by y, shaped like the cloud of flops
+  # regions in columns by x and rows by y, shaped like the cloud of flops
   set xs [lmap flop $flops {lindex $flop 1}]
   set ys [lmap flop $flops {lindex $flop 2}]
   set aspect [expr {max(1.0, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / max(1.0, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
@@ -295,7 +295,7 @@ foreach chain [lsort -integer -index 0 $chains] {
     set wire [expr {$wire + abs([lindex $port 0] - [lindex $previous 1]) + abs([lindex $port 1] - [lindex $previous 2])}]
   }
 
-  # the RTL ties scan_out low; that driver goes
+  # the RTL ties scan_out low, and that driver goes
   set old_net [$scan_out getNet]
   if {$old_net ne "NULL"} {
     $scan_out disconnect

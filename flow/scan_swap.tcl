@@ -122,7 +122,7 @@ foreach inst [$block getInsts] {
   lappend swapped [list $inst $edge $output $drive $vt]
 }
 
-# swap, keeping the function: SDF cells have QN only, so a Q flop gets an inverter on D
+# SDF cells have QN only, so a Q flop keeps its function with an inverter on D
 set count 0
 foreach item $swapped {
   lassign $item inst edge output drive vt
@@ -183,8 +183,8 @@ foreach item $swapped {
   incr count
 }
 
-# clock gates that synthesis inferred have their test enable tied off; every
-# gate must pass the clock in shift
+# clock gates that synthesis inferred have their test enable tied off, and
+# every gate must pass the clock in shift
 set gates 0
 set clock_gates {}
 foreach inst [$block getInsts] {

@@ -288,7 +288,7 @@ def check_channels(design, masters):
                     overlap(box[1], box[3], boxes[other][1], boxes[other][3]) > 1e-6:
                 problems.append(f"{name} overlaps {other}")
 
-        # nearest facing edge on each side: another macro or the core
+        # nearest facing macro or core edge on each side
         gaps = {"west": box[0] - core[0], "east": core[2] - box[2], "south": box[1] - core[1], "north": core[3] - box[3]}
         for other in names:
             if other == name:
@@ -686,7 +686,7 @@ def check_scan(design, masters, rtl_dir, chain_list):
     results.append(("full scan", not problems,
                     shortened(problems) or [f"{len(in_chain)} flops in chains, every flop outside the synchronizers"]))
 
-    # scan enable: every SE reached from the port, in a tree
+    # every SE below scan_en, in a tree
     problems = []
     net = netlist.port_net.get("scan_en")
     reached = {}
