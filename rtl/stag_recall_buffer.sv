@@ -277,7 +277,10 @@ module stag_recall_buffer (
     end
   end
 
-  assign busy = rcl_ready
+  // a waiting answer keeps the clock running, because ready may rise at the
+  // next edge and the unit gate opens a cycle after its enable
+  assign busy = rcl_valid
+              | rcl_ready
               | stage1_valid
               | stage2_valid
               | (stored != 7'd0)
