@@ -30,6 +30,7 @@ module stag_cfg_port (
   state_t      state_next;
   logic        cfg_live;
   logic        armed;
+  logic        live_before;
   logic        req_flag;
   logic        req_flag_next;
   logic        cfg_ack_next;
@@ -67,6 +68,8 @@ module stag_cfg_port (
     .sync_out({ack_seen, clk_up_seen})
   );
 
+  // a request held high from the start of a register port reset is not taken
+  // again, but one raised during or after the reset is
   assign start = (state == IDLE) & cfg_live & armed & cfg_req & ~ack_seen;
   assign answer = (state == REQ) & cfg_live & ack_seen & clk_up_seen;
 
@@ -126,7 +129,8 @@ module stag_cfg_port (
   always_ff @(posedge clk_cfg) begin
     state <= state_next;
     req_flag <= req_flag_next;
-    armed <= cfg_live & (armed | ~cfg_req);
+    live_before <= cfg_live;
+    armed <= ~cfg_req | (armed & ~(live_before & ~cfg_live));
   end
 
   always_ff @(posedge clk_cfg) begin
