@@ -28,6 +28,7 @@ module stag_cfg_port (
 
   state_t      state;
   state_t      state_next;
+  logic        cfg_up;
   logic        cfg_live;
   logic        armed;
   logic        live_before;
@@ -50,13 +51,22 @@ module stag_cfg_port (
 
   // clk_cfg side
 
-  // the port takes its reset through two more flops. a reset that asserts
-  // close to an edge could otherwise load part of the held fields
+  // the port takes its reset through three more flops. a reset that asserts
+  // close to an edge could otherwise load part of the held fields. only
+  // cfg_ack follows the reset at once
+  always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
+    if (!rst_cfg_n) begin
+      cfg_up <= 1'b0;
+    end else begin
+      cfg_up <= 1'b1;
+    end
+  end
+
   stag_sync #(
     .WIDTH(1)
   ) u_cfg_live (
     .clk     (clk_cfg),
-    .async_in(rst_cfg_n),
+    .async_in(cfg_up),
     .sync_out(cfg_live)
   );
 
@@ -124,7 +134,7 @@ module stag_cfg_port (
   // cycles old, so the rise also needs the raw flag. this keeps an access that
   // the reset has wiped from being acknowledged. the state machine reads only
   // cfg_ack, a cycle later, and never the raw flag
-  assign cfg_ack_next = rst_cfg_n & cfg_live & (cfg_ack ? cfg_req : (answer & ack_flag));
+  assign cfg_ack_next = cfg_live & (cfg_ack ? cfg_req : (answer & ack_flag));
 
   always_ff @(posedge clk_cfg) begin
     state <= state_next;
@@ -141,8 +151,12 @@ module stag_cfg_port (
     end
   end
 
-  always_ff @(posedge clk_cfg) begin
-    cfg_ack <= cfg_ack_next;
+  always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
+    if (!rst_cfg_n) begin
+      cfg_ack <= 1'b0;
+    end else begin
+      cfg_ack <= cfg_ack_next;
+    end
   end
 
   always_ff @(posedge clk_cfg) begin
