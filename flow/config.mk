@@ -1,0 +1,56 @@
+LAYOUT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(LAYOUT_DIR)/..)
+
+export DESIGN_NAME = gully_stag
+export DESIGN_NICKNAME = gully_stag
+export PLATFORM = asap7
+export FLOW_VARIANT ?= base
+
+# sources
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/gully_stag.func.sdc
+
+# libraries: LVT gives the flip-flops, clock buffers, ties and fill
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+MACRO_NAMES = fakeram7_256x34 fakeram7_64x256 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# DFFHQx4 has no scan twin; the platform resets this list, so it is overridden
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# wire values, every stage
+export LAYER_PARASITICS_FILE = $(LAYOUT_DIR)/layer_rc.tcl
+
+# floorplan: outline from the synthesized area, written by floorplan.py
+export OUTLINE_FILE ?= $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/outline.mk
+-include $(OUTLINE_FILE)
+export FOOTPRINT_TCL = $(LAYOUT_DIR)/pin_place.tcl
+export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/macro_place.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(LAYOUT_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/post_floorplan.tcl
+export POST_PDN_TCL = $(LAYOUT_DIR)/bumps.tcl
+
+# placement
+export PLACE_DENSITY = 0.68
+# port buffers in LVT, as the SLVT that repair would pick leaks and is rationed
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx3_ASAP7_75t_L
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/post_global_place.tcl
+
+# routing layers; M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# repair and hold
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+export SKIP_REPORT_METRICS ?= 0

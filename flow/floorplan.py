@@ -1,0 +1,174 @@
+#!/usr/bin/env python3
+"""Derive the outline of gully_stag from its synthesized netlist."""
+
+import argparse
+import json
+import math
+import re
+import sys
+
+UTILIZATION = 0.54
+ASPECT = 2.0 / 3.0
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
+# rows (0.27 um) and M4 tracks (0.048 um) meet every 2.16 um, so macros flush
+# with the top and bottom core edges keep their pins on track
+HEIGHT_STEP = 2.16
+MARGIN = 2.16
+TAP_DISTANCE = 25.0
+
+# arrangement of the macros, in um
+TAG_WIDTH = 8.93
+TAG_HEIGHT = 42.0
+DATA_WIDTH = 33.25
+DATA_HEIGHT = 46.8
+CHECK_WIDTH = 8.36
+CHECK_HEIGHT = 28.0
+CHANNEL = 15.012
+
+
+def read_sizes(lef_files):
+    sizes = {}
+    classes = {}
+    for path in lef_files:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                elif name and words[0] == "CLASS":
+                    classes[name] = words[1]
+                elif name and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+                elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                    name = None
+    return sizes, classes
+
+
+def count_instances(netlist, top):
+    modules = {}
+    current = None
+    header = re.compile(r"^\s*module\s+([\w$]+)")
+    instance = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+    with open(netlist) as text:
+        for line in text:
+            match = header.match(line)
+            if match:
+                current = modules.setdefault(match.group(1), {})
+                continue
+            match = instance.match(line)
+            if current is not None and match:
+                current[match.group(1)] = current.get(match.group(1), 0) + 1
+
+    def expand(module):
+        counts = {}
+        for master, count in modules[module].items():
+            if master in modules:
+                for leaf, number in expand(master).items():
+                    counts[leaf] = counts.get(leaf, 0) + number * count
+            else:
+                counts[master] = counts.get(master, 0) + count
+        return counts
+
+    return expand(top)
+
+
+def tap_area(width, height, tap_size):
+    rows = math.floor(height / ROW_HEIGHT)
+    per_row = math.floor(width / TAP_DISTANCE) + 3
+    return rows * per_row * tap_size[0] * tap_size[1]
+
+
+def snap(value, step):
+    return round(round(value / step) * step, 4)
+
+
+def arrangement_fits(width, height):
+    cluster_width = 4 * TAG_WIDTH + 2 * CHANNEL
+    cluster_height = 2 * TAG_HEIGHT
+    column_height = 2 * DATA_HEIGHT
+    gap = width - cluster_width - DATA_WIDTH
+    problems = []
+    if height < cluster_height + column_height and gap < CHANNEL:
+        problems.append(f"tag cluster and recall column leave {gap:.2f} um, less than a channel")
+    if height - cluster_height - CHECK_HEIGHT < CHANNEL:
+        problems.append("the check-bit macro meets the tag cluster")
+    return problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--top", default="gully_stag")
+    parser.add_argument("--tap", default="TAPCELL_ASAP7_75t_L")
+    parser.add_argument("--output", required=True, help="make include to write")
+    parser.add_argument("--record", required=True, help="JSON record to write")
+    arguments = parser.parse_args()
+
+    sizes, classes = read_sizes(arguments.lef)
+    counts = count_instances(arguments.netlist, arguments.top)
+    unknown = sorted(name for name in counts if name not in sizes)
+    if unknown:
+        sys.exit(f"floorplan.py: no LEF size for {', '.join(unknown[:5])}")
+
+    cell_area = 0.0
+    macro_area = 0.0
+    cells = 0
+    macros = 0
+    for name, count in counts.items():
+        area = sizes[name][0] * sizes[name][1] * count
+        if classes.get(name) == "BLOCK":
+            macro_area += area
+            macros += count
+        else:
+            cell_area += area
+            cells += count
+
+    # the taps depend on the outline, so the size is found by iteration
+    core_area = (cell_area + macro_area) / UTILIZATION
+    for _ in range(20):
+        width = math.sqrt(core_area * ASPECT)
+        height = width / ASPECT
+        core_area = (cell_area + macro_area + tap_area(width, height, sizes[arguments.tap])) / UTILIZATION
+
+    width = snap(math.sqrt(core_area * ASPECT), SITE_WIDTH)
+    height = snap(width / ASPECT, HEIGHT_STEP)
+    taps = tap_area(width, height, sizes[arguments.tap])
+    utilization = (cell_area + macro_area + taps) / (width * height)
+    problems = arrangement_fits(width, height)
+    if problems:
+        sys.exit("floorplan.py: the macro arrangement does not fit the outline: " + "; ".join(problems))
+
+    die_width = round(width + 2 * MARGIN, 4)
+    die_height = round(height + 2 * MARGIN, 4)
+    with open(arguments.output, "w") as include:
+        include.write(f"export DIE_AREA = 0 0 {die_width:.3f} {die_height:.3f}\n")
+        include.write(f"export CORE_AREA = {MARGIN:.3f} {MARGIN:.3f} "
+                      f"{MARGIN + width:.3f} {MARGIN + height:.3f}\n")
+
+    record = {
+        "standard_cells": cells,
+        "standard_cell_area_um2": round(cell_area, 1),
+        "macros": macros,
+        "macro_area_um2": round(macro_area, 1),
+        "tap_area_um2": round(taps, 1),
+        "core_width_um": width,
+        "core_height_um": height,
+        "die_width_um": die_width,
+        "die_height_um": die_height,
+        "utilization": round(utilization, 4),
+    }
+    with open(arguments.record, "w") as output:
+        json.dump(record, output, indent=2)
+        output.write("\n")
+    print(f"core {width:.3f} x {height:.3f} um, die {die_width:.3f} x {die_height:.3f} um, "
+          f"{cells} cells of {cell_area:.0f} um2, {macros} macros of {macro_area:.0f} um2, "
+          f"utilization {100 * utilization:.1f}%")
+
+
+if __name__ == "__main__":
+    main()
