@@ -1,0 +1,104 @@
+PROJECT_ROOT ?= $(abspath .)
+FLOW_CONFIG := $(PROJECT_ROOT)/flow/config.mk
+FLOW_WORK ?= $(PROJECT_ROOT)/build/flow
+FLOW_VARIANT ?= base
+FLOW_THREADS ?= 8
+GATESYN ?= $(shell command -v gatesyn)
+LAYPNR ?= $(shell command -v laypnr)
+OPENROAD ?= $(shell command -v openroad)
+FLOW_PYTHON ?= python3
+
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/gully_stag/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/gully_stag/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/gully_stag/$(FLOW_VARIANT)
+FLOW_OBJECTS = $(FLOW_WORK)/objects/asap7/gully_stag/$(FLOW_VARIANT)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(LAYPNR) \
+  $(if $(FLOW_VERILOG),VERILOG_FILES="$(FLOW_VERILOG)")
+
+# synthesis is not the flow's yosys step, so make must not try to remake it
+ORFS_AFTER_SYNTHESIS = $(ORFS) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+orfs_value = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+
+# gatesyn settings: slow corner, LVT and SLVT, LVT flip-flops and clock gates
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* *DFF*_SL ICG*_SL DHL* DLL*
+SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_L
+SYNTH_CLOCK_GATE_MIN_BITS = 4
+SYNTH_EFFORT ?= medium
+
+FLOW_SOURCES = $(or $(FLOW_VERILOG),$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+
+.PHONY: flow-synth flow-outline flow-floorplan flow-place flow-place-check flow-place-def \
+  flow-place-report flow-place-image flow-clean flow-check-func flow-check-shift
+
+flow-synth: $(FLOW_RESULTS)/1_2_yosys.v
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_SOURCES) $(PROJECT_ROOT)/constraints/gully_stag.func.sdc \
+    $(PROJECT_ROOT)/tools/synth.tcl
+	mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
+	DESIGN_NAME=gully_stag RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) \
+	SYNTH_THREADS=$(FLOW_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" \
+	SYNTH_LEF_FILES="$(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
+	SYNTH_CLOCK_GATE_MIN_BITS=$(SYNTH_CLOCK_GATE_MIN_BITS) \
+	VERILOG_FILES="$(call orfs_value,VERILOG_FILES)" SDC_FILE=$(PROJECT_ROOT)/constraints/gully_stag.func.sdc \
+	$(GATESYN) $(PROJECT_ROOT)/tools/synth.tcl 2>&1 | tee $(FLOW_LOGS)/1_2_yosys.log
+	cp $(PROJECT_ROOT)/constraints/gully_stag.func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+
+flow-outline: $(FLOW_OBJECTS)/outline.mk
+
+$(FLOW_OBJECTS)/outline.mk: $(FLOW_RESULTS)/1_2_yosys.v $(PROJECT_ROOT)/flow/floorplan.py
+	mkdir -p $(FLOW_OBJECTS)
+	$(FLOW_PYTHON) $(PROJECT_ROOT)/flow/floorplan.py --netlist $< \
+	  --lef $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS) \
+	  --output $@ --record $(FLOW_REPORTS)/outline.json
+
+flow-floorplan: flow-outline
+	$(ORFS_AFTER_SYNTHESIS) floorplan
+
+flow-place: flow-outline
+	$(ORFS_AFTER_SYNTHESIS) place
+
+# the placed design against the constraints of each mode: unmatched queries,
+# unused exceptions, unconstrained endpoints, placement, macros and supplies
+FLOW_CHECK_STAGE ?= 3_place
+
+flow-place-check: flow-place
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-check-func flow-check-shift
+
+flow-check-func flow-check-shift: flow-check-%:
+	rm -f $(FLOW_REPORTS)/check_$(FLOW_CHECK_STAGE).txt
+	$(ORFS_AFTER_SYNTHESIS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/check_place.tcl \
+	  RUN_LOG_NAME_STEM=check_$(FLOW_CHECK_STAGE)_$* CHECK_STAGE=$(FLOW_CHECK_STAGE) \
+	  CHECK_SDC=$(PROJECT_ROOT)/constraints/gully_stag.$*.sdc
+	test -f $(FLOW_REPORTS)/check_$(FLOW_CHECK_STAGE).txt
+	! grep -q . $(FLOW_REPORTS)/check_$(FLOW_CHECK_STAGE).txt
+
+# figures of the placed design in functional mode: area, threshold mix,
+# slack, worst paths and the congestion of a trial global route
+flow-place-report: flow-place
+	$(ORFS_AFTER_SYNTHESIS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report_place.tcl \
+	  RUN_LOG_NAME_STEM=report_$(FLOW_CHECK_STAGE) REPORT_STAGE=$(FLOW_CHECK_STAGE) \
+	  REPORT_SDC=$(PROJECT_ROOT)/constraints/gully_stag.func.sdc \
+	  REPORT_HOOK=$(PROJECT_ROOT)/tools/report_failing.tcl
+
+# DEF and netlist of the placed design, for sign-off's early check, pictures
+# and equivalence
+flow-place-def: flow-place
+	$(ORFS_AFTER_SYNTHESIS) $(FLOW_CHECK_STAGE).odb.def $(FLOW_CHECK_STAGE).odb.v
+
+# the router draws no picture, so openroad reads the DEF
+IMAGE_RESOLUTION ?= 0.1
+flow-place-image: flow-place-def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(call orfs_value,PLATFORM_DIR) \
+	SC_LEF="$(call orfs_value,SC_LEF)" ADDITIONAL_LEFS="$(call orfs_value,ADDITIONAL_LEFS)" \
+	IMAGE_DEF=$(FLOW_RESULTS)/$(FLOW_CHECK_STAGE).odb.def IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
+	IMAGE_FILE=$(FLOW_REPORTS)/$(FLOW_CHECK_STAGE).png \
+	$(OPENROAD) -exit $(PROJECT_ROOT)/flow/layout_image.tcl
+
+flow-clean:
+	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS) $(FLOW_OBJECTS)
