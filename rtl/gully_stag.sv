@@ -327,14 +327,13 @@ module gully_stag
 
   // tag arrays
   logic        lookup_cycle;
-  logic [7:0]  lookup_set;
+  logic [43:6] lookup_line;
   logic        write_cycle;
   logic        sweep_cycle;
   logic [7:0]  sweep_set;
   logic        snoop_grant;
   logic        victim_grant;
   logic        read_valid;
-  logic [43:6] read_line;
   logic        read_victim;
   logic [3:0]  read_index;
   logic        result_valid;
@@ -357,14 +356,13 @@ module gully_stag
     .victim_index (victim_head_index),
     .write_pending(write_pending_i | write_pending_d),
     .lookup_cycle (lookup_cycle),
-    .lookup_set   (lookup_set),
+    .lookup_line  (lookup_line),
     .write_cycle  (write_cycle),
     .sweep_cycle  (sweep_cycle),
     .sweep_set    (sweep_set),
     .snoop_grant  (snoop_grant),
     .victim_grant (victim_grant),
     .read_valid   (read_valid),
-    .read_line    (read_line),
     .read_victim  (read_victim),
     .read_index   (read_index),
     .result_valid (result_valid),
@@ -417,12 +415,11 @@ module gully_stag
     .rst_n               (core_rst_n),
     .scan_en             (scan_en),
     .lookup_cycle        (lookup_cycle),
-    .lookup_set          (lookup_set),
+    .lookup_line         (lookup_line),
     .write_cycle         (write_cycle),
     .sweep_cycle         (sweep_cycle),
     .sweep_set           (sweep_set),
     .read_valid          (read_valid),
-    .read_line           (read_line),
     .fill_accept         (fill_accept_i),
     .fill_valid          (fill_valid_i),
     .fill_addr           (fill_addr_i),
@@ -458,12 +455,11 @@ module gully_stag
     .rst_n               (core_rst_n),
     .scan_en             (scan_en),
     .lookup_cycle        (lookup_cycle),
-    .lookup_set          (lookup_set),
+    .lookup_line         (lookup_line),
     .write_cycle         (write_cycle),
     .sweep_cycle         (sweep_cycle),
     .sweep_set           (sweep_set),
     .read_valid          (read_valid),
-    .read_line           (read_line),
     .fill_accept         (fill_accept_d),
     .fill_valid          (fill_valid_d),
     .fill_addr           (fill_addr_d),

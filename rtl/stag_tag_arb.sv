@@ -10,7 +10,7 @@ module stag_tag_arb (
   input  logic        write_pending,
 
   output logic        lookup_cycle,
-  output logic [7:0]  lookup_set,
+  output logic [43:6] lookup_line,
   output logic        write_cycle,
   output logic        sweep_cycle,
   output logic [7:0]  sweep_set,
@@ -18,7 +18,6 @@ module stag_tag_arb (
   output logic        victim_grant,
 
   output logic        read_valid,
-  output logic [43:6] read_line,
   output logic        read_victim,
   output logic [3:0]  read_index,
 
@@ -33,21 +32,20 @@ module stag_tag_arb (
   logic        lookup_wanted;
   logic        last_was_write;
   logic        prefer_victim;
-  logic [43:6] lookup_line;
+  logic        sweep_run;
 
   // slot choice
   // a waiting lookup and waiting writes take turns, so neither waits more
   // than one cycle for the other
   assign lookup_wanted = snoop_valid | victim_valid;
-  assign sweep_cycle = rst_n & sweep_active;
-  assign lookup_cycle = rst_n & ~sweep_active & lookup_wanted & (~write_pending | last_was_write);
-  assign write_cycle = rst_n & ~sweep_active & write_pending & (~lookup_wanted | ~last_was_write);
+  assign sweep_cycle = sweep_run;
+  assign lookup_cycle = ~sweep_active & lookup_wanted & (~write_pending | last_was_write);
+  assign write_cycle = ~sweep_active & write_pending & (~lookup_wanted | ~last_was_write);
 
   assign victim_grant = lookup_cycle & victim_valid & (~snoop_valid | prefer_victim);
   assign snoop_grant = lookup_cycle & snoop_valid & ~victim_grant;
 
   assign lookup_line = victim_grant ? victim_line : snoop_line;
-  assign lookup_set = lookup_line[13:6];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -69,15 +67,22 @@ module stag_tag_arb (
   end
 
   // sweep after reset
+  // the sweep starts one edge after the release, so the arrays see no
+  // access while the reset is asserted and the reset net stays off the
+  // macro enables
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweep_active <= 1'b1;
+      sweep_run <= 1'b0;
       sweep_set <= 8'd0;
-    end else if (sweep_cycle) begin
+    end else if (sweep_run) begin
       sweep_set <= sweep_set + 8'd1;
       if (sweep_set == 8'd255) begin
         sweep_active <= 1'b0;
+        sweep_run <= 1'b0;
       end
+    end else if (sweep_active) begin
+      sweep_run <= 1'b1;
     end
   end
 
@@ -94,7 +99,6 @@ module stag_tag_arb (
 
   always_ff @(posedge clk) begin
     if (lookup_cycle) begin
-      read_line <= lookup_line;
       read_victim <= victim_grant;
       read_index <= victim_index;
     end

@@ -6,12 +6,11 @@ module stag_tag_side
   input  logic        scan_en,
 
   input  logic        lookup_cycle,
-  input  logic [7:0]  lookup_set,
+  input  logic [43:6] lookup_line,
   input  logic        write_cycle,
   input  logic        sweep_cycle,
   input  logic [7:0]  sweep_set,
   input  logic        read_valid,
-  input  logic [43:6] read_line,
 
   input  logic        fill_accept,
   input  logic        fill_valid,
@@ -57,8 +56,17 @@ module stag_tag_side
     return older_slot * POOL_SLOTS - older_slot * (older_slot + 1) / 2 + younger_slot - older_slot - 1;
   endfunction
 
+  // each side keeps its own copy of the lookup line, to halve the load on
+  // the bypass and compare inputs
+  logic [43:6] read_line;
   logic [29:0] read_tag;
   logic [7:0]  read_set;
+
+  always_ff @(posedge clk) begin
+    if (lookup_cycle) begin
+      read_line <= lookup_line;
+    end
+  end
 
   assign read_tag = read_line[43:14];
   assign read_set = read_line[13:6];
@@ -353,7 +361,7 @@ module stag_tag_side
     for (int w = 0; w < WAYS; w++) begin
       sram_enable[w] = sweep_cycle | lookup_cycle | (write_cycle & write_valid[w]);
       if (lookup_cycle) begin
-        sram_addr[w] = lookup_set;
+        sram_addr[w] = lookup_line[13:6];
       end else if (sweep_cycle) begin
         sram_addr[w] = sweep_set;
       end else begin
