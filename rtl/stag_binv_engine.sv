@@ -224,18 +224,27 @@ module stag_binv_engine
   logic        inv_recall_q [SIDES];
   logic        inv_write_q [SIDES];
   logic        inv_drop_q [SIDES];
-  logic [3:0]  rotate_q [SIDES];
+  logic [VICTIMS-1:0] rotate_q [SIDES];
   logic [1:0]  credit_q [SIDES];
 
-  logic        fire [SIDES];
-  logic        drop_now [SIDES];
-  logic        write_now [SIDES];
-  logic        pick_found [SIDES];
-  logic [3:0]  pick_index [SIDES];
-  logic [1:0]  pick_way [SIDES];
-  logic        pick_write [SIDES];
-  logic        pick_recall [SIDES];
-  logic        load [SIDES];
+  logic               fire [SIDES];
+  logic               drop_now [SIDES];
+  logic               write_now [SIDES];
+  logic [VICTIMS-1:0] candidate [SIDES];
+  logic [VICTIMS-1:0] pick [SIDES];
+  logic [1:0]         first_way [VICTIMS][SIDES];
+  logic               pick_found [SIDES];
+  logic [3:0]         pick_index [SIDES];
+  logic [1:0]         pick_way [SIDES];
+  logic               pick_write [SIDES];
+  logic               pick_recall [SIDES];
+  logic [43:6]        pick_line [SIDES];
+  logic               pick_drop [SIDES];
+  logic               load [SIDES];
+
+  function automatic logic [VICTIMS-1:0] lowest_one(logic [VICTIMS-1:0] bits);
+    return bits & (~bits + VICTIMS'(1));
+  endfunction
 
   always_comb begin
     for (int s = 0; s < SIDES; s++) begin
@@ -245,24 +254,34 @@ module stag_binv_engine
                                 inv_addr_q[s][13:6], inv_way_q[s]);
       write_now[s] = fire[s] & inv_write_q[s] & ~drop_now[s];
 
-      // rotating priority from rotate_q
-      pick_found[s] = 1'b0;
-      pick_index[s] = '0;
-      for (int k = 0; k < VICTIMS; k++) begin
-        if (!pick_found[s] && open_q[4'(rotate_q[s] + 4'(k))] && pending_q[4'(rotate_q[s] + 4'(k))][s] != 4'd0) begin
-          pick_found[s] = 1'b1;
-          pick_index[s] = 4'(rotate_q[s] + 4'(k));
-        end
+      // rotating priority: entries above the last one chosen come first
+      for (int v = 0; v < VICTIMS; v++) begin
+        candidate[s][v] = open_q[v] & (pending_q[v][s] != 4'd0);
+        first_way[v][s] = pending_q[v][s][0] ? 2'd0 : pending_q[v][s][1] ? 2'd1 : pending_q[v][s][2] ? 2'd2 : 2'd3;
       end
+      if ((candidate[s] & rotate_q[s]) != '0) begin
+        pick[s] = lowest_one(candidate[s] & rotate_q[s]);
+      end else begin
+        pick[s] = lowest_one(candidate[s]);
+      end
+      pick_found[s] = candidate[s] != '0;
 
+      pick_index[s] = '0;
       pick_way[s] = '0;
-      for (int w = WAYS - 1; w >= 0; w--) begin
-        if (pending_q[pick_index[s]][s][w]) begin
-          pick_way[s] = 2'(w);
+      pick_write[s] = 1'b0;
+      pick_recall[s] = 1'b0;
+      pick_line[s] = '0;
+      pick_drop[s] = 1'b0;
+      for (int v = 0; v < VICTIMS; v++) begin
+        if (pick[s][v]) begin
+          pick_index[s] = pick_index[s] | 4'(v);
+          pick_way[s] = pick_way[s] | first_way[v][s];
+          pick_write[s] = pick_write[s] | writes_q[v][s][first_way[v][s]];
+          pick_recall[s] = pick_recall[s] | ((s == 1) & recall_way_q[v][first_way[v][s]]);
+          pick_line[s] = pick_line[s] | line_q[v];
+          pick_drop[s] = pick_drop[s] | drop_q[v][s][first_way[v][s]];
         end
       end
-      pick_write[s] = writes_q[pick_index[s]][s][pick_way[s]];
-      pick_recall[s] = (s == 1) & recall_way_q[pick_index[s]][pick_way[s]];
 
       // a write to the shadow needs one of the side's two pool slots
       load[s] = pick_found[s] & (~inv_valid_q[s] | fire[s]) & (~pick_write[s] | (credit_q[s] != 2'd0));
@@ -284,7 +303,7 @@ module stag_binv_engine
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int s = 0; s < SIDES; s++) begin
-        rotate_q[s] <= '0;
+        rotate_q[s] <= '1;
         credit_q[s] <= 2'(VICTIM_SLOTS);
       end
     end else begin
@@ -294,7 +313,7 @@ module stag_binv_engine
                      + credit_return[s]
                      + {1'b0, fire[s] & inv_write_q[s] & drop_now[s]};
         if (load[s]) begin
-          rotate_q[s] <= pick_index[s] + 4'd1;
+          rotate_q[s] <= ~((pick[s] << 1) - VICTIMS'(1));
         end
       end
     end
@@ -305,12 +324,12 @@ module stag_binv_engine
       if (load[s]) begin
         inv_index_q[s] <= pick_index[s];
         inv_way_q[s] <= pick_way[s];
-        inv_addr_q[s] <= line_q[pick_index[s]];
+        inv_addr_q[s] <= pick_line[s];
         inv_recall_q[s] <= pick_recall[s];
         inv_write_q[s] <= pick_write[s];
-        inv_drop_q[s] <= drop_q[pick_index[s]][s][pick_way[s]]
+        inv_drop_q[s] <= pick_drop[s]
                        | commit_hits(fill_commit[s], fill_set[s], fill_way[s], evict_commit[s], evict_set[s], evict_way[s],
-                                     line_q[pick_index[s]][13:6], pick_way[s]);
+                                     pick_line[s][13:6], pick_way[s]);
       end else if (inv_valid_q[s]) begin
         inv_drop_q[s] <= drop_now[s];
       end
@@ -415,24 +434,34 @@ module stag_binv_engine
 
   // drop masks follow the commits from the edge after the read on
   always_ff @(posedge clk) begin
-    for (int v = 0; v < VICTIMS; v++) begin
-      if (accept && free_index == 4'(v)) begin
+    if (!rst_n) begin
+      for (int v = 0; v < VICTIMS; v++) begin
         tracking_q[v] <= 1'b0;
+      end
+    end else begin
+      for (int v = 0; v < VICTIMS; v++) begin
+        if (close && close_index == 4'(v)) begin
+          tracking_q[v] <= 1'b0;
+        end else if (read_valid && read_victim && read_index == 4'(v)) begin
+          tracking_q[v] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < VICTIMS; v++) begin
+      if (read_valid && read_victim && read_index == 4'(v)) begin
         for (int s = 0; s < SIDES; s++) begin
           drop_q[v][s] <= '0;
         end
-      end else begin
-        if (read_valid && read_victim && read_index == 4'(v)) begin
-          tracking_q[v] <= 1'b1;
-        end
-        if (tracking_q[v]) begin
-          for (int s = 0; s < SIDES; s++) begin
-            if (fill_commit[s] && fill_set[s] == line_q[v][13:6]) begin
-              drop_q[v][s][fill_way[s]] <= 1'b1;
-            end
-            if (evict_commit[s] && evict_set[s] == line_q[v][13:6]) begin
-              drop_q[v][s][evict_way[s]] <= 1'b1;
-            end
+      end else if (tracking_q[v]) begin
+        for (int s = 0; s < SIDES; s++) begin
+          if (fill_commit[s] && fill_set[s] == line_q[v][13:6]) begin
+            drop_q[v][s][fill_way[s]] <= 1'b1;
+          end
+          if (evict_commit[s] && evict_set[s] == line_q[v][13:6]) begin
+            drop_q[v][s][evict_way[s]] <= 1'b1;
           end
         end
       end
@@ -440,47 +469,70 @@ module stag_binv_engine
   end
 
   // lookup result and invalidations sent
+  // an entry is cleared when it completes, so an acceptance only writes the
+  // line and ID and the port valid stays off the wide table enables
   always_ff @(posedge clk) begin
-    for (int v = 0; v < VICTIMS; v++) begin
-      if (accept && free_index == 4'(v)) begin
+    if (!rst_n) begin
+      for (int v = 0; v < VICTIMS; v++) begin
         looked_q[v] <= 1'b0;
         recall_q[v] <= 1'b0;
         for (int s = 0; s < SIDES; s++) begin
           pending_q[v][s] <= '0;
         end
-      end else if (result_valid && result_victim && result_index == 4'(v)) begin
-        looked_q[v] <= 1'b1;
-        recall_q[v] <= |(hit_d & dirty_d) | |error_d;
-        for (int s = 0; s < SIDES; s++) begin
-          pending_q[v][s] <= hit[s] | error[s];
-          writes_q[v][s] <= hit[s] & ~error[s];
-        end
-        recall_way_q[v] <= (hit_d & dirty_d) | error_d;
-      end else begin
-        for (int s = 0; s < SIDES; s++) begin
-          if (load[s] && pick_index[s] == 4'(v)) begin
-            pending_q[v][s][pick_way[s]] <= 1'b0;
+      end
+    end else begin
+      for (int v = 0; v < VICTIMS; v++) begin
+        if (close && close_index == 4'(v)) begin
+          looked_q[v] <= 1'b0;
+          recall_q[v] <= 1'b0;
+        end else if (result_valid && result_victim && result_index == 4'(v)) begin
+          looked_q[v] <= 1'b1;
+          recall_q[v] <= |(hit_d & dirty_d) | |error_d;
+          for (int s = 0; s < SIDES; s++) begin
+            pending_q[v][s] <= hit[s] | error[s];
+          end
+        end else begin
+          for (int s = 0; s < SIDES; s++) begin
+            if (load[s] && pick[s][v]) begin
+              pending_q[v][s][pick_way[s]] <= 1'b0;
+            end
           end
         end
       end
     end
   end
 
-  // recall answers and lines sent to L2
   always_ff @(posedge clk) begin
     for (int v = 0; v < VICTIMS; v++) begin
-      if (accept && free_index == 4'(v)) begin
+      if (result_valid && result_victim && result_index == 4'(v)) begin
+        for (int s = 0; s < SIDES; s++) begin
+          writes_q[v][s] <= hit[s] & ~error[s];
+        end
+        recall_way_q[v] <= (hit_d & dirty_d) | error_d;
+      end
+    end
+  end
+
+  // recall answers and lines sent to L2; a recall is counted when its
+  // invalidation is taken
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int v = 0; v < VICTIMS; v++) begin
         recall_count_q[v] <= '0;
         data_count_q[v] <= '0;
         dirty_q[v] <= 1'b0;
-      end else begin
+      end
+    end else begin
+      for (int v = 0; v < VICTIMS; v++) begin
         recall_count_q[v] <= recall_count_q[v]
-                           + {2'd0, load[1] & pick_recall[1] & (pick_index[1] == 4'(v))}
+                           + {2'd0, fire[1] & inv_recall_q[1] & (inv_index_q[1] == 4'(v))}
                            - {2'd0, answer_valid & (answer_tag == 4'(v))};
         data_count_q[v] <= data_count_q[v]
                          + {2'd0, answer_valid & answer_dirty & (answer_tag == 4'(v))}
                          - {2'd0, sent_valid & (sent_tag == 4'(v))};
-        if (answer_valid && answer_dirty && answer_tag == 4'(v)) begin
+        if (close && close_index == 4'(v)) begin
+          dirty_q[v] <= 1'b0;
+        end else if (answer_valid && answer_dirty && answer_tag == 4'(v)) begin
           dirty_q[v] <= 1'b1;
         end
       end
