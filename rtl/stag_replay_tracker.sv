@@ -241,26 +241,55 @@ module stag_replay_tracker
     end
   end
 
-  // allocation, side i from the bottom and side d from the top
+  // allocation, side i from the lowest free entry and side d from the
+  // highest; both are chosen a cycle ahead to keep the search off the entry
+  // enables, and the room rule leaves two free entries whenever both sides
+  // allocate
   logic [ENTRIES-1:0] alloc [SIDES];
   logic               found [SIDES];
+  logic [ENTRIES-1:0] free_low;
+  logic [ENTRIES-1:0] free_high;
+  logic [ENTRIES-1:0] valid_next;
+  logic [ENTRIES-1:0] free_next;
+  logic [ENTRIES-1:0] free_low_next;
+  logic [ENTRIES-1:0] free_high_next;
+  logic [ENTRIES-1:0] freed;
+
+  assign found[0] = miss_in_valid[0];
+  assign found[1] = miss_in_valid[1];
+  assign alloc[0] = miss_in_valid[0] ? free_low : '0;
+  assign alloc[1] = miss_in_valid[1] ? free_high : '0;
 
   always_comb begin
-    alloc[0] = '0;
-    alloc[1] = '0;
-    found[0] = 1'b0;
-    found[1] = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (miss_in_valid[0] && !found[0] && !entry_valid[e]) begin
-        alloc[0][e] = 1'b1;
-        found[0] = 1'b1;
+      valid_next[e] = alloc[0][e] | alloc[1][e] | (entry_valid[e] & ~freed[e]);
+    end
+    free_next = ~valid_next;
+
+    free_low_next = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (free_next[e]) begin
+        free_low_next = '0;
+        free_low_next[e] = 1'b1;
       end
     end
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (miss_in_valid[1] && !found[1] && !entry_valid[e] && !alloc[0][e]) begin
-        alloc[1][e] = 1'b1;
-        found[1] = 1'b1;
+
+    free_high_next = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (free_next[e]) begin
+        free_high_next = '0;
+        free_high_next[e] = 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_low <= ENTRIES'(1);
+      free_high <= {1'b1, {(ENTRIES - 1){1'b0}}};
+    end else begin
+      free_low <= free_low_next;
+      free_high <= free_high_next;
     end
   end
 
@@ -311,7 +340,6 @@ module stag_replay_tracker
   end
 
   // entry update
-  logic [ENTRIES-1:0] freed;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -329,11 +357,7 @@ module stag_replay_tracker
       end
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if (alloc[0][e] || alloc[1][e]) begin
-          entry_valid[e] <= 1'b1;
-        end else if (freed[e]) begin
-          entry_valid[e] <= 1'b0;
-        end
+        entry_valid[e] <= valid_next[e];
       end
     end
   end
