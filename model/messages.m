@@ -1,4 +1,4 @@
--- VARIANT 0 is the design. Other values put back one rule of the first plan
+-- VARIANT 0 is the design. Other values restore a rule that was found wrong,
 -- or drop one ordering rule of the environment, so that the run shows the
 -- counterexample:
 --   1 snoop ignores the victim table

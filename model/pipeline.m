@@ -1,4 +1,4 @@
--- VARIANT 0 is the design. Other values put back one rule of the first plan
+-- VARIANT 0 is the design. Other values restore a rule that was found wrong,
 -- so that the run shows the counterexample:
 --   1 snoop ignores the victim table
 --   2 victim lookup reads the arrays without the write-queue bypass

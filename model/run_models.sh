@@ -1,8 +1,8 @@
 #!/bin/sh
 # Usage: model/run_models.sh [--variants]
 # Without arguments the design is checked and any error or time-out fails.
-# With --variants each rule of the first plan is put back and the run fails
-# unless the model finds its counterexample.
+# With --variants each rule that was found wrong is restored in turn, and
+# the run fails unless the model finds its counterexample.
 
 set -u
 
