@@ -185,9 +185,14 @@ Each accepted miss is tracked until a fill with the same side and ID is
 committed without cancellation. The tracker holds ``REPLAY_ENTRIES`` misses
 across both sides (32 in this design). ``l1_s_miss_ready`` is low while the
 tracker cannot take another miss. Every fill must answer a tracked miss of its
-side. A miss ID is not reused until its fill is committed uncancelled.
+side. A miss ID is not reused until its fill is committed uncancelled. The L1
+must not send a miss to L2 before its copy has been accepted here, and L2 may
+answer a miss of a line that it has offered as a victim only after that victim
+has been accepted, because otherwise a victim could open and complete unseen
+between the two.
 
-A victim is open from the edge that accepts it until the edge that launches
+A victim is open from the edge that accepts it up to, but not including, the
+edge that launches
 its ``l2_vic_done_valid``. A tracked miss is marked for replay when a victim
 of the same line is open at any edge from the miss's acceptance up to and
 including the acceptance of its fill. This includes a victim accepted at the
@@ -198,9 +203,12 @@ cycle after edge F+1 (it is launched at edge F+1), and the L1 must drop the
 fill and leave the way unchanged. ``l1_s_fill_cancel`` is low in every other
 cycle. A cancelled fill changes no shadow entry.
 
-A cancelled miss is sent on ``l2_replay`` once no victim of its line is open,
-and never earlier than one cycle after the ``l2_vic_done_valid`` of the last
-such victim, so L2 receives the recalled data before the replayed miss. The
+A cancelled miss is raised on ``l2_replay`` once no victim of its line is
+open, and never earlier than one cycle after the ``l2_vic_done_valid`` of the
+last such victim, so L2 receives the recalled data before the replayed miss.
+Once raised, ``l2_replay_valid`` is held until accepted. A victim of the same
+line accepted while the replay waits for ``l2_replay_ready`` leaves the miss
+marked, so its next fill is cancelled and replayed again after that victim. The
 entry stays tracked after the replay, is unmarked, and waits for the new fill,
 which is checked in the same way. Replays of different misses may come in any
 order.
@@ -210,7 +218,9 @@ Evictions
 
 An eviction (set, way) makes the entry invalid when committed. It may be
 accepted in any cycle, including one in which a fill of the same set and way
-is accepted, in which case the eviction is committed first.
+is accepted, in which case the eviction is committed first. The L1 must send
+the eviction of a set and way no later than a fill into that way, or the
+eviction would erase the new entry.
 
 Victims
 -------
@@ -237,10 +247,13 @@ answered exactly once on ``l1_d_rcl`` with the same tag: with
 with ``l1_d_rcl_dirty`` = 0 otherwise. Invalidations without recall get no
 answer.
 
-A valid hit's shadow entry is written invalid when its invalidation is sent,
-unless a fill or eviction of the same side, set and way has been committed
-since the victim's lookup. In that case the way already holds another line and
-the victim drops its write. A cancelled fill never causes a drop.
+A valid hit's shadow entry is written invalid at the edge that accepts its
+invalidation, unless a fill or eviction of the same side, set and way has been
+committed after the victim's lookup and before that edge. In that case the way
+already holds another line and the victim drops its write. A cancelled fill
+never causes a drop. A fill or eviction committed at the same edge as the
+invalidation's acceptance comes after the victim's write, so the L1's
+replacement survives.
 
 The victim completes when every invalidation is sent, every recall answered,
 and any modified line has been transferred on ``l2_rcl``.
@@ -285,6 +298,10 @@ recall line entering the buffer checks all eight words. A failure makes
 lookup's answer or of the line's acceptance. Which code word is shown when
 there is no error depends on the data. A fault in the checker itself also
 shows as 00 or 11 in normal traffic.
+
+A fill still waiting in a write queue is checked with its own parity bits,
+including an error injected through ``INJECT``, in place of the array's old
+word.
 
 Tag parity. Parity bit 0 is the even parity of tag bits 14 to 0. Parity bit 1
 is the even parity of tag bits 29 to 15 and the two state bits. The state is
