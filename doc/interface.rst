@@ -351,10 +351,14 @@ tracker, the recall buffer and the registers. After its release every shadow
 entry is written invalid, which takes 256 cycles (the sweep). ``rst_n`` is
 asserted together with the L1s' reset, so the L1s are empty when it ends.
 
-No port accepts a transfer while the logic behind it is in reset: every ready
-is low from the assertion of ``rst_n`` until the sweep has ended. All valid
-outputs are low in that time, and a snoop accepted before the reset gets no
-answer. A transfer offered on any ``clk`` side channel from the release of
+The logic behind each reset synchronizer resets synchronously, so it enters
+reset at the first edge of its clock after the reset is asserted. No port
+accepts a transfer while the logic behind it is in reset: every ready and
+every valid output is low from the first ``clk`` edge after ``rst_n`` is
+asserted until the sweep has ended. A transfer that meets that edge with ready
+still high is lost with the rest of the block's state, which is harmless
+because its sender is reset with the block. A snoop accepted before the reset
+gets no answer. A transfer offered on any ``clk`` side channel from the release of
 ``rst_n`` on is accepted within 300 cycles of the release.
 
 A reset of ``clk_cfg`` alone returns the register port to idle: ``cfg_ack``
