@@ -40,20 +40,20 @@ report_estimate > $reports/synth_estimate.txt
 report_checks -path_count 20 -digits 1 > $reports/synth_paths.txt
 write_netlist $results/1_2_yosys.v
 
-# threshold mix of the standard cells, counted from the netlist
-set netlist [open $results/1_2_yosys.v]
-set text [read $netlist]
-close $netlist
+# threshold mix of the standard cells, from the flat cell count
+set stat [open $reports/synth_stat.txt]
+set text [read $stat]
+close $stat
 set count [dict create L 0 SL 0 R 0]
 set flops 0
 set gates 0
-foreach {line cell vt} [regexp -all -inline -line {^\s*(\S+)_ASAP7_75t_(L|SL|R)\s} $text] {
-  dict incr count $vt
-  if {[regexp {^(DFF|SDF|ASYNC_DFF)} $cell]} {
-    incr flops
+foreach {line number cell vt} [regexp -all -inline -line {^\s*(\d+)\s+[\d.]+\s+(\S+)_ASAP7_75t_(L|SL|R)$} $text] {
+  dict incr count $vt $number
+  if {[regexp {^(DFF|SDF)} $cell]} {
+    incr flops $number
   }
   if {[regexp {^ICG} $cell]} {
-    incr gates
+    incr gates $number
   }
 }
 set total [expr {[dict get $count L] + [dict get $count SL] + [dict get $count R]}]
