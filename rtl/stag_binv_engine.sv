@@ -221,7 +221,7 @@ module stag_binv_engine
   logic [3:0]  inv_index_q [SIDES];
   logic [1:0]  inv_way_q [SIDES];
   logic [43:6] inv_addr_q [SIDES];
-  logic        inv_recall_q [SIDES];
+  logic        inv_recall_q;
   logic        inv_write_q [SIDES];
   logic        inv_drop_q [SIDES];
   logic [VICTIMS-1:0] rotate_q [SIDES];
@@ -237,7 +237,7 @@ module stag_binv_engine
   logic [3:0]         pick_index [SIDES];
   logic [1:0]         pick_way [SIDES];
   logic               pick_write [SIDES];
-  logic               pick_recall [SIDES];
+  logic               pick_recall;
   logic [43:6]        pick_line [SIDES];
   logic               pick_drop [SIDES];
   logic               load [SIDES];
@@ -269,7 +269,6 @@ module stag_binv_engine
       pick_index[s] = '0;
       pick_way[s] = '0;
       pick_write[s] = 1'b0;
-      pick_recall[s] = 1'b0;
       pick_line[s] = '0;
       pick_drop[s] = 1'b0;
       for (int v = 0; v < VICTIMS; v++) begin
@@ -277,7 +276,6 @@ module stag_binv_engine
           pick_index[s] = pick_index[s] | 4'(v);
           pick_way[s] = pick_way[s] | first_way[v][s];
           pick_write[s] = pick_write[s] | writes_q[v][s][first_way[v][s]];
-          pick_recall[s] = pick_recall[s] | ((s == 1) & recall_way_q[v][first_way[v][s]]);
           pick_line[s] = pick_line[s] | line_q[v];
           pick_drop[s] = pick_drop[s] | drop_q[v][s][first_way[v][s]];
         end
@@ -285,6 +283,11 @@ module stag_binv_engine
 
       // a write to the shadow needs one of the side's two pool slots
       load[s] = pick_found[s] & (~inv_valid_q[s] | fire[s]) & (~pick_write[s] | (credit_q[s] != 2'd0));
+    end
+
+    pick_recall = 1'b0;
+    for (int v = 0; v < VICTIMS; v++) begin
+      pick_recall = pick_recall | (pick[1][v] & recall_way_q[v][first_way[v][1]]);
     end
   end
 
@@ -325,7 +328,6 @@ module stag_binv_engine
         inv_index_q[s] <= pick_index[s];
         inv_way_q[s] <= pick_way[s];
         inv_addr_q[s] <= pick_line[s];
-        inv_recall_q[s] <= pick_recall[s];
         inv_write_q[s] <= pick_write[s];
         inv_drop_q[s] <= pick_drop[s]
                        | commit_hits(fill_commit[s], fill_set[s], fill_way[s], evict_commit[s], evict_set[s], evict_way[s],
@@ -333,6 +335,12 @@ module stag_binv_engine
       end else if (inv_valid_q[s]) begin
         inv_drop_q[s] <= drop_now[s];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load[1]) begin
+      inv_recall_q <= pick_recall;
     end
   end
 
@@ -344,7 +352,7 @@ module stag_binv_engine
   assign l1_d_inv_addr = inv_addr_q[1];
   assign l1_d_inv_way = inv_way_q[1];
   assign l1_d_inv_tag = inv_index_q[1];
-  assign l1_d_inv_recall = inv_recall_q[1];
+  assign l1_d_inv_recall = inv_recall_q;
 
   assign victim_write_i = write_now[0];
   assign victim_set_i = inv_addr_q[0][13:6];
@@ -525,7 +533,7 @@ module stag_binv_engine
     end else begin
       for (int v = 0; v < VICTIMS; v++) begin
         recall_count_q[v] <= recall_count_q[v]
-                           + {2'd0, fire[1] & inv_recall_q[1] & (inv_index_q[1] == 4'(v))}
+                           + {2'd0, fire[1] & inv_recall_q & (inv_index_q[1] == 4'(v))}
                            - {2'd0, answer_valid & (answer_tag == 4'(v))};
         data_count_q[v] <= data_count_q[v]
                          + {2'd0, answer_valid & answer_dirty & (answer_tag == 4'(v))}
