@@ -6,8 +6,9 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# M9 straps come in VDD and VSS pairs every 10 um, placed so that each bump's
-# pad covers two straps of its own net; the offset counts from the core edge
+# M9 straps alternate VSS and VDD every 5 um, and every bump's pad covers four
+# of them, at 2.5 and 7.5 um either side of its centre, two of each net. The
+# offset runs from the core edge to the centre of the first strap
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set core_left [expr {double([[$block getCoreArea] xMin]) / $units}]
@@ -15,8 +16,8 @@ set core_bottom [expr {double([[$block getCoreArea] yMin]) / $units}]
 lassign [lindex [bump_sites] 0] net bump_x bump_y
 set strap 1.6
 set pair_pitch 10.0
-set m9_offset [expr {fmod($bump_x - 7.5 - $strap / 2 - $core_left + 10 * $pair_pitch, $pair_pitch)}]
-set m8_offset [expr {fmod($bump_y - 7.5 - $strap / 2 - $core_bottom + 10 * $pair_pitch, $pair_pitch)}]
+set m9_offset [expr {fmod($bump_x - 7.5 - $core_left, $pair_pitch / 2)}]
+set m8_offset [expr {fmod($bump_y - 7.5 - $core_bottom, $pair_pitch / 2)}]
 
 # standard cell grid
 define_pdn_grid -name core -voltage_domains CORE -pins M9
