@@ -521,8 +521,9 @@ module stag_binv_engine
     end
   end
 
-  // recall answers and lines sent to L2; a recall is counted when its
-  // invalidation is taken
+  // recall answers and lines sent to L2
+  // a recall is counted when its invalidation is taken, which is before any
+  // answer can arrive
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int v = 0; v < VICTIMS; v++) begin

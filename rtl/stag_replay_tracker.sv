@@ -241,10 +241,10 @@ module stag_replay_tracker
     end
   end
 
-  // allocation, side i from the lowest free entry and side d from the
-  // highest; both are chosen a cycle ahead to keep the search off the entry
-  // enables, and the room rule leaves two free entries whenever both sides
-  // allocate
+  // allocation
+  // side i takes the lowest free entry and side d the highest. Both are
+  // chosen a cycle ahead to keep the search off the entry enables, and the
+  // room rule leaves two free entries whenever both sides allocate.
   logic [ENTRIES-1:0] alloc [SIDES];
   logic               found [SIDES];
   logic [ENTRIES-1:0] free_low;
@@ -376,7 +376,8 @@ module stag_replay_tracker
     end
   end
 
-  // marks and wait masks; a victim closing at this edge clears its bit last
+  // marks and wait masks
+  // a victim that closes at this edge clears its wait bit after every set
   logic [VICTIMS-1:0] done_mask;
 
   always_comb begin

@@ -56,8 +56,6 @@ module stag_tag_side
     return older_slot * POOL_SLOTS - older_slot * (older_slot + 1) / 2 + younger_slot - older_slot - 1;
   endfunction
 
-  // each side keeps its own copy of the lookup line, to halve the load on
-  // the bypass and compare inputs
   logic [43:6] read_line;
   logic [29:0] read_tag;
   logic [7:0]  read_set;
