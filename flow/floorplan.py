@@ -15,7 +15,9 @@ ROW_HEIGHT = 0.27
 # with the top and bottom core edges keep their pins on track
 HEIGHT_STEP = 2.16
 MARGIN = 2.16
-TAP_DISTANCE = 25.0
+# end cells close every row piece; between them the tap cells stood one per
+# 74 um of free row in the first floorplan (838 over 61,700 um)
+TAP_SPACING = 74.0
 
 # arrangement of the macros, in um
 TAG_WIDTH = 8.93
@@ -76,10 +78,15 @@ def count_instances(netlist, top):
     return expand(top)
 
 
-def tap_area(width, height, tap_size):
+def tap_area(width, height, macro_area, tap_size):
     rows = math.floor(height / ROW_HEIGHT)
-    per_row = math.floor(width / TAP_DISTANCE) + 3
-    return rows * per_row * tap_size[0] * tap_size[1]
+    cluster_rows = math.floor(2 * TAG_HEIGHT / ROW_HEIGHT)
+    check_rows = math.floor(CHECK_HEIGHT / ROW_HEIGHT)
+    # rows beside the tag cluster have three pieces, rows beside the check bits two
+    pieces = rows + 2 * cluster_rows + check_rows
+    free_row = (width * height - macro_area) / ROW_HEIGHT
+    count = 2 * pieces + free_row / TAP_SPACING
+    return count * tap_size[0] * tap_size[1]
 
 
 def snap(value, step):
@@ -133,11 +140,12 @@ def main():
     for _ in range(20):
         width = math.sqrt(core_area * ASPECT)
         height = width / ASPECT
-        core_area = (cell_area + macro_area + tap_area(width, height, sizes[arguments.tap])) / UTILIZATION
+        core_area = (cell_area + macro_area + tap_area(width, height, macro_area, sizes[arguments.tap])) / UTILIZATION
 
-    width = snap(math.sqrt(core_area * ASPECT), SITE_WIDTH)
-    height = snap(width / ASPECT, HEIGHT_STEP)
-    taps = tap_area(width, height, sizes[arguments.tap])
+    # the height takes the coarse step, the width the fine one
+    height = snap(math.sqrt(core_area / ASPECT), HEIGHT_STEP)
+    width = snap(core_area / height, SITE_WIDTH)
+    taps = tap_area(width, height, macro_area, sizes[arguments.tap])
     utilization = (cell_area + macro_area + taps) / (width * height)
     problems = arrangement_fits(width, height)
     if problems:
