@@ -50,7 +50,7 @@ foreach exception $::exceptions {
 }
 
 # endpoints without a check, unclocked registers, missing port delays, loops
-set setup_report [file join $::env(REPORTS_DIR) check_setup_$stage.txt]
+set setup_report [file rootname $::env(CHECK_REPORT)]_setup.txt
 check_setup -verbose > $setup_report
 set channel [open $setup_report]
 set setup_text [string trim [read $channel]]
@@ -113,7 +113,7 @@ foreach net {VDD VSS} {
   }
 }
 
-set result [open [file join $::env(REPORTS_DIR) check_$stage.txt] w]
+set result [open $::env(CHECK_REPORT) w]
 foreach failure $failures {
   puts "check failed: $failure"
   puts $result "failed: $failure"
