@@ -1,4 +1,5 @@
 PROJECT_ROOT ?= $(abspath .)
+FLOW_HOME ?= /opt/orfs/flow
 FLOW_CONFIG := $(PROJECT_ROOT)/flow/config.mk
 FLOW_WORK ?= $(PROJECT_ROOT)/build/flow
 FLOW_VARIANT ?= base
@@ -67,16 +68,16 @@ flow-place: flow-outline
 # unused exceptions, unconstrained endpoints, placement, macros and supplies
 FLOW_CHECK_STAGE ?= 3_place
 
-flow-place-check: flow-place
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-check-func flow-check-shift
+flow-place-check: flow-check-func flow-check-shift
 
-flow-check-func flow-check-shift: flow-check-%:
-	rm -f $(FLOW_REPORTS)/check_$(FLOW_CHECK_STAGE).txt
+flow-check-func flow-check-shift: flow-check-%: flow-place
+	rm -f $(FLOW_REPORTS)/check_$(FLOW_CHECK_STAGE)_$*.txt
 	$(ORFS_AFTER_SYNTHESIS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/check_place.tcl \
 	  RUN_LOG_NAME_STEM=check_$(FLOW_CHECK_STAGE)_$* CHECK_STAGE=$(FLOW_CHECK_STAGE) \
-	  CHECK_SDC=$(PROJECT_ROOT)/constraints/gully_stag.$*.sdc
-	test -f $(FLOW_REPORTS)/check_$(FLOW_CHECK_STAGE).txt
-	! grep -q . $(FLOW_REPORTS)/check_$(FLOW_CHECK_STAGE).txt
+	  CHECK_SDC=$(PROJECT_ROOT)/constraints/gully_stag.$*.sdc \
+	  CHECK_REPORT=$(FLOW_REPORTS)/check_$(FLOW_CHECK_STAGE)_$*.txt
+	test -f $(FLOW_REPORTS)/check_$(FLOW_CHECK_STAGE)_$*.txt
+	! grep -q . $(FLOW_REPORTS)/check_$(FLOW_CHECK_STAGE)_$*.txt
 
 # figures of the placed design in functional mode: area, threshold mix,
 # slack, worst paths and the congestion of a trial global route
