@@ -50,13 +50,25 @@
   "bench": {
     "top": "gully_stag_tb",
     "files": [
+      "tb/gully_stag_tb_pkg.sv",
       "tb/gully_stag_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=full_load"
+      "+test=full_load",
+      "+test=snoop_only",
+      "+test=idle",
+      "+test=snoop_latency",
+      "+test=snoop_stream",
+      "+test=recall_stream",
+      "+test=races",
+      "+test=errors",
+      "+test=register",
+      "+test=resets",
+      "+test=random",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
