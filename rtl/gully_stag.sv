@@ -99,7 +99,10 @@ module gully_stag
 
   // scan chains are stitched after placement, so scan_in is read only by the
   // scan-inserted netlist and scan_out is tied off here
+  logic unused_scan;
+
   assign scan_out = '0;
+  assign unused_scan = ^scan_in;
 
   // resets
   logic       core_rst_n;
@@ -403,13 +406,14 @@ module gully_stag
   logic [3:0]  hit_i;
   logic [3:0]  error_i;
   logic [15:0] tag_pairs_i;
+  logic [3:0]  unused_dirty_i;
   logic [3:0]  hit_d;
   logic [3:0]  dirty_d;
   logic [3:0]  error_d;
   logic [15:0] tag_pairs_d;
 
   // injection goes to one fill, side i first when both commit together.
-  // L1I never modifies a line, so side i leaves its dirty flags unconnected.
+  // L1I never modifies a line, so the dirty flags of side i are not used.
   stag_tag_side u_tag_side_i (
     .clk                 (clk_tag),
     .rst_n               (core_rst_n),
@@ -444,7 +448,7 @@ module gully_stag
     .evict_commit_way    (evict_commit_way_i),
     .write_pending       (write_pending_i),
     .way_hit             (hit_i),
-    .way_dirty           (),
+    .way_dirty           (unused_dirty_i),
     .way_error           (error_i),
     .check_pairs         (tag_pairs_i),
     .busy                (tag_busy_i)
