@@ -126,7 +126,7 @@ module gully_stag
 
   // the unit gates stay open two cycles past the release, so the enable
   // flops and the gate latches have passed the release before they may close
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       reset_tail <= 2'b11;
     end else begin
@@ -304,7 +304,7 @@ module gully_stag
 
   assign port_open_next = ~reset_hold & ~sweep_active;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       port_open <= 1'b0;
       snp_req_ready <= 1'b0;
@@ -717,7 +717,7 @@ module gully_stag
     .pair_out(error_pair)
   );
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       l2_err_rail <= 2'b01;
     end else begin

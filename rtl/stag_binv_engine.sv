@@ -291,7 +291,7 @@ module stag_binv_engine
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int s = 0; s < SIDES; s++) begin
         inv_valid_q[s] <= 1'b0;
@@ -388,7 +388,7 @@ module stag_binv_engine
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       l2_vic_done_valid <= 1'b0;
     end else begin

@@ -53,8 +53,8 @@ module stag_cfg_port (
 
   // the port takes its reset through three more flops. a reset that asserts
   // close to an edge could otherwise load part of the held fields. only
-  // cfg_ack follows the reset at once
-  always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
+  // cfg_ack follows the reset directly
+  always_ff @(posedge clk_cfg) begin
     if (!rst_cfg_n) begin
       cfg_up <= 1'b0;
     end else begin
@@ -151,7 +151,7 @@ module stag_cfg_port (
     end
   end
 
-  always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
+  always_ff @(posedge clk_cfg) begin
     if (!rst_cfg_n) begin
       cfg_ack <= 1'b0;
     end else begin
@@ -183,7 +183,7 @@ module stag_cfg_port (
   assign access_wdata = held_wdata;
   assign request_pending = req_seen;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_waited <= 1'b0;
       ack_flag <= 1'b0;

@@ -96,9 +96,10 @@ module stag_recall_buffer (
                     & (~stage1_valid_next | ~stage1_dirty_next | ~stage2_valid_next
                        | (~write_phase & (stored_next != SLOTS)));
 
-  // control flops clear at the assertion of reset. no handshake is then seen
-  // at the first edge of a reset, and none needs the gated clock to run
-  always_ff @(posedge clk or negedge rst_n) begin
+  // a ready that is high at the first edge of a reset can still take an
+  // answer there, and the answer is lost with the rest of the state. ready
+  // counts as busy, so the gate passes that edge and the reset
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       rcl_ready <= 1'b0;
     end else begin
@@ -107,7 +108,7 @@ module stag_recall_buffer (
   end
 
   // stage 1
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
       answer_valid <= 1'b0;
@@ -148,7 +149,7 @@ module stag_recall_buffer (
   assign line_corrected = |word_single & ~line_uncorrectable;
 
   // error reports, once for each dirty answer
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       corrected_event <= 1'b0;
       uncorrectable_event <= 1'b0;
@@ -163,7 +164,7 @@ module stag_recall_buffer (
   end
 
   // stage 2
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage2_valid <= 1'b0;
     end else begin
@@ -181,7 +182,7 @@ module stag_recall_buffer (
   end
 
   // line store
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_phase <= 1'b0;
       write_pointer <= 6'd0;
@@ -245,7 +246,7 @@ module stag_recall_buffer (
   // drain to L2
   // a read is granted only when the output register is free at the next
   // edge, and the macro output is always taken the cycle after the read
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       l2_rcl_valid <= 1'b0;
     end else begin
@@ -263,7 +264,7 @@ module stag_recall_buffer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       sent_valid <= 1'b0;
     end else begin

@@ -191,7 +191,7 @@ module stag_replay_tracker
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       l1_i_fill_cancel <= 1'b0;
       l1_d_fill_cancel <= 1'b0;
@@ -322,7 +322,7 @@ module stag_replay_tracker
   assign replay_fire = l2_replay_valid & l2_replay_ready;
   assign replay_load = replay_found & (~l2_replay_valid | replay_fire);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       l2_replay_valid <= 1'b0;
     end else begin

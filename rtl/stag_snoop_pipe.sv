@@ -133,7 +133,7 @@ module stag_snoop_pipe
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       snp_rsp_valid <= 1'b0;
     end else begin
