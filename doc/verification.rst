@@ -1,0 +1,341 @@
+Gully-STAG verification
+=======================
+
+The top-level testbench ``gully_stag_tb`` drives every port of ``gully_stag``
+from models of the two L1s, the L2 controller, the interconnect and the
+register requester, and checks every output against a reference model of
+*Gully-STAG interface*. The model is written in the bench from that page
+alone. Where the page leaves an order or a timing free, the model accepts
+every outcome it allows and no other. The bench uses no DPI, writes no files,
+overrides no parameter and reads nothing inside ``dut``.
+
+Testbench
+---------
+
+======================== =====================================================
+file                     contents
+======================== =====================================================
+tb/gully_stag_tb_pkg.sv  sizes, register map, tag parity, and the (72,64)
+                         Hsiao check bits and decoder
+tb/gully_stag_tb.sv      clocks and resets, the port agents, the reference
+                         model and the runs
+======================== =====================================================
+
+The top is ``gully_stag_tb`` and the instance under test is ``dut``. The
+plusarg ``+period_ns`` sets the ``clk`` period (1.0 for 1 GHz), and
+``clk_cfg`` runs at five times that period, offset by 0.37 periods so that
+the two clocks never share an edge. Inputs change and outputs are sampled at
+the falling edge of ``clk``, so a transfer is known to be accepted at the
+next rising edge when its valid and ready are both high at the sampling
+point. ``+seed=N`` seeds the traffic and ``+trace`` prints every transfer.
+
+The L1 agents keep the lines each L1 holds. A miss is sent for a line that
+the side neither holds nor has outstanding, with an ID that is free, and
+the L2 agent answers it with a fill after a delay. A fill into an occupied
+way either follows an eviction of that way, accepted in the same cycle or
+earlier, or replaces the line in place. A cancelled fill leaves the way as
+it was. An invalidation acts only when its way holds its line, and one with
+recall is answered exactly once, with the line's data when the line was
+modified. Stores turn clean E lines of L1D into modified ones without any
+port traffic. The L2 agent offers victims of dirty, clean, outstanding and
+absent lines, takes ``l2_rcl`` and ``l2_replay`` with a chosen readiness, and
+schedules a new fill for every replay it takes. Fills and evictions are
+offered at most once every two cycles on each side.
+
+The reference model keeps, for each shadow entry, its history of commits
+with the edge of each commit, the open victims with the invalidations they
+have sent, the tracked misses with their replay marks, the recall answers
+owed, the recall lines owed on ``l2_rcl``, the error indication windows and
+the registers.
+
+=========================== ===========================================================
+output                      check
+=========================== ===========================================================
+``snp_rsp``                 one answer per accepted snoop, in order of acceptance, with
+                            its ID. The status must be one that some choice of the
+                            commits between edges N and L-1 gives under the answer
+                            rules. Where it depends on whether an open victim will
+                            still send a recall, the check waits for that victim's
+                            completion
+``l1_s_fill_cancel``        high exactly in the cycle after edge F+1 of a fill whose
+                            miss is marked, low in every other cycle
+``l1_s_inv``                the line of an open victim, a way whose entry held the line
+                            or had a parity error at the lookup, the recall flag of
+                            that entry, each way at most once per victim, payload held
+                            until accepted
+``l1_d_inv_tag``            not in use by another victim that still owes answers
+``l2_vic_done``             an open victim, after every invalidation it needed, every
+                            recall answer, and its line on ``l2_rcl`` at least one edge
+                            earlier. The dirty flag must equal what L1D returned
+``l2_rcl``                  lines in the order their dirty answers were accepted, with
+                            the victim's ID, corrected data, recomputed check bits and
+                            the uncorrectable flag, payload held until accepted
+``l2_replay``               only for a cancelled miss, with its side, ID and line, only
+                            when no victim of the line accepted before the launch edge
+                            is open, at least one edge after the last completion
+``l2_err_rail``             a code word outside an error window. Each real error must
+                            show 00 or 11 within four cycles (see below)
+readies and valid outputs   low from the first edge after ``rst_n`` is asserted until
+                            256 cycles after its release, and any transfer offered
+                            from the release on is accepted within 300 cycles
+``snp_req_ready``,          never low for more than eight consecutive cycles with a
+``l2_vic_ready``            request offered, the latter while fewer than 16 victims
+                            are open
+``l1_s_miss_ready``         never accepts a miss with 32 misses tracked
+``cfg_ack``, ``cfg_rdata``  no rise without a request, none during the main reset and
+                            its sweep, low during ``rst_cfg_n``, read data held while
+                            ``cfg_ack`` is high, every register against the model
+=========================== ===========================================================
+
+Every run drains its traffic at the end, fails on any transfer that stays
+offered for 2,000 cycles, and reads all registers against the model. A
+watchdog ends a run after 400,000 cycles. A run stops after twelve
+failures. Its last line is ``BENCH PASS`` only when no check failed.
+
+Runs
+----
+
+Each run is named by its plusargs. Run times are for the RTL in Verilator on
+one core of the project's machine.
+
+============================ =============================================== =========== ======= =======
+plusargs                     what it checks                                  covers      cycles  seconds
+============================ =============================================== =========== ======= =======
+``+test=full_load``          power workload after a warm-up: snoops offered  R1, R3      5,906   0.20
+                             in every cycle, fills at the L1 rate on both
+                             sides, a victim of a dirty L1D line offered
+                             every other cycle, 4,000 cycles of steady
+                             traffic, the bounded readies
+``+test=snoop_only``         one snoop every four cycles after a warm-up,    R10         3,711   0.06
+                             each answered at exactly N+3
+``+test=idle``               core parked for 2,400 cycles after a warm-up,   R10         3,711   0.05
+                             nothing may move
+``+test=snoop_latency``      60 isolated snoops of lines in every state,     R10         6,221   0.07
+                             every tenth after 600 idle cycles (parked
+                             block), each answered at exactly N+3
+``+test=snoop_stream``       back-to-back snoops for 2,000 cycles, no other              3,276   0.07
+                             traffic
+``+test=recall_stream``      victims of dirty L1D lines offered every cycle, S3          1,946   0.05
+                             ``l2_rcl_ready`` always high, 150 lines
+``+test=races``              directed races, then 3,000 cycles of random     R2, R3, R4, 5,381   0.20
+                             traffic on six sets                             R5, S1, S2,
+                                                                             S3, S5
+``+test=errors``             tag parity per group and side through INJECT,   R8, S4      8,671   0.12
+                             single data, single check-bit, double and
+                             triple errors in each word, clean answers with
+                             garbage data, counter saturation, then random
+                             recall errors in mixed traffic
+``+test=register``           every address, writable bits, old value on      R7, S6      190,931 1.38
+                             writes, ignored addresses and low address bits,
+                             ``filter_off``, STATUS under load, and each
+                             reset kind in each cycle of a write
+``+test=resets``             register reads raised in the sweep, each reset  R6, R7, R9, 14,341  0.27
+                             alone and both together in mid-traffic at the   S6
+                             minimum length, transfers offered from the
+                             release on, resets at random points of random
+                             traffic, resets while parked
+``+test=random +seed=1``     16,000 cycles of constrained-random traffic     R1, R3, R4, 17,066  0.89
+                             against the model with the ready bounds         R5
+                             asserted, random readies, shuffled recall
+                             answers, recall errors and a ``filter_off``
+                             interval
+``+test=random +seed=2``     the same with other hot sets and tags           as above    17,071  0.89
+============================ =============================================== =========== ======= =======
+
+The twelve runs take about 4 s together. The review findings R1 to R12 and
+the second-review cases S1 to S6 are described in *Gully-STAG design review*.
+R11 and R12 are layout findings and have no bench run.
+
+The directed races are these:
+
+* an L1D line granted E, snooped, stored to, snooped again, then victimized
+  (R5),
+* a victim whose way is evicted and refilled, on either side and with either
+  kind of refill, between its lookup and its invalidation (R2),
+* a miss accepted while a victim of its line is open and filled after the
+  victim closed, a miss followed by a victim that closes before the fill, and
+  a miss after the victim closed, which must not be cancelled (R4),
+* a snoop of a line offered in every cycle from its recall invalidation to
+  its completion, with the answer and then the line held back (S1),
+* victim lookups zero to five cycles after a refill of the same way was
+  accepted (S2),
+* a replayed miss behind ten dirty lines held in the recall buffer (S3),
+* two victims in one set with a crossing fill that is cancelled (S5),
+* a second victim of a line zero to three cycles after the first one closes,
+  while a cancelled miss waits for its replay, and a victim open while L2
+  takes the replay.
+
+Register port resets (R7, S6). A write of 50 ``clk`` cycles from request to
+acknowledge is measured first. Each reset kind (``rst_cfg_n`` alone,
+``rst_n`` alone, both) is then asserted for its minimum length of 20 ns in
+each of the 53 cycles from the request to two cycles past the end of that
+transfer. Afterwards the written register must hold its old or its new value,
+every other register its old value (its reset value where ``rst_n`` took
+part), and no acknowledge may appear without a request. Note that a
+zero-delay simulation cannot show the mixed capture of S6 itself.
+
+Figures
+-------
+
+======================================== ================ ================================
+FIGURE line                              run              value on the current RTL
+======================================== ================ ================================
+``snoop_latency_cycles``                 snoop_latency    3
+``snoop_interval_cycles``                snoop_stream     1.000
+``recall_interval_cycles``               recall_stream    2.000
+``full_load_snoops_per_cycle``           full_load        0.250
+``full_load_fills_per_cycle``            full_load        0.978
+``full_load_evictions_per_cycle``        full_load        0.392
+``full_load_victims_per_cycle``          full_load        0.250
+``full_load_recall_lines_per_cycle``     full_load        0.217
+``full_load_start_ns``, ``_end_ns``      full_load        1500.0, 5500.0
+``snoop_only_start_ns``, ``_end_ns``     snoop_only       956.0, 3356.0
+``idle_start_ns``, ``_end_ns``           idle             956.0, 3356.0
+``cycles``                               every run        see Runs
+======================================== ================ ================================
+
+The latency is the largest count of cycles from the accepting edge to the
+edge that launches the answer. The snoop interval is the mean number of
+cycles between acceptances, and the recall interval the mean number of
+cycles between lines on ``l2_rcl``. The full-load rates are served transfers
+per cycle over the steady window, and the ``_ns`` figures bound the windows
+that the power runs integrate over.
+
+Readings of the specification
+-----------------------------
+
+Where *Gully-STAG interface* is silent or open, the bench takes the reading
+below.
+
+1. The open or closed state of a victim is sampled like a commit for rule 3
+   of the snoop answer, except that its acceptance or completion at edge
+   L-1 may or may not be seen. A completion at L-1 follows the line's
+   transfer to L2, so either answer is safe.
+2. A victim is open at edges V to D-1. A miss accepted at the edge of the
+   completion may be marked or not.
+3. After a replay the marking window restarts at the edge that accepts the
+   replay. A victim open at that edge or later, up to the new fill, marks the
+   miss. One accepted between the launch and the acceptance of the replay
+   and closed before the acceptance may mark it or not.
+4. A victim lookup takes place at some edge after its acceptance. A way
+   whose entry changed after the acceptance may or may not be invalidated,
+   and when it is, the recall flag must fit one of the values it held.
+5. The error indication may stay at 00 or 11 until a later check of the
+   same kind (a tag lookup, or a recall line) has passed cleanly, and for
+   four cycles after that. RAIL_ERRORS is compared with the non-code cycles
+   seen on the port.
+6. A write to CTRL takes effect before its acknowledge reaches the
+   requester. Snoops accepted after that see the new value.
+7. INJECT is used by the next fill that is not cancelled. The tests never
+   have two fills commit at one edge while a bit is set.
+8. Readies and valid outputs are judged from the first ``clk`` edge after
+   ``rst_n`` is asserted, and ``cfg_ack`` from the first ``clk_cfg`` edge after
+   ``rst_cfg_n`` is asserted. An acknowledge may still rise up to four
+   ``clk_cfg`` cycles after ``rst_n`` is asserted.
+9. A write cut by ``rst_n`` may leave its register at the reset value or at
+   the written value, since the specification completes the request after
+   the sweep but also resets the register.
+10. ``l2_err_rail`` is not judged during reset and the first eight cycles
+    after ``rst_n`` is released.
+11. A clean recall answer (dirty 0) carries no line, so its data and check
+    pins are not checked and must raise no error.
+12. Each lookup reads all eight tag macros once, and each dirty line is
+    written once and read once in the recall buffer.
+
+Fills and evictions cannot be offered in the last sweep cycle after a reset,
+because the tracker is empty and the L1s hold nothing, so R6 is covered by
+snoops, victims and misses offered from the release on and by fills offered
+in the first cycles after the sweep.
+
+SRAM enables
+------------
+
+``tests/sram_enable/run.py`` builds the bench under a top
+``sram_enable_tb`` that binds a counting probe into every instance of
+``fakeram7_256x34``, ``fakeram7_64x256`` and ``fakeregfile_64x64``. It runs
+the bench's own workloads and compares, at the end, each macro's enables with
+the accesses that the port traffic implies:
+
+* each tag macro is read once for every accepted snoop and victim,
+* the tag macros' write counts, sorted, equal those of the eight sides and
+  ways, each the number of committed fills, evictions and victim invalid
+  writes that the reference model made there, plus 256 for every sweep,
+* each data macro and the check-bit register file is written once for every
+  dirty recall answer and read once for every line on ``l2_rcl``,
+* no macro is enabled while ``scan_en`` is 1.
+
+The write counts are matched as sorted lists because the ports do not tell
+which instance holds which way. The last case adds one read enable to the
+first tag macro at an idle clock edge, as a forced pin would, and must fail.
+
+========================================================= ========== ==========
+run                                                       expected   result
+========================================================= ========== ==========
+``+test=full_load``                                       pass       pass
+``+test=errors``                                          pass       pass
+``+test=recall_stream``                                   pass       pass
+``+test=snoop_stream``                                    pass       pass
+``+test=random +seed=1``                                  pass       pass
+``+test=idle +scan_from=1500``                            pass       pass
+``+test=random +seed=2 +scan_from=3000 +scan_only``       pass       pass
+``+test=recall_stream +extra_enable=1200``                fail       fail
+========================================================= ========== ==========
+
+The failing case reports::
+
+   SRAM ENABLE error: sram_enable_tb.bench.dut.u_tag_side_i.u_way_0.u_ram.enable_probe has 166 read enables for 165 reads
+
+In the ``scan_only`` case ``scan_en`` is held at 1 for 400 cycles in mid-traffic,
+where the bench itself fails because lookups are lost, so only the enables
+are judged there. The test takes about a minute, most of it the build.
+
+Results on the current RTL
+--------------------------
+
+================= ====== ==================================================================
+run               result first failure
+================= ====== ==================================================================
+full_load         pass
+snoop_only        pass
+idle              pass
+snoop_latency     pass
+snoop_stream      pass
+recall_stream     pass
+races             fail   at 1657 ns, ``l2_replay`` of line 0eca879005 launched while a
+                         victim of that line accepted at edge 1656 is open, then at 1673 ns
+                         its new fill is not cancelled
+errors            pass
+register          pass
+resets            pass
+random +seed=1    fail   at 10677 ns, ``l2_replay`` of line 0369d18a27 launched one edge
+                         after a new victim of the line was accepted
+random +seed=2    fail   at 5906 ns, the same with line 06d3a1bf21
+================= ====== ==================================================================
+
+The races run also shows a second fault. At 1914 ns L2 takes a replay of line
+0fedccf799 while a new victim of that line, accepted at 1909 ns, is open. The
+new fill, accepted at 1923 ns after that victim closed at 1921 ns, is not
+cancelled, although the marking window restarts at the replay. The runs pass in the same way in the project's
+four-state simulator, and from random start states of the design in both
+simulators.
+
+Not checked
+-----------
+
+* The mixed capture of S6 and other effects of asynchronous reset edges,
+  which need timing and are left to the clock-domain crossing check.
+* The scan chains and ``scan_out``, which the bench holds at 0, and
+  ``test_mode``.
+* Which way each tag macro holds, since the SRAM test matches write counts
+  only as a sorted list.
+* A counter write in the same cycle as an event, which the register port
+  cannot place in a chosen ``clk`` cycle.
+* The two-rail checker cells seeing all four code inputs, and a stuck rail
+  inside the checker, which need access inside the design.
+* The latency bound of five cycles under victim and fill traffic, where the
+  specification gives none. Those runs check only that every snoop is
+  answered.
+* Error windows for parity faults that an injected fill creates while a
+  lookup of the same set is in flight. The tests never overlap the two.
+* REPLAY_ENTRIES other than 32. The bench takes the value of the
+  specification.
