@@ -6,7 +6,7 @@ module sram_enable_tb;
   bind fakeram7_64x256 sram_port_probe #(.KIND(1)) enable_probe (.clk(clk), .ce_in(ce_in), .we_in(we_in));
   bind fakeregfile_64x64 regfile_probe enable_probe (.wclk(wclk), .wen_in(wen_in), .rclk(rclk), .ren_in(ren_in));
 
-  // scan_en is raised for a stretch of the run; with scan_only the counts are not compared
+  // scan_en is raised for a stretch of the run. With scan_only the counts are not compared.
   longint scan_from;
   bit scan_only;
   localparam int SCAN_CYCLES = 400;
@@ -81,7 +81,7 @@ module sram_enable_tb;
       end
     end
 
-    // tag macros are matched to sides and ways by their write counts, which the ports do not name
+    // Tag macros are matched to sides and ways by their write counts, which the ports do not name.
     if (!scan_only) begin
       tag_writes.sort();
       expected_writes.sort();

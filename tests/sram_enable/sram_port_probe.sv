@@ -16,8 +16,8 @@ module sram_port_probe #(
     end
   end
 
-  // the negative run adds one read enable to the first tag macro at its first idle clock edge
-  // from the given cycle on, as a forced pin would
+  // The negative run adds one read enable to the first tag macro at its first idle clock edge
+  // from the given cycle on, as a forced pin would.
   bit injected;
 
   initial begin
