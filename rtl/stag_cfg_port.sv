@@ -84,7 +84,9 @@ module stag_cfg_port (
   assign answer = (state == REQ) & cfg_live & ack_seen & clk_up_seen;
 
   // a request raised before a reset is flushed: its flag and fields stay until
-  // the clk side has answered it or is known to be down
+  // the clk side has answered it or is known to be down. the flag falls with
+  // the answer, so a main reset after the acknowledge cannot repeat the access
+  // once the sweep has ended
   always_comb begin
     state_next = state;
     req_flag_next = req_flag;
@@ -99,16 +101,14 @@ module stag_cfg_port (
       REQ: begin
         if (!cfg_live) begin
           state_next = FLUSH;
-        end else if (cfg_ack) begin
+        end else if (answer) begin
           state_next = ACK;
+          req_flag_next = 1'b0;
         end
       end
       ACK: begin
-        if (!cfg_live) begin
-          state_next = FLUSH;
-        end else if (!cfg_req) begin
+        if (!cfg_live || !cfg_req) begin
           state_next = WAIT;
-          req_flag_next = 1'b0;
         end
       end
       WAIT: begin
@@ -130,11 +130,10 @@ module stag_cfg_port (
     endcase
   end
 
-  // a clk reset clears ack_flag at once while its synchronized copy is two
-  // cycles old, so the rise also needs the raw flag. this keeps an access that
-  // the reset has wiped from being acknowledged. the state machine reads only
-  // cfg_ack, a cycle later, and never the raw flag
-  assign cfg_ack_next = cfg_live & (cfg_ack ? cfg_req : (answer & ack_flag));
+  // ack_flag and clk_up fall at the same clk edge of a main reset, so an
+  // access is acknowledged only while its clk side is seen up. one that the
+  // reset catches before that is done again after the sweep
+  assign cfg_ack_next = cfg_live & (cfg_ack ? cfg_req : answer);
 
   always_ff @(posedge clk_cfg) begin
     state <= state_next;
