@@ -35,3 +35,8 @@ reason = "scan flops are swapped after the floorplan and stitched after the firs
 # the kit's liberty clocks each 64x256 at 2.69 mW, the requirement asks 4 mW at full rate
 [power.macro_mw]
 fakeram7_64x256 = 1.31
+
+# a stuck rail in the checker tree must show at l2_err_rail in normal traffic
+[[fault]]
+patch = "tests/faults/stuck_rail.patch"
+fails = "bench"
