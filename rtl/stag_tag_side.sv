@@ -48,9 +48,9 @@ module stag_tag_side
 );
 
   localparam int AGE_BITS = POOL_SLOTS * (POOL_SLOTS - 1) / 2;
-  localparam int RANK_EVICT = 0;
-  localparam int RANK_FILL = 1;
-  localparam int RANK_VICTIM = 2;
+  localparam int RANK_VICTIM = 0;
+  localparam int RANK_EVICT = 1;
+  localparam int RANK_FILL = 2;
 
   function automatic int age_index(int older_slot, int younger_slot);
     return older_slot * POOL_SLOTS - older_slot * (older_slot + 1) / 2 + younger_slot - older_slot - 1;
@@ -142,8 +142,9 @@ module stag_tag_side
     end
   end
 
-  // a fill or eviction committed at the same edge as the victim write
-  // already holds the way, so the victim write is dropped here
+  // the victim write is queued ahead of the fill and eviction of its edge.
+  // when one of them writes the same entry it overwrites the victim write,
+  // which is then left out and its slot credit returned
   assign fill_commit = fill_stage_valid & ~fill_cancel;
   assign evict_commit = evict_stage_valid;
   assign fill_commit_set = fill_stage_set;
@@ -303,7 +304,7 @@ module stag_tag_side
   end
 
   // slots taken at one edge are younger than every queued slot, and among
-  // themselves keep the commit order eviction, fill, victim
+  // themselves keep the order victim, eviction, fill
   always_ff @(posedge clk) begin
     for (int i = 0; i < POOL_SLOTS; i++) begin
       for (int j = i + 1; j < POOL_SLOTS; j++) begin
@@ -451,15 +452,15 @@ module stag_tag_side
         bypass_dirty[w] = bypass_dirty[w] | (bypass_youngest[w][i] & slot_live[i] & slot_word[i][31]);
       end
 
-      if (victim_keep && victim_stage_set == read_set && victim_stage_way == 2'(w)) begin
-        bypass_hit[w] = 1'b1;
-        bypass_match[w] = 1'b0;
-        bypass_dirty[w] = 1'b0;
-      end else if (fill_commit && fill_stage_set == read_set && fill_stage_way == 2'(w)) begin
+      if (fill_commit && fill_stage_set == read_set && fill_stage_way == 2'(w)) begin
         bypass_hit[w] = 1'b1;
         bypass_match[w] = fill_stage_live;
         bypass_dirty[w] = fill_stage_live & fill_stage_state[1];
       end else if (evict_commit && evict_stage_set == read_set && evict_stage_way == 2'(w)) begin
+        bypass_hit[w] = 1'b1;
+        bypass_match[w] = 1'b0;
+        bypass_dirty[w] = 1'b0;
+      end else if (victim_keep && victim_stage_set == read_set && victim_stage_way == 2'(w)) begin
         bypass_hit[w] = 1'b1;
         bypass_match[w] = 1'b0;
         bypass_dirty[w] = 1'b0;
