@@ -7,7 +7,11 @@ export PLATFORM = asap7
 export FLOW_VARIANT ?= base
 
 # sources
-export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json))
+# read once: a deferred value would run the reader at every reference
+ifeq ($(origin VERILOG_FILES),undefined)
+VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json))
+endif
+export VERILOG_FILES
 export SDC_FILE = $(PROJECT_ROOT)/constraints/gully_stag.func.sdc
 
 # libraries: LVT gives the flip-flops, clock buffers, ties and fill
