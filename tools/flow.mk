@@ -22,7 +22,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # synthesis is not the flow's yosys step, so make must not try to remake it
 ORFS_AFTER_SYNTHESIS = $(ORFS) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-orfs_value = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+# the stock flow's values, read in one call as NAME="value" lines for the shell
+orfs_values = $(ORFS) $(addprefix print-,$(1)) | sed -n 's/^\([A-Z_]*\): \(.*\)$$/\1="\2"/p'
 
 # gatesyn settings: slow corner, LVT and SLVT, LVT flip-flops and clock gates
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* *DFF*_SL ICG*_SL DHL* DLL*
@@ -37,16 +38,20 @@ FLOW_SOURCES = $(or $(FLOW_VERILOG),$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 
 flow-synth: $(FLOW_RESULTS)/1_2_yosys.v
 
+# recipes with a pipe fail where their first command fails
+$(FLOW_RESULTS)/1_2_yosys.v $(FLOW_OBJECTS)/outline.mk flow-place-image: SHELL = /bin/bash
+$(FLOW_RESULTS)/1_2_yosys.v $(FLOW_OBJECTS)/outline.mk flow-place-image: .SHELLFLAGS = -o pipefail -c
+
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_SOURCES) $(PROJECT_ROOT)/constraints/gully_stag.func.sdc \
     $(PROJECT_ROOT)/tools/synth.tcl
 	mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
+	eval "$$($(call orfs_values,SLOW_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS VERILOG_FILES))" && \
 	DESIGN_NAME=gully_stag RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) \
 	SYNTH_THREADS=$(FLOW_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	SYNTH_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" \
-	SYNTH_LEF_FILES="$(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
+	SYNTH_LIB_FILES="$$SLOW_LIB_FILES" SYNTH_LEF_FILES="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
 	SYNTH_CLOCK_GATE_MIN_BITS=$(SYNTH_CLOCK_GATE_MIN_BITS) \
-	VERILOG_FILES="$(call orfs_value,VERILOG_FILES)" SDC_FILE=$(PROJECT_ROOT)/constraints/gully_stag.func.sdc \
+	VERILOG_FILES="$$VERILOG_FILES" SDC_FILE=$(PROJECT_ROOT)/constraints/gully_stag.func.sdc \
 	$(GATESYN) $(PROJECT_ROOT)/tools/synth.tcl 2>&1 | tee $(FLOW_LOGS)/1_2_yosys.log
 	cp $(PROJECT_ROOT)/constraints/gully_stag.func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -54,8 +59,8 @@ flow-outline: $(FLOW_OBJECTS)/outline.mk
 
 $(FLOW_OBJECTS)/outline.mk: $(FLOW_RESULTS)/1_2_yosys.v $(PROJECT_ROOT)/flow/floorplan.py
 	mkdir -p $(FLOW_OBJECTS)
-	$(FLOW_PYTHON) $(PROJECT_ROOT)/flow/floorplan.py --netlist $< \
-	  --lef $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS) \
+	eval "$$($(call orfs_values,SC_LEF ADDITIONAL_LEFS))" && \
+	$(FLOW_PYTHON) $(PROJECT_ROOT)/flow/floorplan.py --netlist $< --lef $$SC_LEF $$ADDITIONAL_LEFS \
 	  --output $@ --record $(FLOW_REPORTS)/outline.json
 
 flow-floorplan: flow-outline
@@ -95,10 +100,10 @@ flow-place-def: flow-place
 # the router draws no picture, so openroad reads the DEF
 IMAGE_RESOLUTION ?= 0.1
 flow-place-image: flow-place-def
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(call orfs_value,PLATFORM_DIR) \
-	SC_LEF="$(call orfs_value,SC_LEF)" ADDITIONAL_LEFS="$(call orfs_value,ADDITIONAL_LEFS)" \
-	IMAGE_DEF=$(FLOW_RESULTS)/$(FLOW_CHECK_STAGE).odb.def IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
-	IMAGE_FILE=$(FLOW_REPORTS)/$(FLOW_CHECK_STAGE).png \
+	eval "$$($(call orfs_values,PLATFORM_DIR SC_LEF ADDITIONAL_LEFS))" && \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$$PLATFORM_DIR SC_LEF="$$SC_LEF" \
+	ADDITIONAL_LEFS="$$ADDITIONAL_LEFS" IMAGE_DEF=$(FLOW_RESULTS)/$(FLOW_CHECK_STAGE).odb.def \
+	IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) IMAGE_FILE=$(FLOW_REPORTS)/$(FLOW_CHECK_STAGE).png \
 	$(OPENROAD) -exit $(PROJECT_ROOT)/flow/layout_image.tcl
 
 flow-clean:
