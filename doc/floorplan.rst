@@ -5,9 +5,8 @@ Gully-STAG floorplan
 cells around eleven SRAM macros. The outline is derived from the synthesized
 netlist, and the macros, pins, power grid and bumps are placed by scripts that
 find the macros by their master and instance names and the ports by their
-interface prefix. The figures on this page are those of run ``place3`` (see
-the runs table), which placed the RTL as of the commit that rewords three
-comments of the tag side, victim engine and tracker.
+interface prefix. The figures on this page are those of run ``place3`` in the runs
+table, which placed the repository at commit 31cd375.
 
 Outline
 -------
