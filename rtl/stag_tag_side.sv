@@ -412,13 +412,15 @@ module stag_tag_side
 
   // bypass of queued writes
   // the lookup sees every write committed at or before its read edge, the
-  // youngest one of each way standing in for the array word
+  // youngest one of each way standing in for the array word. its parity
+  // bits, with any injected error, stand in for the array word's as well
   logic [FILL_SLOTS-1:0] slot_live;
   logic [POOL_SLOTS-1:0] bypass_candidate [WAYS];
   logic [POOL_SLOTS-1:0] bypass_youngest [WAYS];
   logic [WAYS-1:0]       bypass_hit;
   logic [WAYS-1:0]       bypass_match;
   logic [WAYS-1:0]       bypass_dirty;
+  logic [33:0]           bypass_word [WAYS];
   logic                  fill_stage_live;
 
   always_comb begin
@@ -447,23 +449,28 @@ module stag_tag_side
       bypass_hit[w] = |bypass_candidate[w];
       bypass_match[w] = 1'b0;
       bypass_dirty[w] = 1'b0;
+      bypass_word[w] = '0;
       for (int i = 0; i < FILL_SLOTS; i++) begin
         bypass_match[w] = bypass_match[w] | (bypass_youngest[w][i] & slot_live[i]);
         bypass_dirty[w] = bypass_dirty[w] | (bypass_youngest[w][i] & slot_live[i] & slot_word[i][31]);
+        bypass_word[w] = bypass_word[w] | ({34{bypass_youngest[w][i]}} & slot_word[i]);
       end
 
       if (fill_commit && fill_stage_set == read_set && fill_stage_way == 2'(w)) begin
         bypass_hit[w] = 1'b1;
         bypass_match[w] = fill_stage_live;
         bypass_dirty[w] = fill_stage_live & fill_stage_state[1];
+        bypass_word[w] = fill_stage_word;
       end else if (evict_commit && evict_stage_set == read_set && evict_stage_way == 2'(w)) begin
         bypass_hit[w] = 1'b1;
         bypass_match[w] = 1'b0;
         bypass_dirty[w] = 1'b0;
+        bypass_word[w] = '0;
       end else if (victim_keep && victim_stage_set == read_set && victim_stage_way == 2'(w)) begin
         bypass_hit[w] = 1'b1;
         bypass_match[w] = 1'b0;
         bypass_dirty[w] = 1'b0;
+        bypass_word[w] = '0;
       end
     end
   end
@@ -471,6 +478,8 @@ module stag_tag_side
   // compare, parity and merge
   logic [WAYS-1:0] array_match;
   logic [15:0]     array_pairs;
+  logic [15:0]     bypass_pairs;
+  logic [15:0]     merged_pairs;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_check
     assign array_match[w] = (sram_rdata[w][31:30] != STATE_I) & (sram_rdata[w][29:0] == read_tag);
@@ -493,6 +502,26 @@ module stag_tag_side
       .pair  (array_pairs[4*w + 2 +: 2])
     );
 
+    stag_parity_check #(
+      .WIDTH_A(8),
+      .WIDTH_B(8)
+    ) u_bypass_parity_low (
+      .half_a(bypass_word[w][7:0]),
+      .half_b({bypass_word[w][32], bypass_word[w][14:8]}),
+      .pair  (bypass_pairs[4*w +: 2])
+    );
+
+    stag_parity_check #(
+      .WIDTH_A(9),
+      .WIDTH_B(9)
+    ) u_bypass_parity_high (
+      .half_a(bypass_word[w][23:15]),
+      .half_b({bypass_word[w][33], bypass_word[w][31:30], bypass_word[w][29:24]}),
+      .pair  (bypass_pairs[4*w + 2 +: 2])
+    );
+
+    assign merged_pairs[4*w +: 4] = bypass_hit[w] ? bypass_pairs[4*w +: 4] : array_pairs[4*w +: 4];
+
     assign way_error[w] = (check_pairs[4*w + 1] ~^ check_pairs[4*w])
                         | (check_pairs[4*w + 3] ~^ check_pairs[4*w + 2]);
   end
@@ -510,7 +539,7 @@ module stag_tag_side
     if (!rst_n) begin
       check_pairs <= {8{2'b01}};
     end else if (read_valid) begin
-      check_pairs <= array_pairs;
+      check_pairs <= merged_pairs;
     end
   end
 
