@@ -74,11 +74,12 @@ set_input_delay {*}$config -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$config -max 2000 [get_ports {scan_out[15]}]
 set_output_delay {*}$config -min 0 [get_ports {scan_out[15]}]
 
-# resets, south
-set_input_delay {*}$main -max 2000 [get_ports rst_n]
-set_input_delay {*}$main -min 0 [get_ports rst_n]
-set_input_delay {*}$config -max 2000 [get_ports rst_cfg_n]
-set_input_delay {*}$config -min 0 [get_ports rst_cfg_n]
+# resets, south: bounded by set_max_delay alone, so their delays count from
+# the clock's source and not from the tree's mean arrival
+set_input_delay -clock clk -max 2000 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay -clock clk_cfg -max 2000 [get_ports rst_cfg_n]
+set_input_delay -clock clk_cfg -min 0 [get_ports rst_cfg_n]
 # rst_n asserts asynchronously: its paths are bounded to half a shift period
 set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n is released through a synchronizer, so it has no hold check
