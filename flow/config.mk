@@ -50,6 +50,12 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/post_global_place.tcl
 
+# clock tree: the constraints are read again once the tree is built, and
+# repair follows them; the stock flow drops SDC_FILE before this step
+export FUNCTIONAL_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LAYOUT_DIR)/post_cts.tcl
+
 # routing layers; M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
