@@ -4,7 +4,15 @@ set reports $::env(REPORTS_DIR)
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$stage.odb
+
+# after the tree, port delays count from its mean arrival and clocks propagate
+if {$::env(REPORT_TREE)} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(REPORT_SDC)
+if {$::env(REPORT_TREE)} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
