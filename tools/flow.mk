@@ -89,6 +89,7 @@ flow-check-func flow-check-shift: flow-check-%: flow-place
 flow-place-report: flow-place
 	$(ORFS_AFTER_SYNTHESIS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report_place.tcl \
 	  RUN_LOG_NAME_STEM=report_$(FLOW_CHECK_STAGE) REPORT_STAGE=$(FLOW_CHECK_STAGE) \
+	  REPORT_TREE=$(if $(filter 1_% 2_% 3_%,$(FLOW_CHECK_STAGE)),0,1) \
 	  REPORT_SDC=$(PROJECT_ROOT)/constraints/gully_stag.func.sdc \
 	  REPORT_HOOK=$(PROJECT_ROOT)/tools/report_failing.tcl
 
