@@ -294,10 +294,13 @@ module stag_replay_tracker
   end
 
   // replay choice
+  // a victim accepted at the last edge is in the table but not yet in the
+  // wait masks, so its line match holds the replay back for that cycle
   logic                  replay_fire;
   logic                  replay_load;
   logic                  replay_found;
   logic [INDEX_BITS-1:0] replay_pick;
+  logic [ENTRIES-1:0]    replay_first;
   logic [INDEX_BITS-1:0] replay_entry;
   logic [ENTRIES-1:0]    replay_ready_entry;
 
@@ -306,15 +309,19 @@ module stag_replay_tracker
       replay_ready_entry[e] = entry_valid[e]
                             & entry_cancelled[e]
                             & (entry_wait[e] == '0)
+                            & ~victim_hits[e]
                             & ~(l2_replay_valid & (replay_entry == INDEX_BITS'(e)));
     end
 
     replay_found = 1'b0;
     replay_pick = '0;
+    replay_first = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
       if (replay_ready_entry[e]) begin
         replay_found = 1'b1;
         replay_pick = INDEX_BITS'(e);
+        replay_first = '0;
+        replay_first[e] = 1'b1;
       end
     end
   end
@@ -406,8 +413,12 @@ module stag_replay_tracker
         cancelled_next[e] = 1'b0;
         wait_next[e] = miss_victims[1];
       end else begin
-        if (replay_fire && replay_entry == INDEX_BITS'(e)) begin
+        // the mark is cleared when the replay is raised, so at the handshake
+        // it is set only by a victim of the line accepted since then
+        if (replay_load && replay_first[e]) begin
           marked_next[e] = 1'b0;
+        end
+        if (replay_fire && replay_entry == INDEX_BITS'(e)) begin
           cancelled_next[e] = 1'b0;
         end
 
@@ -433,6 +444,7 @@ module stag_replay_tracker
       entry_update[e] = alloc[0][e]
                       | alloc[1][e]
                       | victim_hits[e]
+                      | (replay_load & replay_first[e])
                       | (replay_fire & (replay_entry == INDEX_BITS'(e)))
                       | (verdict_valid[0] & verdict_entry[0][e])
                       | (verdict_valid[1] & verdict_entry[1][e])
