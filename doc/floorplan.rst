@@ -1,12 +1,12 @@
 Gully-STAG floorplan
 ====================
 
-``gully_stag`` is laid out as one flat block of about 47,500 placed standard
+``gully_stag`` is laid out as one flat block of about 45,300 placed standard
 cells around eleven SRAM macros. The outline is derived from the synthesized
 netlist, and the macros, pins, power grid and bumps are placed by scripts that
 find the macros by their master and instance names and the ports by their
-interface prefix. The figures on this page are those of run ``place3`` in the runs
-table, which placed the repository at commit 31cd375.
+interface prefix. The figures on this page are those of run ``place4`` in the runs
+table, which placed the repository at commit be1d8f7.
 
 Outline
 -------
@@ -20,27 +20,27 @@ The tap cells are not known before the floorplan, so they are estimated from
 the rows: two end cells for each row piece and one tap for each 74 um of free
 row, the spacing that the first floorplan of the RTL gave.
 
-===================================== ============= ==========
-quantity                              value         unit
-===================================== ============= ==========
-standard cells after synthesis        41,557
-standard-cell area                    5,932.1       um2
+===================================== =================== ======
+quantity                              value               unit
+===================================== =================== ======
+standard cells after synthesis        38,932
+standard-cell area                    5,794.3             um2
 macros                                11
-macro area                            6,346.8       um2
-tap cells, estimated (placed)         106.6 (107.7) um2
-core area (22,936 asked at 54%)       22,931        um2
-core height (86 steps of 2.16 um)     185.760       um
-core width (2,286 sites)              123.444       um
-width to height                       0.665
-core margin on every side             2.160         um
-die                                   127.764 x 190.080 um
-starting utilization, placed taps     54.0          %
-===================================== ============= ==========
+macro area                            6,346.8             um2
+tap cells, estimated (placed)         105.7 (106.8)       um2
+core area (22,679 asked at 54%)       22,684              um2
+core height (85 steps of 2.16 um)     183.600             um
+core width (2,288 sites)              123.552             um
+width to height                       0.673
+core margin on every side             2.160               um
+die                                   127.872 x 187.920   um
+starting utilization, placed taps     54.0                %
+===================================== =================== ======
 
 The arrangement needs a core at least 114.0 um wide: two pair columns of tag
 macros (65.744 um), a channel of 15.012 um and the recall column (33.25 um),
 since the tag cluster and the recall column overlap in height. The core of
-``place3`` leaves 24.45 um between them. ``floorplan.py`` stops if the
+``place4`` leaves 24.56 um between them. ``floorplan.py`` stops if the
 outline is too narrow for the arrangement, because the arrangement, not the
 utilization, is then to change.
 
@@ -62,17 +62,17 @@ pins facing east.
 ======================================== ================= ====== ========= =========
 instance                                 master            orient x (um)    y (um)
 ======================================== ================= ====== ========= =========
-u_tag_side_i.u_way_0.u_ram               fakeram7_256x34   MY        2.160   145.920
-u_tag_side_i.u_way_1.u_ram               fakeram7_256x34   R0       26.102   145.920
-u_tag_side_i.u_way_2.u_ram               fakeram7_256x34   MY        2.160   103.920
-u_tag_side_i.u_way_3.u_ram               fakeram7_256x34   R0       26.102   103.920
-u_tag_side_d.u_way_0.u_ram               fakeram7_256x34   MY       35.032   145.920
-u_tag_side_d.u_way_1.u_ram               fakeram7_256x34   R0       58.974   145.920
-u_tag_side_d.u_way_2.u_ram               fakeram7_256x34   MY       35.032   103.920
-u_tag_side_d.u_way_3.u_ram               fakeram7_256x34   R0       58.974   103.920
-u_recall_buffer.u_data_low.u_ram         fakeram7_64x256   R0       92.354     2.160
-u_recall_buffer.u_data_high.u_ram        fakeram7_64x256   R0       92.354    48.960
-u_recall_buffer.u_check_bits.u_regfile   fakeregfile_64x64 MY       68.982     2.160
+u_tag_side_i.u_way_0.u_ram               fakeram7_256x34   MY        2.160   143.760
+u_tag_side_i.u_way_1.u_ram               fakeram7_256x34   R0       26.102   143.760
+u_tag_side_i.u_way_2.u_ram               fakeram7_256x34   MY        2.160   101.760
+u_tag_side_i.u_way_3.u_ram               fakeram7_256x34   R0       26.102   101.760
+u_tag_side_d.u_way_0.u_ram               fakeram7_256x34   MY       35.032   143.760
+u_tag_side_d.u_way_1.u_ram               fakeram7_256x34   R0       58.974   143.760
+u_tag_side_d.u_way_2.u_ram               fakeram7_256x34   MY       35.032   101.760
+u_tag_side_d.u_way_3.u_ram               fakeram7_256x34   R0       58.974   101.760
+u_recall_buffer.u_data_low.u_ram         fakeram7_64x256   R0       92.462     2.160
+u_recall_buffer.u_data_high.u_ram        fakeram7_64x256   R0       92.462    48.960
+u_recall_buffer.u_check_bits.u_regfile   fakeregfile_64x64 MY       69.090     2.160
 ======================================== ================= ====== ========= =========
 
 Coordinates are the lower-left corners of the placed macros. Every macro is
@@ -97,12 +97,12 @@ flush with the edge, the pins use M6 only, since the macros block M1 to M4.
 ============================== ====== ======= ================ ===== ============
 group                          edge   layers  span (um)        pins  pitch (um)
 ============================== ====== ======= ================ ===== ============
-``l1_`` miss, fill, evict, inv west   M6      186.92 to 104.92   307  0.267
-``l1_d_rcl_``                  west   M4, M6  3.16 to 101.92     583  0.169
+``l1_`` miss, fill, evict, inv west   M6      184.76 to 102.76   307  0.267
+``l1_d_rcl_``                  west   M4, M6  3.16 to 99.76      583  0.166
 ``l2_rcl_``                    east   M6      3.16 to 94.76      585  0.157
-``l2_`` victims, replays, rail east   M4, M6  97.76 to 186.92    102  0.874
-``snp_``                       north  M5, M7  69.90 to 123.60     63  0.852
-register port, clocks, resets, south  M5, M7  4.16 to 66.98      113  0.556
+``l2_`` victims, replays, rail east   M4, M6  97.76 to 184.76    102  0.853
+``snp_``                       north  M5, M7  69.90 to 123.71     63  0.854
+register port, clocks, resets, south  M5, M7  4.16 to 67.09      113  0.557
 scan
 ============================== ====== ======= ================ ===== ============
 
@@ -150,17 +150,17 @@ Bumps
 The block is fed from one bump array on a 50 um pitch, centred on the die,
 with VDD and VSS alternating as on a chessboard. A site is a bump wherever its
 20 um square pad lies inside the die, which gives the largest centred array:
-``floor((127.764 - 20) / 50) + 1 = 3`` columns and
-``floor((190.080 - 20) / 50) + 1 = 4`` rows, twelve bumps, six of each net.
+``floor((127.872 - 20) / 50) + 1 = 3`` columns and
+``floor((187.920 - 20) / 50) + 1 = 4`` rows, twelve bumps, six of each net.
 
-======== ======== ======== ========
-y (um)   x 13.882 x 63.882 x 113.882
-======== ======== ======== ========
-170.040  VSS      VDD      VSS
-120.040  VDD      VSS      VDD
-70.040   VSS      VDD      VSS
-20.040   VDD      VSS      VDD
-======== ======== ======== ========
+======== ======== ======== =========
+y (um)   x 13.936 x 63.936 x 113.936
+======== ======== ======== =========
+168.960  VSS      VDD      VSS
+118.960  VDD      VSS      VDD
+68.960   VSS      VDD      VSS
+18.960   VDD      VSS      VDD
+======== ======== ======== =========
 
 The M9 straps alternate VSS and VDD every 5 um, placed so that every pad
 covers four of them, 2.5 and 7.5 um either side of its centre: two of each
@@ -172,8 +172,8 @@ sign-off configuration takes for power sources:
 .. code-block:: toml
 
    [power.sources]
-   VDD = [["M9", 21.382, 20.040], ["M9", 11.382, 20.040], ...]
-   VSS = [["M9", 66.382, 20.040], ["M9", 56.382, 20.040], ...]
+   VDD = [["M9", 21.436, 18.960], ["M9", 11.436, 18.960], ...]
+   VSS = [["M9", 66.436, 18.960], ["M9", 56.436, 18.960], ...]
 
 Each point is the layer, then x and y in um, at the centre of a strap and at
 the height of the bump's centre. The floorplan stops if any pad covers fewer
