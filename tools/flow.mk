@@ -94,10 +94,12 @@ flow-place-report: flow-place
 	  REPORT_HOOK=$(PROJECT_ROOT)/tools/report_failing.tcl
 
 # DEF and netlist of the placed design, for sign-off's early check, pictures
-# and equivalence; the stock rule writes them only where they are missing
+# and equivalence, and the floorplan's DEF to compare it with; the stock rule
+# writes them only where they are missing
 flow-place-def: flow-place
-	rm -f $(FLOW_RESULTS)/$(FLOW_CHECK_STAGE).odb.def $(FLOW_RESULTS)/$(FLOW_CHECK_STAGE).odb.v
-	$(ORFS_AFTER_SYNTHESIS) $(FLOW_CHECK_STAGE).odb.def $(FLOW_CHECK_STAGE).odb.v
+	rm -f $(FLOW_RESULTS)/$(FLOW_CHECK_STAGE).odb.def $(FLOW_RESULTS)/$(FLOW_CHECK_STAGE).odb.v \
+	  $(FLOW_RESULTS)/2_floorplan.odb.def
+	$(ORFS_AFTER_SYNTHESIS) $(FLOW_CHECK_STAGE).odb.def $(FLOW_CHECK_STAGE).odb.v 2_floorplan.odb.def
 
 # the router draws no picture, so openroad reads the DEF
 IMAGE_RESOLUTION ?= 0.1
