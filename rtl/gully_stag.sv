@@ -344,35 +344,43 @@ module gully_stag
   logic [3:0]  result_index;
   logic        write_pending_i;
   logic        write_pending_d;
+  logic        write_pending_next_i;
+  logic        write_pending_next_d;
+  logic        write_slot_next;
+  logic        snoop_head_next;
+  logic        victim_head_next;
   logic [43:6] snoop_head_line;
   logic        victim_head_valid;
   logic [43:6] victim_head_line;
   logic [3:0]  victim_head_index;
 
   stag_tag_arb u_tag_arb (
-    .clk          (clk_tag),
-    .rst_n        (core_rst_n),
-    .snoop_valid  (snoop_head_valid),
-    .snoop_line   (snoop_head_line),
-    .victim_valid (victim_head_valid),
-    .victim_line  (victim_head_line),
-    .victim_index (victim_head_index),
-    .write_pending(write_pending_i | write_pending_d),
-    .lookup_cycle (lookup_cycle),
-    .lookup_line  (lookup_line),
-    .write_cycle  (write_cycle),
-    .sweep_cycle  (sweep_cycle),
-    .sweep_set    (sweep_set),
-    .snoop_grant  (snoop_grant),
-    .victim_grant (victim_grant),
-    .read_valid   (read_valid),
-    .read_victim  (read_victim),
-    .read_index   (read_index),
-    .result_valid (result_valid),
-    .result_victim(result_victim),
-    .result_index (result_index),
-    .sweep_active (sweep_active),
-    .busy         (arb_busy)
+    .clk               (clk_tag),
+    .rst_n             (core_rst_n),
+    .snoop_valid       (snoop_head_valid),
+    .snoop_line        (snoop_head_line),
+    .victim_valid      (victim_head_valid),
+    .victim_line       (victim_head_line),
+    .victim_index      (victim_head_index),
+    .write_pending     (write_pending_i | write_pending_d),
+    .lookup_wanted_next(snoop_head_next | victim_head_next),
+    .write_pending_next(write_pending_next_i | write_pending_next_d),
+    .lookup_cycle      (lookup_cycle),
+    .lookup_line       (lookup_line),
+    .write_cycle       (write_cycle),
+    .write_slot_next   (write_slot_next),
+    .sweep_cycle       (sweep_cycle),
+    .sweep_set         (sweep_set),
+    .snoop_grant       (snoop_grant),
+    .victim_grant      (victim_grant),
+    .read_valid        (read_valid),
+    .read_victim       (read_victim),
+    .read_index        (read_index),
+    .result_valid      (result_valid),
+    .result_victim     (result_victim),
+    .result_index      (result_index),
+    .sweep_active      (sweep_active),
+    .busy              (arb_busy)
   );
 
   logic [43:6] fill_addr_i;
@@ -421,6 +429,7 @@ module gully_stag
     .lookup_cycle        (lookup_cycle),
     .lookup_line         (lookup_line),
     .write_cycle         (write_cycle),
+    .write_slot_next     (write_slot_next),
     .sweep_cycle         (sweep_cycle),
     .sweep_set           (sweep_set),
     .read_valid          (read_valid),
@@ -447,6 +456,7 @@ module gully_stag
     .evict_commit_set    (evict_commit_set_i),
     .evict_commit_way    (evict_commit_way_i),
     .write_pending       (write_pending_i),
+    .write_pending_next  (write_pending_next_i),
     .way_hit             (hit_i),
     .way_dirty           (unused_dirty_i),
     .way_error           (error_i),
@@ -461,6 +471,7 @@ module gully_stag
     .lookup_cycle        (lookup_cycle),
     .lookup_line         (lookup_line),
     .write_cycle         (write_cycle),
+    .write_slot_next     (write_slot_next),
     .sweep_cycle         (sweep_cycle),
     .sweep_set           (sweep_set),
     .read_valid          (read_valid),
@@ -487,6 +498,7 @@ module gully_stag
     .evict_commit_set    (evict_commit_set_d),
     .evict_commit_way    (evict_commit_way_d),
     .write_pending       (write_pending_d),
+    .write_pending_next  (write_pending_next_d),
     .way_hit             (hit_d),
     .way_dirty           (dirty_d),
     .way_error           (error_d),
@@ -501,29 +513,30 @@ module gully_stag
   logic [VICTIMS-1:0][43:6]  victim_line;
 
   stag_snoop_pipe u_snoop_pipe (
-    .clk           (clk_snoop),
-    .rst_n         (core_rst_n),
-    .snp_req_valid (snp_req_valid),
-    .snp_req_ready (snp_req_ready),
-    .snp_req_addr  (snp_req_addr),
-    .snp_req_id    (snp_req_id),
-    .room          (snoop_room),
-    .head_valid    (snoop_head_valid),
-    .head_line     (snoop_head_line),
-    .grant         (snoop_grant),
-    .hit_i         (hit_i),
-    .error_i       (error_i),
-    .hit_d         (hit_d),
-    .dirty_d       (dirty_d),
-    .error_d       (error_d),
-    .victim_open   (victim_open),
-    .victim_recall (victim_recall),
-    .victim_line   (victim_line),
-    .filter_off    (filter_off),
-    .snp_rsp_valid (snp_rsp_valid),
-    .snp_rsp_id    (snp_rsp_id),
-    .snp_rsp_status(snp_rsp_status),
-    .busy          (snoop_busy)
+    .clk            (clk_snoop),
+    .rst_n          (core_rst_n),
+    .snp_req_valid  (snp_req_valid),
+    .snp_req_ready  (snp_req_ready),
+    .snp_req_addr   (snp_req_addr),
+    .snp_req_id     (snp_req_id),
+    .room           (snoop_room),
+    .head_valid     (snoop_head_valid),
+    .head_valid_next(snoop_head_next),
+    .head_line      (snoop_head_line),
+    .grant          (snoop_grant),
+    .hit_i          (hit_i),
+    .error_i        (error_i),
+    .hit_d          (hit_d),
+    .dirty_d        (dirty_d),
+    .error_d        (error_d),
+    .victim_open    (victim_open),
+    .victim_recall  (victim_recall),
+    .victim_line    (victim_line),
+    .filter_off     (filter_off),
+    .snp_rsp_valid  (snp_rsp_valid),
+    .snp_rsp_id     (snp_rsp_id),
+    .snp_rsp_status (snp_rsp_status),
+    .busy           (snoop_busy)
   );
 
   // victims
@@ -556,6 +569,7 @@ module gully_stag
     .victim_recall     (victim_recall),
     .victim_line       (victim_line),
     .head_valid        (victim_head_valid),
+    .head_valid_next   (victim_head_next),
     .head_line         (victim_head_line),
     .head_index        (victim_head_index),
     .grant             (victim_grant),

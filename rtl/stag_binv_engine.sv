@@ -20,6 +20,7 @@ module stag_binv_engine
   output logic [VICTIMS-1:0][43:6] victim_line,
 
   output logic        head_valid,
+  output logic        head_valid_next,
   output logic [43:6] head_line,
   output logic [3:0]  head_index,
   input  logic        grant,
@@ -188,6 +189,7 @@ module stag_binv_engine
   logic       head_load;
 
   assign head_load = (queue_count != 5'd0) & (~head_valid | grant);
+  assign head_valid_next = head_load | (head_valid & ~grant);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -199,7 +201,7 @@ module stag_binv_engine
       queue_write <= queue_write + {3'd0, accept};
       queue_read <= queue_read + {3'd0, head_load};
       queue_count <= queue_count + {4'd0, accept} - {4'd0, head_load};
-      head_valid <= head_load | (head_valid & ~grant);
+      head_valid <= head_valid_next;
     end
   end
 

@@ -11,6 +11,7 @@ module stag_snoop_pipe
   output logic        room,
 
   output logic        head_valid,
+  output logic        head_valid_next,
   output logic [43:6] head_line,
   input  logic        grant,
 
@@ -70,6 +71,7 @@ module stag_snoop_pipe
   end
 
   assign head_valid = count != 2'd0;
+  assign head_valid_next = count_next != 2'd0;
   assign head_line = queue_line[0];
 
   // read and result stages

@@ -8,10 +8,13 @@ module stag_tag_arb (
   input  logic [43:6] victim_line,
   input  logic [3:0]  victim_index,
   input  logic        write_pending,
+  input  logic        lookup_wanted_next,
+  input  logic        write_pending_next,
 
   output logic        lookup_cycle,
   output logic [43:6] lookup_line,
   output logic        write_cycle,
+  output logic        write_slot_next,
   output logic        sweep_cycle,
   output logic [7:0]  sweep_set,
   output logic        snoop_grant,
@@ -46,6 +49,18 @@ module stag_tag_arb (
   assign snoop_grant = lookup_cycle & snoop_valid & ~victim_grant;
 
   assign lookup_line = victim_grant ? victim_line : snoop_line;
+
+  // array write enable of the next cycle
+  // the same choice as above, made from the next state of every flop that
+  // feeds it, so the tag sides can register their macro write enables. a
+  // unit whose clock stops at an edge holds exactly its next state there
+  logic sweep_active_next;
+  logic last_was_write_next;
+
+  assign sweep_active_next = ~rst_n | (sweep_active & ~(sweep_run & (sweep_set == 8'd255)));
+  assign last_was_write_next = rst_n & (write_cycle | (last_was_write & ~lookup_cycle));
+  assign write_slot_next = sweep_active_next
+                         | (write_pending_next & (~lookup_wanted_next | ~last_was_write_next));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

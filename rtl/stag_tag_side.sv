@@ -8,6 +8,7 @@ module stag_tag_side
   input  logic        lookup_cycle,
   input  logic [43:6] lookup_line,
   input  logic        write_cycle,
+  input  logic        write_slot_next,
   input  logic        sweep_cycle,
   input  logic [7:0]  sweep_set,
   input  logic        read_valid,
@@ -39,6 +40,7 @@ module stag_tag_side
   output logic [1:0]  evict_commit_way,
 
   output logic        write_pending,
+  output logic        write_pending_next,
 
   output logic [3:0]  way_hit,
   output logic [3:0]  way_dirty,
@@ -342,19 +344,25 @@ module stag_tag_side
 
   always_comb begin
     write_pending = 1'b0;
+    write_pending_next = 1'b0;
     for (int i = 0; i < POOL_SLOTS; i++) begin
       write_pending = write_pending | slot_valid[i];
+      write_pending_next = write_pending_next | alloc[i] | (slot_valid[i] & ~written[i]);
     end
   end
 
   // arrays
+  // the write enable comes from one register for each pair of ways, loaded
+  // with the arbiter's choice for the next cycle
   logic [WAYS-1:0] sram_enable;
-  logic            sram_write;
+  logic [1:0]      sram_write;
   logic [7:0]      sram_addr [WAYS];
   logic [33:0]     sram_wdata [WAYS];
   logic [33:0]     sram_rdata [WAYS];
 
-  assign sram_write = sweep_cycle | write_cycle;
+  always_ff @(posedge clk) begin
+    sram_write <= {2{write_slot_next}};
+  end
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
@@ -374,7 +382,7 @@ module stag_tag_side
     .clk    (clk),
     .scan_en(scan_en),
     .enable (sram_enable[0]),
-    .write  (sram_write),
+    .write  (sram_write[0]),
     .addr   (sram_addr[0]),
     .wdata  (sram_wdata[0]),
     .rdata  (sram_rdata[0])
@@ -384,7 +392,7 @@ module stag_tag_side
     .clk    (clk),
     .scan_en(scan_en),
     .enable (sram_enable[1]),
-    .write  (sram_write),
+    .write  (sram_write[0]),
     .addr   (sram_addr[1]),
     .wdata  (sram_wdata[1]),
     .rdata  (sram_rdata[1])
@@ -394,7 +402,7 @@ module stag_tag_side
     .clk    (clk),
     .scan_en(scan_en),
     .enable (sram_enable[2]),
-    .write  (sram_write),
+    .write  (sram_write[1]),
     .addr   (sram_addr[2]),
     .wdata  (sram_wdata[2]),
     .rdata  (sram_rdata[2])
@@ -404,7 +412,7 @@ module stag_tag_side
     .clk    (clk),
     .scan_en(scan_en),
     .enable (sram_enable[3]),
-    .write  (sram_write),
+    .write  (sram_write[1]),
     .addr   (sram_addr[3]),
     .wdata  (sram_wdata[3]),
     .rdata  (sram_rdata[3])
