@@ -322,8 +322,11 @@ module stag_tag_side
   end
 
   // room and credits
+  // the transfers accepted in this cycle come from the pins, so they only
+  // choose among counts that the flops have already given
   logic [3:0] fill_slots_used;
   logic [3:0] fill_slots_claimed;
+  logic [2:0] room_for;
   logic [1:0] victim_slots_written;
 
   always_comb begin
@@ -335,9 +338,17 @@ module stag_tag_side
 
   assign fill_slots_claimed = fill_slots_used
                             + {3'd0, evict_commit} + {3'd0, fill_commit}
-                            + {3'd0, evict_in_valid} + {3'd0, fill_valid}
-                            + {3'd0, evict_accept} + {3'd0, fill_accept};
-  assign write_room = fill_slots_claimed <= 4'(FILL_SLOTS - 2);
+                            + {3'd0, evict_in_valid} + {3'd0, fill_valid};
+
+  always_comb begin
+    for (int taken = 0; taken < 3; taken++) begin
+      room_for[taken] = fill_slots_claimed <= 4'(FILL_SLOTS - 2 - taken);
+    end
+  end
+
+  assign write_room = (evict_accept & fill_accept) ? room_for[2]
+                    : (evict_accept | fill_accept) ? room_for[1]
+                    : room_for[0];
 
   assign victim_slots_written = {1'b0, written[FILL_SLOTS]} + {1'b0, written[FILL_SLOTS + 1]};
   assign victim_credit_return = victim_slots_written + {1'b0, victim_stage_valid & ~victim_keep};
