@@ -74,12 +74,21 @@ module stag_recall_buffer (
   logic [511:0] read_data;
   logic [63:0]  read_check;
 
+  logic         skid_valid;
+  logic         skid_uncorrectable;
+  logic [3:0]   skid_tag;
+  logic [5:0]   skid_id;
+  logic [511:0] skid_data;
+  logic [63:0]  skid_check;
+  logic         out_load;
+  logic         skid_load;
+
   // slot schedule
   // the single-port data macros take writes and reads on alternate edges,
-  // which passes one line every two cycles each way. l2_rcl_ready goes
-  // straight to the macro enables within its cycle
+  // which passes one line every two cycles each way. a read waits only for
+  // room in the skid register, so l2_rcl_ready stays off the macro enables
   assign write_grant = stage2_valid & write_phase & (stored != SLOTS);
-  assign read_grant = ~write_phase & (stored != 7'd0) & (~l2_rcl_valid | l2_rcl_ready);
+  assign read_grant = ~write_phase & (stored != 7'd0) & ~(skid_valid & l2_rcl_valid);
 
   assign stage1_load = rcl_valid & rcl_ready;
   assign stage1_move = stage1_valid & stage1_dirty & (~stage2_valid | write_grant);
@@ -244,23 +253,48 @@ module stag_recall_buffer (
   );
 
   // drain to L2
-  // a read is granted only when the output register is free at the next
-  // edge, and the macro output is always taken the cycle after the read
+  // the macro output is taken the cycle after the read, by the output
+  // register when it is empty and by the skid register otherwise. the
+  // output register refills only once empty, which still passes one line
+  // every two cycles while L2 takes each line at once
+  assign out_load = ~l2_rcl_valid & (skid_valid | read_done);
+  assign skid_load = read_done & (l2_rcl_valid | skid_valid);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       l2_rcl_valid <= 1'b0;
+      skid_valid <= 1'b0;
     end else begin
-      l2_rcl_valid <= read_done | (l2_rcl_valid & ~l2_rcl_ready);
+      l2_rcl_valid <= out_load | (l2_rcl_valid & ~l2_rcl_ready);
+      skid_valid <= skid_load | (skid_valid & l2_rcl_valid);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_done) begin
-      l2_rcl_data <= read_data;
-      l2_rcl_check <= read_check;
-      l2_rcl_id <= head_id;
-      l2_rcl_uncorrectable <= read_uncorrectable;
-      out_tag <= head_tag;
+    if (skid_load) begin
+      skid_data <= read_data;
+      skid_check <= read_check;
+      skid_id <= head_id;
+      skid_uncorrectable <= read_uncorrectable;
+      skid_tag <= head_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      if (skid_valid) begin
+        l2_rcl_data <= skid_data;
+        l2_rcl_check <= skid_check;
+        l2_rcl_id <= skid_id;
+        l2_rcl_uncorrectable <= skid_uncorrectable;
+        out_tag <= skid_tag;
+      end else begin
+        l2_rcl_data <= read_data;
+        l2_rcl_check <= read_check;
+        l2_rcl_id <= head_id;
+        l2_rcl_uncorrectable <= read_uncorrectable;
+        out_tag <= head_tag;
+      end
     end
   end
 
@@ -286,6 +320,7 @@ module stag_recall_buffer (
               | stage2_valid
               | (stored != 7'd0)
               | read_done
+              | skid_valid
               | l2_rcl_valid
               | answer_valid
               | sent_valid
