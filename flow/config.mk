@@ -23,10 +23,14 @@ export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(ma
 export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export GDS_ALLOW_EMPTY = fakeregfile.*
+# the fakerams ship no layout
+export GDS_ALLOW_EMPTY = fake.*
 
-# DFFHQx4 has no scan twin; the platform resets this list, so it is overridden
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# DFFHQx4 has no scan twin; the platform resets this list, so it is overridden.
+# The weak xp cells stay barred family by family, which leaves the HB delay
+# cells to hold repair
+override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
+  N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # wire values, every stage
 export LAYER_PARASITICS_FILE = $(LAYOUT_DIR)/layer_rc.tcl
@@ -53,14 +57,22 @@ export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/post_global_place.tcl
 # clock tree: the constraints are read again once the tree is built, and
 # repair follows them; the stock flow drops SDC_FILE before this step
 export FUNCTIONAL_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(LAYOUT_DIR)/pre_cts.tcl
+export CTS_ARGS = -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LAYOUT_DIR)/post_cts.tcl
+export MACRO_CLOCK_LEAD = 50
+export MACRO_CLOCK_GROUP_BUFFER = BUFx12f_ASAP7_75t_L
+export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 
 # routing layers; M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/pre_global_route.tcl
 
 # repair and hold
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS ?= 0

@@ -27,6 +27,8 @@ DATA_HEIGHT = 46.8
 CHECK_WIDTH = 8.36
 CHECK_HEIGHT = 28.0
 CHANNEL = 15.012
+# stacked macros stand apart by ten M4 tracks
+STACK_GAP = 0.48
 
 
 def read_sizes(lef_files):
@@ -95,8 +97,8 @@ def snap(value, step):
 
 def arrangement_fits(width, height):
     cluster_width = 4 * TAG_WIDTH + 2 * CHANNEL
-    cluster_height = 2 * TAG_HEIGHT
-    column_height = 2 * DATA_HEIGHT
+    cluster_height = 2 * TAG_HEIGHT + STACK_GAP
+    column_height = 2 * DATA_HEIGHT + STACK_GAP
     gap = width - cluster_width - DATA_WIDTH
     problems = []
     if height < cluster_height + column_height and gap < CHANNEL:

@@ -9,6 +9,11 @@ set top [expr {double([$core yMax]) / $units}]
 # channels in front of macro pins; rows narrower than 14 um get no taps
 set channel 15.012
 
+# stacked macros stand apart by ten M4 tracks, since the lowest pin of the
+# upper one (0.048 um above its edge) breaks M4 spacing to the lower one's
+# obstruction when they abut; the rows' halo keeps the gap free of cells
+set stack_gap 0.48
+
 proc place_memory {inst x y orientation} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   $inst setOrient $orientation
@@ -48,7 +53,7 @@ set pair_width [expr {2 * $tag_width + $channel}]
 foreach side {i d} column {0 1} {
   set x [expr {$left + $column * $pair_width}]
   foreach {way row} {0 0 1 0 2 1 3 1} {
-    set y [expr {$top - ($row + 1) * $tag_height}]
+    set y [expr {$top - ($row + 1) * $tag_height - $row * $stack_gap}]
     if {$way % 2 == 0} {
       place_memory [dict get $tags $side $way] $x $y MY
     } else {
@@ -71,7 +76,7 @@ foreach inst $data {
   } else {
     error "recall data macro [$inst getName] is neither the low nor the high half"
   }
-  place_memory $inst $column_x [expr {$bottom + $row * $data_height}] R0
+  place_memory $inst $column_x [expr {$bottom + $row * ($data_height + $stack_gap)}] R0
 }
 
 # check bits across the recall channel, pins facing east into it
