@@ -16,7 +16,7 @@ FLOW_OBJECTS = $(FLOW_WORK)/objects/asap7/gully_stag/$(FLOW_VARIANT)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
-  NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(LAYPNR) \
+  NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(LAYPNR) REPAIR_HOOK=$(PROJECT_ROOT)/tools/repair_hold.tcl \
   $(if $(FLOW_VERILOG),VERILOG_FILES="$(FLOW_VERILOG)")
 
 # synthesis is not the flow's yosys step, so make must not try to remake it
@@ -34,7 +34,8 @@ SYNTH_EFFORT ?= medium
 FLOW_SOURCES = $(or $(FLOW_VERILOG),$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 
 .PHONY: flow-synth flow-outline flow-floorplan flow-place flow-place-check flow-place-def \
-  flow-place-report flow-place-image flow-clean flow-check-func flow-check-shift
+  flow-place-report flow-place-image flow-clean flow-check-func flow-check-shift \
+  flow-cts flow-grt flow-route flow-finish flow-report flow-publish flow-image flow-eco handoff
 
 flow-synth: $(FLOW_RESULTS)/1_2_yosys.v
 
@@ -109,6 +110,94 @@ flow-place-image: flow-place-def
 	ADDITIONAL_LEFS="$$ADDITIONAL_LEFS" IMAGE_DEF=$(FLOW_RESULTS)/$(FLOW_CHECK_STAGE).odb.def \
 	IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) IMAGE_FILE=$(FLOW_REPORTS)/$(FLOW_CHECK_STAGE).png \
 	$(OPENROAD) -exit $(PROJECT_ROOT)/flow/layout_image.tcl
+
+# later stages, each from the database of the one before
+flow-cts: flow-outline
+	$(ORFS_AFTER_SYNTHESIS) cts
+
+flow-grt: flow-cts
+	$(ORFS_AFTER_SYNTHESIS) grt
+
+flow-route: flow-grt
+	$(ORFS_AFTER_SYNTHESIS) route
+
+# fill, the final database, DEF and netlist, extraction and the merged GDS
+flow-finish: flow-route
+	$(ORFS_AFTER_SYNTHESIS) finish
+
+# figures of a routed stage: slack at each corner on extracted wires, clock
+# tree, cells, wire and router checks
+FLOW_REPORT_STAGE ?= 6_final
+flow-report: flow-finish
+	rm -f $(FLOW_REPORTS)/summary_$(FLOW_REPORT_STAGE).txt
+	$(ORFS_AFTER_SYNTHESIS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report_route.tcl \
+	  RUN_LOG_NAME_STEM=report_$(FLOW_REPORT_STAGE) REPORT_STAGE=$(FLOW_REPORT_STAGE)
+	test -s $(FLOW_REPORTS)/summary_$(FLOW_REPORT_STAGE).txt
+
+# the files that the sign-off configuration names, and the bump feed points
+BLOCK_DIR ?= $(PROJECT_ROOT)/build/gully_stag
+flow-publish: flow-finish
+	mkdir -p $(BLOCK_DIR)
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(BLOCK_DIR)/synth.v
+	cp $(FLOW_RESULTS)/6_final.def $(BLOCK_DIR)/final.def
+	cp $(FLOW_RESULTS)/6_final.gds $(BLOCK_DIR)/final.gds
+	cp $(FLOW_RESULTS)/gully_stag.bumps.toml $(BLOCK_DIR)/gully_stag.bumps.toml
+	echo "$(FLOW_VARIANT)" > $(BLOCK_DIR)/variant.txt
+
+# the README picture of the routed block
+FINAL_IMAGE ?= $(PROJECT_ROOT)/doc/layout.png
+FINAL_IMAGE_RESOLUTION ?= 0.3
+flow-image: flow-finish
+	eval "$$($(call orfs_values,PLATFORM_DIR SC_LEF ADDITIONAL_LEFS))" && \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$$PLATFORM_DIR SC_LEF="$$SC_LEF" \
+	ADDITIONAL_LEFS="$$ADDITIONAL_LEFS" IMAGE_DEF=$(FLOW_RESULTS)/6_final.def \
+	IMAGE_RESOLUTION=$(FINAL_IMAGE_RESOLUTION) IMAGE_FILE=$(FINAL_IMAGE) \
+	$(OPENROAD) -exit $(PROJECT_ROOT)/flow/layout_image.tcl
+	test -s $(FINAL_IMAGE)
+
+# an ECO on the routed database of ECO_FROM, written as 6_1_fill.odb of
+# FLOW_VARIANT, which then gets the final report and GDS afresh
+ECO_FROM ?= route1
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/gully_stag/$(ECO_FROM)
+flow-eco:
+	test "$(ECO_FROM)" != "$(FLOW_VARIANT)"
+	mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS) $(FLOW_OBJECTS)
+	cp -p $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/6_final.odb \
+	  $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/gully_stag.bumps.toml \
+	  $(FLOW_RESULTS)/
+	cp -p $(FLOW_WORK)/objects/asap7/gully_stag/$(ECO_FROM)/outline.mk $(FLOW_OBJECTS)/
+	$(ORFS_AFTER_SYNTHESIS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_SOURCE=6_final.odb ECO_SDC=6_final.sdc ECO_SPEF=6_final.spef ECO_OUTPUT=6_1_fill.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+	$(ORFS_AFTER_SYNTHESIS) do-6_report do-gds
+
+# hand-off views of the routed block: abstract, Liberty at each corner, the
+# scan-inserted netlist, SPEF, each mode's constraints as built and the pin order
+HANDOFF_DIR ?= $(BLOCK_DIR)/handoff
+handoff: flow-finish
+	mkdir -p $(HANDOFF_DIR)
+	grep -v '^set_driving_cell' $(PROJECT_ROOT)/constraints/gully_stag.func.sdc \
+	  > $(FLOW_OBJECTS)/gully_stag.func.views.sdc
+	for corner in slow typical fast; do \
+	  $(ORFS_AFTER_SYNTHESIS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/write_views.tcl \
+	    RUN_LOG_NAME_STEM=handoff_$$corner VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF_DIR) \
+	    VIEW_SDC=$(FLOW_OBJECTS)/gully_stag.func.views.sdc VIEW_OUTPUTS=liberty || exit 1; \
+	done
+	for mode in func shift; do \
+	  outputs=sdc; test $$mode = func && outputs="sdc lef pins"; \
+	  $(ORFS_AFTER_SYNTHESIS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/write_views.tcl \
+	    RUN_LOG_NAME_STEM=handoff_$$mode VIEW_CORNER=flow VIEW_DIR=$(HANDOFF_DIR) VIEW_MODE=$$mode \
+	    VIEW_SDC=$(PROJECT_ROOT)/constraints/gully_stag.$$mode.sdc \
+	    VIEW_OUTPUTS="$$outputs" || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/gully_stag.v
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/gully_stag.spef
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/gully_stag.gds
+	for file in gully_stag.lef gully_stag_slow.lib gully_stag_typical.lib gully_stag_fast.lib \
+	  gully_stag.v gully_stag.spef gully_stag.gds gully_stag.func.sdc gully_stag.shift.sdc \
+	  gully_stag.pins.csv; do \
+	  test -s $(HANDOFF_DIR)/$$file || { echo "handoff: $$file missing"; exit 1; }; \
+	done
 
 flow-clean:
 	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS) $(FLOW_OBJECTS)
