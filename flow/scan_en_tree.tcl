@@ -30,8 +30,9 @@ proc scan_en_build {block sinks limit master prefix keep} {
     set group_index 0
     foreach group [scan_en_split $sinks $limit] {
       set name ${prefix}_${level}_$group_index
-      set buffer [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      # an instance and a net of one name make the written netlist unreadable
+      set buffer [odb::dbInst_create $block $master ${name}_buffer]
+      set net [odb::dbNet_create $block ${name}_net]
       [$buffer findITerm Y] connect $net
       foreach sink $group {
         [lindex $sink 0] connect $net
