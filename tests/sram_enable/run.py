@@ -27,6 +27,7 @@ def file_list(design_path):
     design = json.loads(design_path.read_text())
     files = sorted(str(path) for path in (ROOT / "models").glob("*.sv"))
     files.append(str(HERE / "clock_gate_cell.sv"))
+    files.append(str(HERE / "reset_bypass_cells.sv"))
     files += [str(ROOT / name) for name in design["files"]]
     files += [str(ROOT / name) for name in design["bench"]["files"]]
     for name in ("sram_enable_pkg.sv", "sram_port_probe.sv", "regfile_probe.sv", "sram_enable_tb.sv"):
