@@ -40,3 +40,25 @@ fakeram7_64x256 = 1.31
 [[fault]]
 patch = "tests/faults/stuck_rail.patch"
 fails = "bench"
+
+# register port fields the map leaves unused: byte offsets, and data bits above the 16-bit counters
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "registers are word aligned and at most 16 bits wide, so these bits are ignored on writes, as the register map says"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "each reset port is asserted asynchronously and released through its domain's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.req_flag", "u_cfg_port.ack_flag", "u_cfg_port.clk_up"]
+reason = "register port request, acknowledge and clk-side status cross through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.held_write", "u_cfg_port.held_addr", "u_cfg_port.held_wdata", "u_cfg_port.rdata_hold"]
+reason = "register port fields are held stable while the synchronized request or acknowledge that qualifies them is high"
