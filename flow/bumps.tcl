@@ -14,7 +14,9 @@ foreach name {VDD VSS} {
   }
 }
 
-# a feed point on every strap of the bump's net that lies under its pad
+# feed points on every strap of the bump's net that lies under its pad, at
+# the centre and 7.5 um either side, since the pad meets the strap along
+# its whole length and one point would count the strap's spreading resistance
 set points [dict create VDD {} VSS {}]
 foreach site [bump_sites] {
   lassign $site net x y pad
@@ -22,7 +24,9 @@ foreach site [bump_sites] {
   foreach strap [dict get $straps $net] {
     lassign [lmap value $strap {expr {double($value) / $units}}] left bottom right top
     if {$left >= $x - $pad / 2 && $right <= $x + $pad / 2 && $bottom <= $y && $top >= $y} {
-      dict lappend points $net [format {["M9", %.3f, %.3f]} [expr {($left + $right) / 2}] $y]
+      foreach offset {-7.5 0.0 7.5} {
+        dict lappend points $net [format {["M9", %.3f, %.3f]} [expr {($left + $right) / 2}] [expr {$y + $offset}]]
+      }
       incr found
     }
   }

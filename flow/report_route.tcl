@@ -170,15 +170,45 @@ proc log_lines {file pattern} {
 foreach line [log_lines $logs/5_1_grt.log {GRT-9010|GRT-9038|GRT-0018}] {
   note $summary "global route: [string trim $line]"
 }
-set route_lines [log_lines $logs/5_2_route.log {Total wire length = |Number of violations}]
+# an ECO variant has its own detailed route
+set route_log $logs/5_2_route.log
+set route_markers $reports/5_route_drc.rpt
+if {[file exists $logs/6_eco.log]} {
+  set route_log $logs/6_eco.log
+  set route_markers $reports/6_eco_drc.rpt
+}
+set route_lines [log_lines $route_log {Total wire length = |Number of violations}]
 set route_lines [list {*}[lsearch -all -inline $route_lines *wire*] [lindex [lsearch -all -inline $route_lines *violations*] end]]
 foreach line $route_lines {
   note $summary "detailed route: [string trim $line]"
 }
 set markers 0
-foreach line [log_lines $reports/5_route_drc.rpt {^violation type}] {
+foreach line [log_lines $route_markers {^violation type}] {
   incr markers
 }
 note $summary "router markers left: $markers"
 note $summary "antenna violations: [check_antennas -report_file $reports/antennas_$stage.log]"
+
+# static drop fed at the bumps, at the slow corner with the timer's default
+# activity; sign-off's drop uses the workload and the typical corner
+with_output_to_variable power { report_power -corner slow }
+if {[regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power -> internal switching leakage total]} {
+  note $summary [format "power at the slow corner, default activity: %.1f mW" [expr {1000 * $total}]]
+}
+set channel [open $results/gully_stag.bumps.toml]
+set bumps [split [read $channel] \n]
+close $channel
+foreach net {VDD VSS} volts [list $::env(WC_VOLTAGE) 0.0] {
+  set sources [open $reports/$net.vsrc w]
+  foreach {match x y} [regexp -all -inline {"M9", ([0-9.]+), ([0-9.]+)} [lsearch -inline $bumps "$net =*"]] {
+    puts $sources "$x, $y, 1.6, $volts"
+  }
+  close $sources
+  with_output_to_variable drop {
+    analyze_power_grid -net $net -corner slow -vsrc $reports/$net.vsrc
+  }
+  regexp {Worstcase IR drop: ([-0-9.e+]+)} $drop -> worst
+  note $summary [format "static drop on %s fed at the bumps: %.2f mV, %.2f%% of %.2f V" \
+    $net [expr {1000 * $worst}] [expr {100 * $worst / $::env(WC_VOLTAGE)}] $::env(WC_VOLTAGE)]
+}
 close $summary

@@ -1,0 +1,84 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_SOURCE) $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+if {[info exists ::env(REPAIR_HOOK)]} {
+  source $::env(REPAIR_HOOK)
+}
+
+# extracted wires of the routed block at every corner
+foreach scene [sta::scenes] {
+  read_spef -corner [$scene name] $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+}
+set_dont_use $::env(DONT_USE_CELLS)
+puts "eco: before the repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -min
+
+# cells as they stand, to find what the repair adds, resizes or moves
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper
+
+# only new and resized cells move while they are legalized
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# the wires of every net whose pins changed or moved are routed afresh
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set removed 0
+foreach name [dict keys $before] {
+  if {[$block findInst $name] eq "NULL" && ![regexp {^FILLER} $name]} {
+    incr removed
+  }
+}
+puts "eco: [llength $changed] new or resized cells, $removed removed, [dict size $nets] nets to route again"
+global_route -end_incremental
+
+# detailed route, as the stock stage calls it
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
