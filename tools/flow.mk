@@ -35,7 +35,8 @@ FLOW_SOURCES = $(or $(FLOW_VERILOG),$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 
 .PHONY: flow-synth flow-outline flow-floorplan flow-place flow-place-check flow-place-def \
   flow-place-report flow-place-image flow-clean flow-check-func flow-check-shift \
-  flow-cts flow-grt flow-route flow-finish flow-report flow-publish flow-image flow-eco handoff
+  flow-cts flow-grt flow-route flow-finish flow-report flow-publish flow-image flow-eco handoff \
+  flow-all
 
 flow-synth: $(FLOW_RESULTS)/1_2_yosys.v
 
@@ -125,10 +126,14 @@ flow-route: flow-grt
 flow-finish: flow-route
 	$(ORFS_AFTER_SYNTHESIS) finish
 
+# the targets below read a finished variant and never remake it, since an
+# ECO variant has no earlier stages to make it from
+
 # figures of a routed stage: slack at each corner on extracted wires, clock
 # tree, cells, wire and router checks
 FLOW_REPORT_STAGE ?= 6_final
-flow-report: flow-finish
+flow-report:
+	test -f $(FLOW_RESULTS)/$(FLOW_REPORT_STAGE).odb
 	rm -f $(FLOW_REPORTS)/summary_$(FLOW_REPORT_STAGE).txt
 	$(ORFS_AFTER_SYNTHESIS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report_route.tcl \
 	  RUN_LOG_NAME_STEM=report_$(FLOW_REPORT_STAGE) REPORT_STAGE=$(FLOW_REPORT_STAGE)
@@ -136,7 +141,8 @@ flow-report: flow-finish
 
 # the files that the sign-off configuration names, and the bump feed points
 BLOCK_DIR ?= $(PROJECT_ROOT)/build/gully_stag
-flow-publish: flow-finish
+flow-publish:
+	test -f $(FLOW_RESULTS)/6_final.gds
 	mkdir -p $(BLOCK_DIR)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(BLOCK_DIR)/synth.v
 	cp $(FLOW_RESULTS)/6_final.def $(BLOCK_DIR)/final.def
@@ -146,8 +152,9 @@ flow-publish: flow-finish
 
 # the README picture of the routed block
 FINAL_IMAGE ?= $(PROJECT_ROOT)/doc/layout.png
-FINAL_IMAGE_RESOLUTION ?= 0.3
-flow-image: flow-finish
+FINAL_IMAGE_RESOLUTION ?= 0.5
+flow-image:
+	test -f $(FLOW_RESULTS)/6_final.def
 	eval "$$($(call orfs_values,PLATFORM_DIR SC_LEF ADDITIONAL_LEFS))" && \
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$$PLATFORM_DIR SC_LEF="$$SC_LEF" \
 	ADDITIONAL_LEFS="$$ADDITIONAL_LEFS" IMAGE_DEF=$(FLOW_RESULTS)/6_final.def \
@@ -171,10 +178,17 @@ flow-eco:
 	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_1_fill.sdc
 	$(ORFS_AFTER_SYNTHESIS) do-6_report do-gds
 
+# the whole layout from synthesis: the flow, its ECO stage, which changes
+# nothing where nothing misses, and the files that sign-off reads
+flow-all: flow-finish
+	$(MAKE) flow-eco ECO_FROM=$(FLOW_VARIANT) FLOW_VARIANT=$(FLOW_VARIANT)_eco
+	$(MAKE) flow-publish FLOW_VARIANT=$(FLOW_VARIANT)_eco
+
 # hand-off views of the routed block: abstract, Liberty at each corner, the
 # scan-inserted netlist, SPEF, each mode's constraints as built and the pin order
 HANDOFF_DIR ?= $(BLOCK_DIR)/handoff
-handoff: flow-finish
+handoff:
+	test -f $(FLOW_RESULTS)/6_final.odb
 	mkdir -p $(HANDOFF_DIR)
 	grep -v '^set_driving_cell' $(PROJECT_ROOT)/constraints/gully_stag.func.sdc \
 	  > $(FLOW_OBJECTS)/gully_stag.func.views.sdc
