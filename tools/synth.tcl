@@ -31,7 +31,8 @@ set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GA
 read_rtl -top $design {*}$::env(VERILOG_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $results/1_2_yosys.hints
+write_hints $results/1_2_yosys.hints
 
 # reports
 report_results > $reports/synth_results.txt
