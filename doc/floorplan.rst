@@ -1,12 +1,14 @@
 Gully-STAG floorplan
 ====================
 
-``gully_stag`` is laid out as one flat block of about 45,300 placed standard
-cells around eleven SRAM macros. The outline is derived from the synthesized
-netlist, and the macros, pins, power grid and bumps are placed by scripts that
-find the macros by their master and instance names and the ports by their
-interface prefix. The figures on this page are those of run ``place4`` in the runs
-table, which placed the repository at commit be1d8f7.
+``gully_stag`` is laid out as one flat block of about 48,300 standard cells
+around eleven SRAM macros. The outline is derived from the synthesized
+netlist, and the macros, pins, power grid, bumps and the macros' clock
+branches are placed by scripts that find the macros by their master and
+instance names and the ports by their interface prefix. The figures on this
+page are those of run ``eco4`` in the runs table: the RTL of commit 728d4e8,
+laid out by the flow of commit 0f0b15e (run ``route4``) and closed by its ECO
+stage.
 
 Outline
 -------
@@ -23,26 +25,27 @@ row, the spacing that the first floorplan of the RTL gave.
 ===================================== =================== ======
 quantity                              value               unit
 ===================================== =================== ======
-standard cells after synthesis        38,932
-standard-cell area                    5,794.3             um2
+standard cells after synthesis        40,718
+standard-cell area                    6,077.1             um2
 macros                                11
 macro area                            6,346.8             um2
-tap cells, estimated (placed)         105.7 (106.8)       um2
-core area (22,679 asked at 54%)       22,684              um2
-core height (85 steps of 2.16 um)     183.600             um
-core width (2,288 sites)              123.552             um
-width to height                       0.673
+tap cells, estimated (placed)         106.9 (108.1)       um2
+core area (23,205 asked at 54%)       23,202              um2
+core height (86 steps of 2.16 um)     185.760             um
+core width (2,313 sites)              124.902             um
+width to height                       0.672
 core margin on every side             2.160               um
-die                                   127.872 x 187.920   um
+die                                   129.222 x 190.080   um
 starting utilization, placed taps     54.0                %
 ===================================== =================== ======
 
-The arrangement needs a core at least 114.0 um wide: two pair columns of tag
-macros (65.744 um), a channel of 15.012 um and the recall column (33.25 um),
-since the tag cluster and the recall column overlap in height. The core of
-``place4`` leaves 24.56 um between them. ``floorplan.py`` stops if the
-outline is too narrow for the arrangement, because the arrangement, not the
-utilization, is then to change.
+Where the tag cluster (84.48 um tall) and the recall column (94.08 um) overlap
+in height, the arrangement needs a core at least 114.0 um wide: two pair
+columns of tag macros (65.744 um), a channel of 15.012 um and the recall
+column (33.25 um). The core of ``eco4`` is tall enough that they do not
+overlap (7.2 um apart), and it leaves 25.91 um across. ``floorplan.py`` stops
+if the outline is too narrow for the arrangement, because the arrangement,
+not the utilization, is then to change.
 
 Macros
 ------
@@ -56,23 +59,25 @@ The I column lies west of the D column, and the backs of the two columns
 abut. The recall column sits in the south-east corner, flush with the east
 and south core edges: the data macro of words 0 to 3 at the bottom, that of
 words 4 to 7 above it, both with their pins facing west into a 15.012 um
-channel. The check-bit macro stands across that channel, mirrored, with its
+channel. Macros stacked in a column stand 0.48 um (ten M4 tracks) apart,
+because the lowest pin of the upper macro lies 0.048 um above its edge and
+broke M4 spacing to the obstruction of an abutting macro below. The check-bit macro stands across that channel, mirrored, with its
 pins facing east.
 
 ======================================== ================= ====== ========= =========
 instance                                 master            orient x (um)    y (um)
 ======================================== ================= ====== ========= =========
-u_tag_side_i.u_way_0.u_ram               fakeram7_256x34   MY        2.160   143.760
-u_tag_side_i.u_way_1.u_ram               fakeram7_256x34   R0       26.102   143.760
-u_tag_side_i.u_way_2.u_ram               fakeram7_256x34   MY        2.160   101.760
-u_tag_side_i.u_way_3.u_ram               fakeram7_256x34   R0       26.102   101.760
-u_tag_side_d.u_way_0.u_ram               fakeram7_256x34   MY       35.032   143.760
-u_tag_side_d.u_way_1.u_ram               fakeram7_256x34   R0       58.974   143.760
-u_tag_side_d.u_way_2.u_ram               fakeram7_256x34   MY       35.032   101.760
-u_tag_side_d.u_way_3.u_ram               fakeram7_256x34   R0       58.974   101.760
-u_recall_buffer.u_data_low.u_ram         fakeram7_64x256   R0       92.462     2.160
-u_recall_buffer.u_data_high.u_ram        fakeram7_64x256   R0       92.462    48.960
-u_recall_buffer.u_check_bits.u_regfile   fakeregfile_64x64 MY       69.090     2.160
+u_tag_side_i.u_way_0.u_ram               fakeram7_256x34   MY        2.160   145.920
+u_tag_side_i.u_way_1.u_ram               fakeram7_256x34   R0       26.102   145.920
+u_tag_side_i.u_way_2.u_ram               fakeram7_256x34   MY        2.160   103.440
+u_tag_side_i.u_way_3.u_ram               fakeram7_256x34   R0       26.102   103.440
+u_tag_side_d.u_way_0.u_ram               fakeram7_256x34   MY       35.032   145.920
+u_tag_side_d.u_way_1.u_ram               fakeram7_256x34   R0       58.974   145.920
+u_tag_side_d.u_way_2.u_ram               fakeram7_256x34   MY       35.032   103.440
+u_tag_side_d.u_way_3.u_ram               fakeram7_256x34   R0       58.974   103.440
+u_recall_buffer.u_data_low.u_ram         fakeram7_64x256   R0       93.812     2.160
+u_recall_buffer.u_data_high.u_ram        fakeram7_64x256   R0       93.812    49.440
+u_recall_buffer.u_check_bits.u_regfile   fakeregfile_64x64 MY       70.440     2.160
 ======================================== ================= ====== ========= =========
 
 Coordinates are the lower-left corners of the placed macros. Every macro is
@@ -82,9 +87,10 @@ fixed before the standard cells are placed.
 A channel beside a macro is either 0 or at least 15 um wide, since shorter
 rows get no taps. The channels are 15.012 um (278 sites). Rows are cut 1.0 um
 to the left and right of each macro and 1.08 um (four rows) above and below
-it, which keeps the cells off the macro pins. The rows in the channels are
-then 13.0 um wide. Every row piece ends in a tap cell, and the early sign-off
-check found every placed cell within the kit's tap distance.
+it, which keeps the cells off the macro pins and leaves no row between
+stacked macros. The rows in the channels are then 13.0 um wide. Every row
+piece ends in a tap cell, and the early sign-off check found every placed
+cell within the kit's tap distance.
 
 Pins
 ----
@@ -97,12 +103,12 @@ flush with the edge, the pins use M6 only, since the macros block M1 to M4.
 ============================== ====== ======= ================ ===== ============
 group                          edge   layers  span (um)        pins  pitch (um)
 ============================== ====== ======= ================ ===== ============
-``l1_`` miss, fill, evict, inv west   M6      184.76 to 102.76   307  0.267
-``l1_d_rcl_``                  west   M4, M6  3.16 to 99.76      583  0.166
-``l2_rcl_``                    east   M6      3.16 to 94.76      585  0.157
-``l2_`` victims, replays, rail east   M4, M6  97.76 to 184.76    102  0.853
-``snp_``                       north  M5, M7  69.90 to 123.71     63  0.854
-register port, clocks, resets, south  M5, M7  4.16 to 67.09      113  0.557
+``l1_`` miss, fill, evict, inv west   M6      186.92 to 104.44   307  0.269
+``l1_d_rcl_``                  west   M4, M6  3.16 to 101.44     583  0.169
+``l2_rcl_``                    east   M6      3.16 to 95.24      585  0.157
+``l2_`` victims, replays, rail east   M4, M6  98.24 to 186.92    102  0.869
+``snp_``                       north  M5, M7  69.90 to 125.06     63  0.876
+register port, clocks, resets, south  M5, M7  4.16 to 68.44      113  0.569
 scan
 ============================== ====== ======= ================ ===== ============
 
@@ -114,12 +120,61 @@ order. The snoop pins lie on the north edge east of the tag cluster, over the
 snoop and victim region. The south group holds, from west to east, the scan
 inputs, the register port inputs, ``clk_cfg``, ``rst_cfg_n``, ``clk``,
 ``rst_n``, ``scan_en``, ``test_mode``, the register port outputs and the scan
-outputs, all west of the check-bit macro.
+outputs, all west of the check-bit macro. Every output port has a buffer of
+its own, the scan outputs too, whose flops may also feed logic. The pins as
+built are listed in the hand-off's ``gully_stag.pins.csv`` (port, edge,
+layer, x and y).
+
+Clock tree
+----------
+
+``clk`` enters on the south edge. Its root tree reaches the six unit gates
+(``ICGx2``: tag, snoop, victim, tracker, recall and registers) and the few
+flops that run while the core is parked: the port valid flops, the unit-gate
+enables and the synchronizers. Below each unit gate the unit's own tree feeds
+its register-bank gates (``ICGx1``, 1,140 in all) and flops. The tree is built
+from BUFx8 to BUFx24 with a BUFx24 root and a skew bound of 30 ps, and the
+clock wires are estimated on M5 (19 ohm/um) rather than at the platform's mean.
+``clk_cfg`` has its own small tree for the register port's front end.
+
+The macros are taken off the clock nets before the tree is built. Left on
+them, the tree builder gave the macros a short branch of their own, 92 to
+160 ps ahead of the registers. After the tree, each unit's macros hang on
+that unit's tree by a branch of their own: a group buffer (BUFx12f) beside
+the tap and a BUFx12f at each macro's clock pins. The tap is the net of the
+unit's tree that brings the macros nearest 50 ps ahead of the registers' mean
+(``MACRO_CLOCK_LEAD``), early enough for the macros' 50 ps hold at FF and late
+enough for the address and data paths into them. The group buffer keeps the
+long wire to the macros off the register tree.
+
+=========================================== ================= =================
+figure (run ``eco4``, extracted)            SS                FF
+=========================================== ================= =================
+register clock latency                      274.8 to 300.7 ps 169.2 to 188.1 ps
+mean latency (insertion delay)              286.8 ps          178.1 ps
+skew between registers                      25.9 ps           18.9 ps
+port registers off the mean, at most        12.0 ps           8.9 ps
+macro clock arrival (late)                  239.8 to 267.9 ps
+largest clock pin slew                      49.5 ps (regfile)
+clock buffers (``clk``, ``clk_cfg``)        1,544 and 22, depth 8 to 10
+=========================================== ================= =================
+
+The tag macros of the upper row arrive about 15 ps after those of the lower
+row, since the group net runs the height of the cluster. Hold repair added
+1,990 cells (mostly HB delay cells, which the flow frees from the platform's
+bar on weak cells). Most sit at the input ports, because a port's delay counts
+from the early latency of a register at the mean while the register that
+captures it is timed late, which opens a gap of about 30 ps at 300 ps of
+latency before uncertainty and hold time. The rest sit on shift paths between
+flops of different branches. Gating checks at the unit gates see the gate
+early in the tree and its enable flop at the leaves, which costs them about
+240 ps of their period.
 
 Power grid
 ----------
 
-Signals route on M2 to M7, and M8 and M9 carry power only. The grid is the
+Signals route on M2 to M7, M1 holds only the cells' own pins, and M8 and M9
+carry power only. The grid is the
 same over the whole core, with a grid of its own on M5 over each macro that
 joins the macro's M4 rails to the core's M6 straps.
 
@@ -144,38 +199,46 @@ and M9 no resistance, so the flow's wire values add 8.4e-3 and 8.9e-3, those of
 the extraction rules, for the grid analysis of later stages. The M9 straps are
 also the block's supply pins.
 
+Fed at the bumps, at SS (0.63 V) and with the timer's default activity
+(53.8 mW), the flow put the largest static drop of ``eco4`` at 14.4 mV on VDD
+(2.29%) and 9.9 mV on VSS (1.57%). The limit of 2.4% holds at the full-load
+workload and the typical corner, which only sign-off's drop analysis uses, so
+these figures are estimates with little margin.
+
 Bumps
 -----
 
 The block is fed from one bump array on a 50 um pitch, centred on the die,
 with VDD and VSS alternating as on a chessboard. A site is a bump wherever its
 20 um square pad lies inside the die, which gives the largest centred array:
-``floor((127.872 - 20) / 50) + 1 = 3`` columns and
-``floor((187.920 - 20) / 50) + 1 = 4`` rows, twelve bumps, six of each net.
+``floor((129.222 - 20) / 50) + 1 = 3`` columns and
+``floor((190.080 - 20) / 50) + 1 = 4`` rows, twelve bumps, six of each net.
 
 ======== ======== ======== =========
-y (um)   x 13.936 x 63.936 x 113.936
+y (um)   x 14.611 x 64.611 x 114.611
 ======== ======== ======== =========
-168.960  VSS      VDD      VSS
-118.960  VDD      VSS      VDD
-68.960   VSS      VDD      VSS
-18.960   VDD      VSS      VDD
+170.040  VSS      VDD      VSS
+120.040  VDD      VSS      VDD
+70.040   VSS      VDD      VSS
+20.040   VDD      VSS      VDD
 ======== ======== ======== =========
 
 The M9 straps alternate VSS and VDD every 5 um, placed so that every pad
 covers four of them, 2.5 and 7.5 um either side of its centre: two of each
 net, whatever the bump's net. A bump feeds the two straps of its own net
-under its pad. The floorplan writes these feed points as
-``gully_stag.bumps.toml`` beside the floorplan database, in the form that the
-sign-off configuration takes for power sources:
+under its pad, each at three points: the height of the bump's centre and
+7.5 um above and below it, since the pad meets the strap along its length.
+With one point a strap, the flow's drop estimate on VDD was 2.67% in place of
+2.29%. The floorplan writes these feed points as ``gully_stag.bumps.toml``
+beside the floorplan database, in the form that the sign-off configuration
+takes for power sources, and ``make flow-publish`` copies it to
+``build/gully_stag/gully_stag.bumps.toml``:
 
 .. code-block:: toml
 
    [power.sources]
-   VDD = [["M9", 21.436, 18.960], ["M9", 11.436, 18.960], ...]
-   VSS = [["M9", 66.436, 18.960], ["M9", 56.436, 18.960], ...]
+   VDD = [["M9", 22.111, 12.540], ["M9", 22.111, 20.040], ["M9", 22.111, 27.540], ...]
+   VSS = [["M9", 67.111, 12.540], ["M9", 67.111, 20.040], ["M9", 67.111, 27.540], ...]
 
-Each point is the layer, then x and y in um, at the centre of a strap and at
-the height of the bump's centre. The floorplan stops if any pad covers fewer
-than two straps of its net. The static drop has not been analysed at this
-stage.
+Each point is the layer, then x and y in um, at the centre of a strap. The
+floorplan stops if any pad covers fewer than two straps of its net.

@@ -5,11 +5,13 @@ Each row is one run of the flow from synthesis through placement, or on from
 a placement. Slack is that of the functional mode, with scan flops, clock
 gates, 5% derates and the clock uncertainty in: setup at the slow corner and
 hold at the fast one. At placement the clocks are ideal and hold is not yet
-repaired; after the tree they propagate. Overflow counts the gcell edges
-over capacity after a trial global route, with the placer's final overflow in
-parentheses. No run has reached detailed routing, so no DRC count exists yet.
-Area is the standard-cell area without taps, with the utilization of cells,
-taps and macros over the core.
+repaired; after the tree they propagate, and routed runs are timed on
+extracted wires. Overflow counts the gcell edges over the reserved capacity,
+after a trial global route up to the tree and after the last global route of
+a routed run, with the placer's final overflow in parentheses. DRC is the
+detailed router's count of markers left. Area is the standard-cell area
+without taps, fill and decaps, with the utilization of cells, taps and macros
+over the core.
 
 ======== ============= ============== ============== ============== ============= ======== =====================
 run      commit        stage reached  WNS (ps)       TNS (ps)       hold (ps)     DRC      area
@@ -20,6 +22,12 @@ place3   31cd375       placement      15.4           0.0            -6.7        
 cts3     78e92ec       clock tree     41.8           0.0            14.8          not run  7,368.5 um2, 60.3%
 place4   be1d8f7       placement      3.8            0.0            -10.2         not run  6,806.1 um2, 58.5%
 cts4     be1d8f7       clock tree     26.6           0.0            15.0          not run  7,421.5 um2, 61.2%
+route1   728d4e8       GDS            68.9           0.0            7.5           5        7,827.5 um2, 61.6%
+route2   728d4e8       GDS            96.4           0.0            -4.9          0        7,697.1 um2, 61.0%
+route3   9329bb4       GDS            93.7           0.0            -2.5          0        7,709.5 um2, 61.0%
+eco3     9329bb4       ECO, GDS       93.7           0.0            5.1           0        7,712.7 um2, 61.1%
+route4   0f0b15e       GDS            74.2           0.0            -3.0          0        7,720.6 um2, 61.1%
+eco4     0f0b15e       ECO, GDS       74.2           0.0            5.1           0        7,722.4 um2, 61.1%
 ======== ============= ============== ============== ============== ============= ======== =====================
 
 ======== ===================== ======================= ============
@@ -31,9 +39,20 @@ place3   49 edges (0.0989)     127.764 x 190.080       5.1%
 cts3     46 edges              127.764 x 190.080       1.3%
 place4   29 edges (0.0985)     127.872 x 187.920       6.0%
 cts4     35 edges              127.872 x 187.920       5.3%
+route1   11 edges              129.222 x 190.080       1.2%
+route2   7 edges               129.222 x 190.080       2.0%
+route3   0                     129.222 x 190.080       1.8%
+eco3     0                     129.222 x 190.080       1.8%
+route4   0                     129.222 x 190.080       1.0%
+eco4     0                     129.222 x 190.080       1.0%
 ======== ===================== ======================= ============
 
 Each run has a record of its own in this folder, named after it, with the
-cause and the fix behind it. The figures come from ``make flow-place-report``
-and ``make flow-place-check``, and every run passed the placement check in
-both modes and the early sign-off check on its DEF.
+cause and the fix behind it; ``cts5`` holds the trials of the tree on the
+``place4`` placement, ``route3`` also covers ``eco3``, and ``route4`` covers
+``eco4``. Up to ``cts4`` the figures come from ``make flow-place-report`` and
+``make flow-place-check``, and every run passed the placement check in both
+modes and the early sign-off check on its DEF. Routed runs take theirs from
+``make flow-report``. For ``route1`` and ``route2`` the commit is that of the
+RTL, since they ran with the flow's settings of their record before those
+were committed; ``route3`` and ``route4`` ran from their commits.
