@@ -28,7 +28,7 @@ CHECK_WIDTH = 8.36
 CHECK_HEIGHT = 28.0
 CHANNEL = 15.012
 # stacked macros stand apart by ten M4 tracks
-STACK_GAP = 0.48
+STACK_GAP = 0.096
 
 
 def read_sizes(lef_files):

@@ -12,7 +12,7 @@ set channel 15.012
 # stacked macros stand apart by ten M4 tracks, since the lowest pin of the
 # upper one (0.048 um above its edge) breaks M4 spacing to the lower one's
 # obstruction when they abut; the rows' halo keeps the gap free of cells
-set stack_gap 0.48
+set stack_gap 0.096
 
 proc place_memory {inst x y orientation} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]

@@ -22,7 +22,7 @@ lassign [master_size fakeram7_256x34] tag_width tag_height
 lassign [master_size fakeram7_64x256] data_width data_height
 lassign [master_size fakeregfile_64x64] check_width check_height
 set channel 15.012
-set stack_gap 0.48
+set stack_gap 0.096
 set cluster_right [expr {$core_left + 4 * $tag_width + 2 * $channel}]
 set cluster_bottom [expr {$core_top - 2 * $tag_height - $stack_gap}]
 set column_top [expr {$core_bottom + 2 * $data_height + $stack_gap}]
