@@ -6,9 +6,9 @@ around eleven SRAM macros. The outline is derived from the synthesized
 netlist, and the macros, pins, power grid, bumps and the macros' clock
 branches are placed by scripts that find the macros by their master and
 instance names and the ports by their interface prefix. The figures on this
-page are those of run ``eco4`` in the runs table: the RTL of commit 728d4e8,
-laid out by the flow of commit 0f0b15e (run ``route4``) and closed by its ECO
-stage.
+page are those of run ``route7_eco`` in the runs table: the RTL of commit
+728d4e8, laid out by the flow of commit 3b4e6cd (run ``route7``) and closed
+by its ECO stage.
 
 Outline
 -------
@@ -39,11 +39,11 @@ die                                   129.222 x 190.080   um
 starting utilization, placed taps     54.0                %
 ===================================== =================== ======
 
-Where the tag cluster (84.48 um tall) and the recall column (94.08 um) overlap
-in height, the arrangement needs a core at least 114.0 um wide: two pair
-columns of tag macros (65.744 um), a channel of 15.012 um and the recall
-column (33.25 um). The core of ``eco4`` is tall enough that they do not
-overlap (7.2 um apart), and it leaves 25.91 um across. ``floorplan.py`` stops
+Where the tag cluster (84.096 um tall) and the recall column (93.696 um)
+overlap in height, the arrangement needs a core at least 114.0 um wide: two
+pair columns of tag macros (65.744 um), a channel of 15.012 um and the recall
+column (33.25 um). The core of ``route7`` is tall enough that they do not
+overlap (7.97 um apart), and it leaves 25.91 um across. ``floorplan.py`` stops
 if the outline is too narrow for the arrangement, because the arrangement,
 not the utilization, is then to change.
 
@@ -59,9 +59,10 @@ The I column lies west of the D column, and the backs of the two columns
 abut. The recall column sits in the south-east corner, flush with the east
 and south core edges: the data macro of words 0 to 3 at the bottom, that of
 words 4 to 7 above it, both with their pins facing west into a 15.012 um
-channel. Macros stacked in a column stand 0.48 um (ten M4 tracks) apart,
+channel. Macros stacked in a column stand 0.096 um (two M4 tracks) apart,
 because the lowest pin of the upper macro lies 0.048 um above its edge and
-broke M4 spacing to the obstruction of an abutting macro below. The check-bit macro stands across that channel, mirrored, with its
+broke M4 spacing to the obstruction of an abutting macro below. A gap this
+narrow counts as abutting under the channel rule below. The check-bit macro stands across that channel, mirrored, with its
 pins facing east.
 
 ======================================== ================= ====== ========= =========
@@ -69,14 +70,14 @@ instance                                 master            orient x (um)    y (u
 ======================================== ================= ====== ========= =========
 u_tag_side_i.u_way_0.u_ram               fakeram7_256x34   MY        2.160   145.920
 u_tag_side_i.u_way_1.u_ram               fakeram7_256x34   R0       26.102   145.920
-u_tag_side_i.u_way_2.u_ram               fakeram7_256x34   MY        2.160   103.440
-u_tag_side_i.u_way_3.u_ram               fakeram7_256x34   R0       26.102   103.440
+u_tag_side_i.u_way_2.u_ram               fakeram7_256x34   MY        2.160   103.824
+u_tag_side_i.u_way_3.u_ram               fakeram7_256x34   R0       26.102   103.824
 u_tag_side_d.u_way_0.u_ram               fakeram7_256x34   MY       35.032   145.920
 u_tag_side_d.u_way_1.u_ram               fakeram7_256x34   R0       58.974   145.920
-u_tag_side_d.u_way_2.u_ram               fakeram7_256x34   MY       35.032   103.440
-u_tag_side_d.u_way_3.u_ram               fakeram7_256x34   R0       58.974   103.440
+u_tag_side_d.u_way_2.u_ram               fakeram7_256x34   MY       35.032   103.824
+u_tag_side_d.u_way_3.u_ram               fakeram7_256x34   R0       58.974   103.824
 u_recall_buffer.u_data_low.u_ram         fakeram7_64x256   R0       93.812     2.160
-u_recall_buffer.u_data_high.u_ram        fakeram7_64x256   R0       93.812    49.440
+u_recall_buffer.u_data_high.u_ram        fakeram7_64x256   R0       93.812    49.056
 u_recall_buffer.u_check_bits.u_regfile   fakeregfile_64x64 MY       70.440     2.160
 ======================================== ================= ====== ========= =========
 
@@ -103,10 +104,10 @@ flush with the edge, the pins use M6 only, since the macros block M1 to M4.
 ============================== ====== ======= ================ ===== ============
 group                          edge   layers  span (um)        pins  pitch (um)
 ============================== ====== ======= ================ ===== ============
-``l1_`` miss, fill, evict, inv west   M6      186.92 to 104.44   307  0.269
-``l1_d_rcl_``                  west   M4, M6  3.16 to 101.44     583  0.169
-``l2_rcl_``                    east   M6      3.16 to 95.24      585  0.157
-``l2_`` victims, replays, rail east   M4, M6  98.24 to 186.92    102  0.869
+``l1_`` miss, fill, evict, inv west   M6      186.92 to 104.82   307  0.267
+``l1_d_rcl_``                  west   M4, M6  3.16 to 101.82     583  0.169
+``l2_rcl_``                    east   M6      3.16 to 94.86      585  0.157
+``l2_`` victims, replays, rail east   M4, M6  97.86 to 186.92    102  0.873
 ``snp_``                       north  M5, M7  69.90 to 125.06     63  0.876
 register port, clocks, resets, south  M5, M7  4.16 to 68.44      113  0.569
 scan
@@ -148,20 +149,20 @@ enough for the address and data paths into them. The group buffer keeps the
 long wire to the macros off the register tree.
 
 =========================================== ================= =================
-figure (run ``eco4``, extracted)            SS                FF
+figure (run ``route7_eco``, extracted)      SS                FF
 =========================================== ================= =================
-register clock latency                      274.8 to 300.7 ps 169.2 to 188.1 ps
-mean latency (insertion delay)              286.8 ps          178.1 ps
-skew between registers                      25.9 ps           18.9 ps
-port registers off the mean, at most        12.0 ps           8.9 ps
-macro clock arrival (late)                  239.8 to 267.9 ps
-largest clock pin slew                      49.5 ps (regfile)
-clock buffers (``clk``, ``clk_cfg``)        1,544 and 22, depth 8 to 10
+register clock latency                      276.8 to 302.8 ps 171.2 to 188.3 ps
+mean latency (insertion delay)              285.8 ps          177.0 ps
+skew between registers                      26.0 ps           17.1 ps
+port registers off the mean, at most        9.8 ps            6.4 ps
+macro clock arrival (late)                  239.1 to 264.0 ps
+largest clock pin slew                      48.2 ps (regfile)
+clock buffers (``clk``, ``clk_cfg``)        1,564 and 15, depth 8 to 10
 =========================================== ================= =================
 
-The tag macros of the upper row arrive about 15 ps after those of the lower
+The tag macros of the upper row arrive about 10 ps after those of the lower
 row, since the group net runs the height of the cluster. Hold repair added
-1,990 cells (mostly HB delay cells, which the flow frees from the platform's
+1,877 cells (mostly HB delay cells, which the flow frees from the platform's
 bar on weak cells). Most sit at the input ports, because a port's delay counts
 from the early latency of a register at the mean while the register that
 captures it is timed late, which opens a gap of about 30 ps at 300 ps of
@@ -200,10 +201,11 @@ the extraction rules, for the grid analysis of later stages. The M9 straps are
 also the block's supply pins.
 
 Fed at the bumps, at SS (0.63 V) and with the timer's default activity
-(53.8 mW), the flow put the largest static drop of ``eco4`` at 14.4 mV on VDD
-(2.29%) and 9.9 mV on VSS (1.57%). The limit of 2.4% holds at the full-load
-workload and the typical corner, which only sign-off's drop analysis uses, so
-these figures are estimates with little margin.
+(58.0 mW), the flow put the largest static drop of ``route7_eco`` at 15.4 mV
+on VDD (2.44%) and 11.1 mV on VSS (1.76%). The limit of 2.4% holds at the
+full-load workload and the typical corner, which only sign-off's drop
+analysis uses, so these figures are estimates, and the one on VDD is over the
+limit.
 
 Bumps
 -----
@@ -228,8 +230,8 @@ covers four of them, 2.5 and 7.5 um either side of its centre: two of each
 net, whatever the bump's net. A bump feeds the two straps of its own net
 under its pad, each at three points: the height of the bump's centre and
 7.5 um above and below it, since the pad meets the strap along its length.
-With one point a strap, the flow's drop estimate on VDD was 2.67% in place of
-2.29%. The floorplan writes these feed points as ``gully_stag.bumps.toml``
+With one point a strap, the flow's drop estimate on VDD for ``eco4`` was
+2.67% in place of 2.29%. The floorplan writes these feed points as ``gully_stag.bumps.toml``
 beside the floorplan database, in the form that the sign-off configuration
 takes for power sources, and ``make flow-publish`` copies it to
 ``build/gully_stag/gully_stag.bumps.toml``:
