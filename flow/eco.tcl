@@ -1,6 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_SOURCE) $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_SOURCE)
+source $::env(LAYER_PARASITICS_FILE)
 if {[info exists ::env(REPAIR_HOOK)]} {
   source $::env(REPAIR_HOOK)
 }
@@ -10,6 +12,10 @@ foreach scene [sta::scenes] {
   read_spef -corner [$scene name] $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 }
 set_dont_use $::env(DONT_USE_CELLS)
+
+# the constraints are read afresh, so that port budgets count from the
+# routed tree's mean arrival as sign-off's do, not from the tree stage's
+source [file join [file dirname [info script]] flow_constraints.tcl]
 puts "eco: before the repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -81,4 +87,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc

@@ -14,7 +14,7 @@ set units [$block getDbUnitsPerMicron]
 set core_left [expr {double([[$block getCoreArea] xMin]) / $units}]
 set core_bottom [expr {double([[$block getCoreArea] yMin]) / $units}]
 lassign [lindex [bump_sites] 0] net bump_x bump_y
-set strap 1.6
+set strap 2.0
 set pair_pitch 10.0
 set m9_offset [expr {fmod($bump_x - 7.5 - $core_left, $pair_pitch / 2)}]
 set m8_offset [expr {fmod($bump_y - 7.5 - $core_bottom, $pair_pitch / 2)}]

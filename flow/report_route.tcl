@@ -6,8 +6,6 @@ set logs $::env(LOG_DIR)
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $results/$stage.odb
-read_sdc $results/$stage.sdc
-set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 
 # extracted wires at every corner; before the final stage they are extracted here
@@ -23,6 +21,9 @@ if {$stage eq "6_final" && [file exists $spef]} {
 } else {
   extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 }
+
+# port budgets from this tree's mean arrival, as sign-off counts them
+source [file join [file dirname [info script]] flow_constraints.tcl]
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
