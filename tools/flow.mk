@@ -174,8 +174,8 @@ flow-eco:
 	  $(FLOW_RESULTS)/
 	cp -p $(FLOW_WORK)/objects/asap7/gully_stag/$(ECO_FROM)/outline.mk $(FLOW_OBJECTS)/
 	$(ORFS_AFTER_SYNTHESIS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_SOURCE=6_final.odb ECO_SDC=6_final.sdc ECO_SPEF=6_final.spef ECO_OUTPUT=6_1_fill.odb
-	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+	  ECO_SOURCE=6_final.odb ECO_SPEF=6_final.spef ECO_OUTPUT=6_1_fill
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/6_final.sdc
 	$(ORFS_AFTER_SYNTHESIS) do-6_report do-gds
 
 # the whole layout from synthesis: the flow, its ECO stage, which changes
