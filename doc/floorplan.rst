@@ -6,8 +6,8 @@ around eleven SRAM macros. The outline is derived from the synthesized
 netlist, and the macros, pins, power grid, bumps and the macros' clock
 branches are placed by scripts that find the macros by their master and
 instance names and the ports by their interface prefix. The figures on this
-page are those of run ``route7_eco`` in the runs table: the RTL of commit
-728d4e8, laid out by the flow of commit 3b4e6cd (run ``route7``) and closed
+page are those of run ``route9_eco`` in the runs table: the RTL of commit
+728d4e8, laid out by the flow of commit 0ec029d (run ``route9``) and closed
 by its ECO stage.
 
 Outline
@@ -42,7 +42,7 @@ starting utilization, placed taps     54.0                %
 Where the tag cluster (84.096 um tall) and the recall column (93.696 um)
 overlap in height, the arrangement needs a core at least 114.0 um wide: two
 pair columns of tag macros (65.744 um), a channel of 15.012 um and the recall
-column (33.25 um). The core of ``route7`` is tall enough that they do not
+column (33.25 um). The core of ``route9`` is tall enough that they do not
 overlap (7.97 um apart), and it leaves 25.91 um across. ``floorplan.py`` stops
 if the outline is too narrow for the arrangement, because the arrangement,
 not the utilization, is then to change.
@@ -149,20 +149,20 @@ enough for the address and data paths into them. The group buffer keeps the
 long wire to the macros off the register tree.
 
 =========================================== ================= =================
-figure (run ``route7_eco``, extracted)      SS                FF
+figure (run ``route9_eco``, extracted)      SS                FF
 =========================================== ================= =================
-register clock latency                      276.8 to 302.8 ps 171.2 to 188.3 ps
-mean latency (insertion delay)              285.8 ps          177.0 ps
-skew between registers                      26.0 ps           17.1 ps
-port registers off the mean, at most        9.8 ps            6.4 ps
-macro clock arrival (late)                  239.1 to 264.0 ps
+register clock latency                      286.0 to 311.4 ps 177.0 to 193.9 ps
+mean latency (insertion delay)              296.1 ps          183.7 ps
+skew between registers                      25.5 ps           16.9 ps
+port registers off the mean, at most        9.5 ps            6.6 ps
+macro clock arrival (late)                  247.7 to 272.9 ps
 largest clock pin slew                      48.2 ps (regfile)
-clock buffers (``clk``, ``clk_cfg``)        1,564 and 15, depth 8 to 10
+clock buffers (``clk``, ``clk_cfg``)        1,525 and 15, depth 8 to 9
 =========================================== ================= =================
 
 The tag macros of the upper row arrive about 10 ps after those of the lower
 row, since the group net runs the height of the cluster. Hold repair added
-1,877 cells (mostly HB delay cells, which the flow frees from the platform's
+2,100 cells (mostly HB delay cells, which the flow frees from the platform's
 bar on weak cells). Most sit at the input ports, because a port's delay counts
 from the early latency of a register at the mean while the register that
 captures it is timed late, which opens a gap of about 30 ps at 300 ps of
@@ -187,8 +187,8 @@ M2    horizontal 0.018      rails        0.54       0
 M5    vertical   0.120      0.072        5.4        0.3
 M6    horizontal 0.288      0.096        5.4        0.513
 M7    vertical   0.544      0.5          10.8       1.0
-M8    horizontal 1.6        3.4          10         from the bumps
-M9    vertical   1.6        3.4          10         from the bumps
+M8    horizontal 2.0        3.0          10         from the bumps
+M9    vertical   2.0        3.0          10         from the bumps
 M5    vertical   0.120      0.072        2.7        0.5 (over each macro)
 ===== ========== ========== ============ ========== ==========
 
@@ -201,11 +201,12 @@ the extraction rules, for the grid analysis of later stages. The M9 straps are
 also the block's supply pins.
 
 Fed at the bumps, at SS (0.63 V) and with the timer's default activity
-(58.0 mW), the flow put the largest static drop of ``route7_eco`` at 15.4 mV
-on VDD (2.44%) and 11.1 mV on VSS (1.76%). The limit of 2.4% holds at the
-full-load workload and the typical corner, which only sign-off's drop
-analysis uses, so these figures are estimates, and the one on VDD is over the
-limit.
+(57.9 mW), the flow put the largest static drop of ``route9_eco`` at 13.9 mV
+on VDD (2.21%) and 9.8 mV on VSS (1.55%). With M8 and M9 straps of 1.6 um,
+run ``route7`` gave 2.44% on VDD at 58.0 mW. The limit of 2.4% holds at the full-load
+workload and the typical corner, which only sign-off's drop analysis uses, so
+these figures are estimates with little margin. The deck allows M8 and M9
+straps up to 2.0 um wide.
 
 Bumps
 -----

@@ -32,6 +32,9 @@ route5   0f0b15e       GDS            74.2           0.0            -3.0        
 route6   3b4e6cd       GDS            78.4           0.0            2.5           0        7,720.4 um2, 61.1%
 route7   3b4e6cd       GDS            60.4           0.0            1.5           0        7,717.9 um2, 61.1%
 route7e  3b4e6cd       ECO, GDS       60.4           0.0            4.2           0        7,719.0 um2, 61.1%
+route8   a98f9ff       GDS            72.5           0.0            1.6           0        7,725.5 um2, 61.1%
+route9   0ec029d       GDS            72.5           0.0            1.6           0        7,725.5 um2, 61.1%
+route9e  0ec029d       ECO, GDS       72.5           0.0            5.1           0        7,726.2 um2, 61.1%
 ======== ============= ============== ============== ============== ============= ======== =====================
 
 ======== ===================== ======================= ============
@@ -53,14 +56,20 @@ route5   0                     129.222 x 190.080       1.0%
 route6   1 edge                129.222 x 190.080       1.6%
 route7   0                     129.222 x 190.080       1.6%
 route7e  0                     129.222 x 190.080       1.6%
+route8   0                     129.222 x 190.080       1.3%
+route9   0                     129.222 x 190.080       1.3%
+route9e  0                     129.222 x 190.080       1.3%
 ======== ===================== ======================= ============
 
 Each run has a record of its own in this folder, named after it, with the
 cause and the fix behind it; ``cts5`` holds the trials of the tree on the
 ``place4`` placement, ``route3`` also covers ``eco3``, ``route4`` covers
 ``eco4``, and ``route6`` covers ``route5`` to ``route7`` and the ECO of
-``route7`` (``route7e``, the variant ``route7_eco``). ``route6`` ran with the
-gap of commit 3b4e6cd before that commit added the M6 reserve. Up to ``cts4`` the figures come from ``make flow-place-report`` and
+``route7`` (``route7e``, the variant ``route7_eco``), and ``route8`` covers
+``route9`` and its ECO (``route9e``, the variant ``route9_eco``), the
+published block. ``route6`` ran with the gap of commit 3b4e6cd before that
+commit added the M6 reserve, and ``route8`` with the straps of a98f9ff before
+it was committed. Up to ``cts4`` the figures come from ``make flow-place-report`` and
 ``make flow-place-check``, and every run passed the placement check in both
 modes and the early sign-off check on its DEF. Routed runs take theirs from
 ``make flow-report``. For ``route1`` and ``route2`` the commit is that of the

@@ -3,8 +3,8 @@ route4 and eco4: the block that passes sign-off timing
 
 Repository at 0f0b15e with the RTL of 728d4e8, 8 threads: 2 min 22 s from
 synthesis to GDS (``route4``), then 27 s for the ECO stage and the final
-stage again (``eco4``). ``eco4`` is the published block
-(``build/gully_stag``) and the source of the hand-off views. The run came
+stage again (``eco4``). ``eco4`` was the first block published to
+``build/gully_stag``. The run came
 just before the three feed points a strap, so its ``gully_stag.bumps.toml``
 was written again from the routed database by the floorplan's bump script of
 that commit.

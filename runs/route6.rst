@@ -52,4 +52,4 @@ The new placement has 4% more wire than ``route4`` (464 against 447 mm) and
 the flow's power estimate rose from 53.8 to 58.0 mW, which took the drop
 estimate on VDD from 2.29% to 2.44%, over the limit of 2.4%. That estimate
 uses SS and the timer's default activity; sign-off's drop has not been run.
-``route7_eco`` is the published block and the source of the hand-off views.
+``route7_eco`` was published until ``route9_eco`` (record ``route8``) took its place.
