@@ -1,4 +1,4 @@
-include = "signoff/gully_stag.limits.toml"
+include = ["signoff/gully_stag.limits.toml", "signoff/gully_stag.bumps.toml"]
 design = "design.json"
 
 [files]
