@@ -101,48 +101,51 @@ one core of the project's machine.
 ============================ =============================================== =========== ======= =======
 plusargs                     what it checks                                  covers      cycles  seconds
 ============================ =============================================== =========== ======= =======
-``+test=full_load``          power workload after a warm-up: snoops offered  R1, R3      5,906   0.20
+``+test=full_load``          power workload after a warm-up: snoops offered  R1, R3      5,846   0.19
                              in every cycle, fills at the L1 rate on both
                              sides, a victim of a dirty L1D line offered
                              every other cycle, 4,000 cycles of steady
                              traffic, the bounded readies
-``+test=snoop_only``         one snoop every four cycles after a warm-up,    R10         3,711   0.06
+``+test=snoop_only``         one snoop every four cycles after a warm-up,    R10         3,651   0.04
                              each answered at exactly N+3
-``+test=idle``               core parked for 2,400 cycles after a warm-up,   R10         3,711   0.05
+``+test=idle``               core parked for 2,400 cycles after a warm-up,   R10         3,661   0.03
                              nothing may move
-``+test=snoop_latency``      60 isolated snoops of lines in every state,     R10         6,221   0.07
+``+test=snoop_latency``      60 isolated snoops of lines in every state,     R10         6,151   0.05
                              every tenth after 600 idle cycles (parked
                              block), each answered at exactly N+3
-``+test=snoop_stream``       back-to-back snoops for 2,000 cycles, no other              3,276   0.07
-                             traffic
-``+test=recall_stream``      victims of dirty L1D lines offered every cycle, S3          1,946   0.05
+``+test=snoop_stream``       back-to-back snoops for 2,000 cycles, no other              3,401   0.05
+                             traffic, then 100 more cycles while 24 misses
+                             arrive with their fills held, every answer
+                             within five cycles
+``+test=recall_stream``      victims of dirty L1D lines offered every cycle, S3          1,881   0.02
                              ``l2_rcl_ready`` always high, 150 lines
-``+test=races``              directed races, then 3,000 cycles of random     R2, R3, R4, 5,381   0.20
+``+test=races``              directed races, then 3,000 cycles of random     R2, R3, R4, 18,606  0.46
                              traffic on six sets                             R5, S1, S2,
                                                                              S3, S5
-``+test=errors``             tag parity per group and side through INJECT,   R8, S4      8,671   0.12
+``+test=errors``             tag parity per group and side through INJECT,   R8, S4      8,681   0.16
                              single data, single check-bit, double and
-                             triple errors in each word, clean answers with
-                             garbage data, counter saturation, then random
-                             recall errors in mixed traffic
-``+test=register``           every address, writable bits, old value on      R7, S6      190,931 1.38
+                             triple errors in each word, a counter write
+                             amid errors, clean answers with garbage data,
+                             counter saturation, then random recall errors
+                             in mixed traffic
+``+test=register``           every address, writable bits, old value on      R7, S6      131,326 0.73
                              writes, ignored addresses and low address bits,
                              ``filter_off``, STATUS under load, and each
                              reset kind in each cycle of a write
-``+test=resets``             register reads raised in the sweep, each reset  R6, R7, R9, 14,341  0.27
+``+test=resets``             register reads raised in the sweep, each reset  R6, R7, R9, 14,221  0.27
                              alone and both together in mid-traffic at the   S6
                              minimum length, transfers offered from the
                              release on, resets at random points of random
                              traffic, resets while parked
-``+test=random +seed=1``     16,000 cycles of constrained-random traffic     R1, R3, R4, 17,066  0.89
+``+test=random +seed=1``     16,000 cycles of constrained-random traffic     R1, R3, R4, 16,996  0.75
                              against the model with the ready bounds         R5
                              asserted, random readies, shuffled recall
                              answers, recall errors and a ``filter_off``
                              interval
-``+test=random +seed=2``     the same with other hot sets and tags           as above    17,071  0.89
+``+test=random +seed=2``     the same with other hot sets and tags           as above    17,006  0.67
 ============================ =============================================== =========== ======= =======
 
-The twelve runs take about 4 s together. The review findings R1 to R12 and
+The twelve runs take about 3.4 s together. The review findings R1 to R12 and
 the second-review cases S1 to S6 are described in *Gully-STAG design review*.
 R11 and R12 are layout findings and have no bench run.
 
@@ -163,12 +166,33 @@ The directed races are these:
 * two victims in one set with a crossing fill that is cancelled (S5),
 * a second victim of a line zero to three cycles after the first one closes,
   while a cancelled miss waits for its replay, and a victim open while L2
-  takes the replay.
+  takes the replay,
+* four lines in each of two sets that differ in one set-address bit, for
+  every bit and on either side, filled into all four ways and then snooped,
+* the refill of R2 on either side behind zero to fifteen other open
+  victims, whose invalidations are held so that the tested one waits its
+  turn, followed by snoops of every line involved,
+* a replay with the rest of the block parked, once for a marked miss whose
+  victim has closed before the fill and once for a fill cancelled while its
+  victim is open, the victim then completing well after its invalidation.
+  One more miss is held on the side after each pair, up to fifteen.
 
-Register port resets (R7, S6). A write of 50 ``clk`` cycles from request to
+The ports do not show which victim entry or tracker entry a transfer takes,
+so the last two races are repeated until every entry has been used. Each
+refill race starts with no victim open, and the misses held on one side
+leave the other side's entries free.
+
+Counter writes. The errors run writes TAG_ERRORS while snoops of a set with
+a parity error count one error in every cycle, so the write meets an error
+in its own cycle wherever it reaches the ``clk`` domain. The old value that
+the write returns gives the number of errors counted before it, and the
+counter must then read the written value plus all later errors of the
+stream.
+
+Register port resets (R7, S6). A write of 40 ``clk`` cycles from request to
 acknowledge is measured first. Each reset kind (``rst_cfg_n`` alone,
 ``rst_n`` alone, both) is then asserted for its minimum length of 20 ns in
-each of the 53 cycles from the request to two cycles past the end of that
+each of the 43 cycles from the request to two cycles past the end of that
 transfer. Afterwards the written register must hold its old or its new value,
 every other register its old value (its reset value where ``rst_n`` took
 part), and no acknowledge may appear without a request. Note that a
@@ -184,10 +208,10 @@ FIGURE line                              run              value on the current R
 ``snoop_interval_cycles``                snoop_stream     1.000
 ``recall_interval_cycles``               recall_stream    2.000
 ``full_load_snoops_per_cycle``           full_load        0.250
-``full_load_fills_per_cycle``            full_load        0.978
-``full_load_evictions_per_cycle``        full_load        0.392
+``full_load_fills_per_cycle``            full_load        0.970
+``full_load_evictions_per_cycle``        full_load        0.378
 ``full_load_victims_per_cycle``          full_load        0.250
-``full_load_recall_lines_per_cycle``     full_load        0.217
+``full_load_recall_lines_per_cycle``     full_load        0.223
 ``full_load_start_ns``, ``_end_ns``      full_load        1500.0, 5500.0
 ``snoop_only_start_ns``, ``_end_ns``     snoop_only       956.0, 3356.0
 ``idle_start_ns``, ``_end_ns``           idle             956.0, 3356.0
@@ -241,6 +265,9 @@ below.
     pins are not checked and must raise no error.
 12. Each lookup reads all eight tag macros once, and each dirty line is
     written once and read once in the recall buffer.
+13. A cancelled miss whose line has no open victim is raised on
+    ``l2_replay`` within 2,000 cycles, the limit the bench sets for any
+    offered transfer.
 
 Fills and evictions cannot be offered in the last sweep cycle after a reset,
 because the tracker is empty and the L1s hold nothing, so R6 is covered by
@@ -292,32 +319,85 @@ are judged there. The test takes about a minute, most of it the build.
 Results on the current RTL
 --------------------------
 
-================= ====== ==================================================================
-run               result first failure
-================= ====== ==================================================================
-full_load         pass
-snoop_only        pass
-idle              pass
-snoop_latency     pass
-snoop_stream      pass
-recall_stream     pass
-races             fail   at 1657 ns, ``l2_replay`` of line 0eca879005 launched while a
-                         victim of that line accepted at edge 1656 is open, then at 1673 ns
-                         its new fill is not cancelled
-errors            pass
-register          pass
-resets            pass
-random +seed=1    fail   at 10677 ns, ``l2_replay`` of line 0369d18a27 launched one edge
-                         after a new victim of the line was accepted
-random +seed=2    fail   at 5906 ns, the same with line 06d3a1bf21
-================= ====== ==================================================================
+=================== ========= ====================== =========================
+run                 Verilator four-state simulator   random start state, both
+                                                     simulators, seeds 1 and 2
+=================== ========= ====================== =========================
+full_load           pass      pass                   pass
+snoop_only          pass      pass                   pass
+idle                pass      pass                   pass
+snoop_latency       pass      pass                   pass
+snoop_stream        pass      pass                   pass
+recall_stream       pass      pass                   pass
+races               pass      pass                   pass
+errors              pass      pass                   pass
+register            pass      pass                   pass
+resets              pass      pass                   pass
+random +seed=1      pass      pass                   pass
+random +seed=2      pass      pass                   pass
+=================== ========= ====================== =========================
 
-The races run also shows a second fault. At 1914 ns L2 takes a replay of line
-0fedccf799 while a new victim of that line, accepted at 1909 ns, is open. The
-new fill, accepted at 1923 ns after that victim closed at 1921 ns, is not
-cancelled, although the marking window restarts at the replay. The runs pass in the same way in the project's
-four-state simulator, and from random start states of the design in both
-simulators.
+The sign-off check of the design and the bench passed with these runs.
+
+Mutation survivors
+------------------
+
+The sign-off mutant check left seven survivors against the bench of the
+previous revision. Each was applied by hand to a copy of the RTL, and the
+races run now fails on three of them. The other four change no port
+behaviour that the specification fixes.
+
+====== ========================================= ========================================= ========================
+mutant change                                    effect at the ports                       caught by
+====== ========================================= ========================================= ========================
+16     first stage of the register port reset    the register port leaves its reset one    none
+       synchronizer stuck at 1                   ``clk_cfg`` cycle earlier
+20     the drop bit that an L1D fill sets for    a refill of a hit way no longer stops the races, refill behind
+       victim entry 11 is written into entry 9   invalid write of entry 11, and entry 9    other open victims
+                                                 drops a write that it must make
+22     the tracking flag of a victim entry       none                                      none
+       stays set after the entry closes
+24     set-address bit 3 of L1D way 2 stuck at   sets that differ only in bit 3 share one  races, sets that differ
+       0                                         word of way 2                             in one bit
+90     ``wake_fill_i`` stuck at 1                the tag and tracker clocks never stop,    none
+                                                 and the L1 miss, fill and eviction
+                                                 readies stay high in a parked block
+92     the tracker's gate enable stuck at 1      the tracker clock never stops, and the    none
+                                                 L1 miss readies stay high in a parked
+                                                 block
+97     tracker entry 1 left out of the tracker's the tracker clock can stop under a replay races, replay from every
+       gate enable                               raised from entry 1, so L2's acceptance   tracker entry
+                                                 is not seen and the replay is taken twice
+====== ========================================= ========================================= ========================
+
+Mutant 20 first shows behind eleven open victims on L1D. The snoop of the
+refilled line answers miss where hit is expected, and the line of the tenth
+victim answers hit after its invalidation. Mutant 24 shows at the first
+snoop of way 2 of L1D in the pair of sets 0xE2 and 0xEA. Mutant 97 shows in
+both L1I replays behind one held miss, where ``l2_replay`` stays high after
+L2 has taken it.
+
+Mutant 16 removes one stage of the register port reset synchronizer, so a
+request raised after the release of ``rst_cfg_n`` is acknowledged one
+``clk_cfg`` cycle sooner. The specification gives the register port no
+latency, and the second stage only guards against metastability, which a
+zero-delay simulation cannot show.
+
+Mutant 22 changes no output. The tracking flag only lets fills and
+evictions set the entry's drop mask, and the mask is read only while the
+entry has invalidations pending. Those come from the lookup result of the
+entry's next victim, and the lookup before it clears the mask and sets the
+flag in both designs. A bounded check of the victim engine against this
+mutant, with the tag arbiter's lookup pipeline in front of both, found no
+output difference in the first 18 cycles from a start of zeros. An unbounded
+proof did not finish in ten minutes.
+
+Mutants 90 and 92 hold clock gates open. A probe of the idle run counted
+the cycles with each ready high over the 2,400 parked cycles. The RTL keeps
+every ready low. Mutant 90 keeps the miss, fill and eviction readies of both
+sides high throughout, and mutant 92 the miss readies. The interface allows a
+ready to be low or high while its unit is stopped, so no test written from
+it can fail these two.
 
 Not checked
 -----------
@@ -328,8 +408,6 @@ Not checked
   ``test_mode``.
 * Which way each tag macro holds, since the SRAM test matches write counts
   only as a sorted list.
-* A counter write in the same cycle as an event, which the register port
-  cannot place in a chosen ``clk`` cycle.
 * The two-rail checker cells seeing all four code inputs, and a stuck rail
   inside the checker, which need access inside the design.
 * The latency bound of five cycles under victim and fill traffic, where the
