@@ -74,5 +74,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/pre_global_route.tcl
 
 # repair and hold
 export HOLD_SLACK_MARGIN = 5
+export ECO_PORT_HOLD_MARGIN = 12
+export ECO_PORT_HOLD_CELL = HB1xp67_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS ?= 0

@@ -33,6 +33,18 @@ global_route -start_incremental
 repair_design_helper
 repair_timing_helper
 
+# sign-off times an input port from a register of its own choice at the mean
+# arrival and extracts afresh, which put such hold ends up to 6.3 ps below
+# the flow's figure; each one under ECO_PORT_HOLD_MARGIN gets a delay cell
+set delayed 0
+foreach path [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $::env(ECO_PORT_HOLD_MARGIN)] {
+  insert_buffer -buffer_cell $::env(ECO_PORT_HOLD_CELL) -load_pins [get_property $path endpoint] \
+    -buffer_name port_hold -net_name port_hold_net
+  incr delayed
+}
+puts "eco: $delayed input port hold ends given a delay cell"
+
 # only new and resized cells move while they are legalized
 set changed {}
 foreach inst [$block getInsts] {

@@ -145,7 +145,7 @@ foreach inst [$block getInsts] {
   } elseif {![regexp {^(FILLER|DECAP)} $name]} {
     set area [expr {$area + $size}]
     incr cells
-    if {[string match hold* [$inst getName]]} {
+    if {[regexp {^(hold|port_hold)} [$inst getName]]} {
       incr hold_cells
     }
     if {[regexp {^(clkbuf|clkload|macro_clock)} [$inst getName]]} {
