@@ -6,8 +6,8 @@ around eleven SRAM macros. The outline is derived from the synthesized
 netlist, and the macros, pins, power grid, bumps and the macros' clock
 branches are placed by scripts that find the macros by their master and
 instance names and the ports by their interface prefix. The figures on this
-page are those of run ``route9_eco`` in the runs table: the RTL of commit
-728d4e8, laid out by the flow of commit 0ec029d (run ``route9``) and closed
+page are those of run ``route10_eco`` in the runs table: the RTL of commit
+9c29256, laid out by the flow of commit 0ec029d (run ``route10``) and closed
 by its ECO stage.
 
 Outline
@@ -25,25 +25,25 @@ row, the spacing that the first floorplan of the RTL gave.
 ===================================== =================== ======
 quantity                              value               unit
 ===================================== =================== ======
-standard cells after synthesis        40,718
-standard-cell area                    6,077.1             um2
+standard cells after synthesis        41,093
+standard-cell area                    6,095.5             um2
 macros                                11
 macro area                            6,346.8             um2
-tap cells, estimated (placed)         106.9 (108.1)       um2
-core area (23,205 asked at 54%)       23,202              um2
+tap cells, estimated (placed)         107.0 (108.0)       um2
+core area (23,239 asked at 54%)       23,242              um2
 core height (86 steps of 2.16 um)     185.760             um
-core width (2,313 sites)              124.902             um
-width to height                       0.672
+core width (2,317 sites)              125.118             um
+width to height                       0.674
 core margin on every side             2.160               um
-die                                   129.222 x 190.080   um
+die                                   129.438 x 190.080   um
 starting utilization, placed taps     54.0                %
 ===================================== =================== ======
 
 Where the tag cluster (84.096 um tall) and the recall column (93.696 um)
 overlap in height, the arrangement needs a core at least 114.0 um wide: two
 pair columns of tag macros (65.744 um), a channel of 15.012 um and the recall
-column (33.25 um). The core of ``route9`` is tall enough that they do not
-overlap (7.97 um apart), and it leaves 25.91 um across. ``floorplan.py`` stops
+column (33.25 um). The core of ``route10`` is tall enough that they do not
+overlap (7.97 um apart), and it leaves 26.12 um across. ``floorplan.py`` stops
 if the outline is too narrow for the arrangement, because the arrangement,
 not the utilization, is then to change.
 
@@ -76,9 +76,9 @@ u_tag_side_d.u_way_0.u_ram               fakeram7_256x34   MY       35.032   145
 u_tag_side_d.u_way_1.u_ram               fakeram7_256x34   R0       58.974   145.920
 u_tag_side_d.u_way_2.u_ram               fakeram7_256x34   MY       35.032   103.824
 u_tag_side_d.u_way_3.u_ram               fakeram7_256x34   R0       58.974   103.824
-u_recall_buffer.u_data_low.u_ram         fakeram7_64x256   R0       93.812     2.160
-u_recall_buffer.u_data_high.u_ram        fakeram7_64x256   R0       93.812    49.056
-u_recall_buffer.u_check_bits.u_regfile   fakeregfile_64x64 MY       70.440     2.160
+u_recall_buffer.u_data_low.u_ram         fakeram7_64x256   R0       94.028     2.160
+u_recall_buffer.u_data_high.u_ram        fakeram7_64x256   R0       94.028    49.056
+u_recall_buffer.u_check_bits.u_regfile   fakeregfile_64x64 MY       70.656     2.160
 ======================================== ================= ====== ========= =========
 
 Coordinates are the lower-left corners of the placed macros. Every macro is
@@ -108,8 +108,8 @@ group                          edge   layers  span (um)        pins  pitch (um)
 ``l1_d_rcl_``                  west   M4, M6  3.16 to 101.82     583  0.169
 ``l2_rcl_``                    east   M6      3.16 to 94.86      585  0.157
 ``l2_`` victims, replays, rail east   M4, M6  97.86 to 186.92    102  0.873
-``snp_``                       north  M5, M7  69.90 to 125.06     63  0.876
-register port, clocks, resets, south  M5, M7  4.16 to 68.44      113  0.569
+``snp_``                       north  M5, M7  69.90 to 125.28     63  0.879
+register port, clocks, resets, south  M5, M7  4.16 to 68.66      113  0.571
 scan
 ============================== ====== ======= ================ ===== ============
 
@@ -149,21 +149,23 @@ enough for the address and data paths into them. The group buffer keeps the
 long wire to the macros off the register tree.
 
 =========================================== ================= =================
-figure (run ``route9_eco``, extracted)      SS                FF
+figure (run ``route10_eco``, extracted)     SS                FF
 =========================================== ================= =================
-register clock latency                      286.0 to 311.4 ps 177.0 to 193.9 ps
-mean latency (insertion delay)              296.1 ps          183.7 ps
-skew between registers                      25.5 ps           16.9 ps
-port registers off the mean, at most        9.5 ps            6.6 ps
-macro clock arrival (late)                  247.7 to 272.9 ps
-largest clock pin slew                      48.2 ps (regfile)
-clock buffers (``clk``, ``clk_cfg``)        1,525 and 15, depth 8 to 9
+register clock latency                      270.5 to 303.9 ps 165.0 to 188.9 ps
+mean latency (insertion delay)              281.7 ps          172.6 ps
+skew between registers                      33.4 ps           23.9 ps
+port registers off the mean, at most        20.8 ps           14.6 ps
+macro clock arrival (late)                  231.6 to 251.8 ps
+largest clock pin slew                      48.7 ps (regfile)
+clock buffers (``clk``, ``clk_cfg``)        1,570 and 15, depth 8 to 10
 =========================================== ================= =================
 
 The tag macros of the upper row arrive about 10 ps after those of the lower
 row, since the group net runs the height of the cluster. Hold repair added
-2,100 cells (mostly HB delay cells, which the flow frees from the platform's
-bar on weak cells). Most sit at the input ports, because a port's delay counts
+1,907 cells (mostly HB delay cells, which the flow frees from the platform's
+bar on weak cells), and the ECO stage 136 delay cells at input ports, whose
+hold it closes to 12 ps rather than 5 ps because sign-off read them up to
+6.3 ps lower than the flow. Most sit at the input ports, because a port's delay counts
 from the early latency of a register at the mean while the register that
 captures it is timed late, which opens a gap of about 30 ps at 300 ps of
 latency before uncertainty and hold time. The rest sit on shift paths between
@@ -201,9 +203,10 @@ the extraction rules, for the grid analysis of later stages. The M9 straps are
 also the block's supply pins.
 
 Fed at the bumps, at SS (0.63 V) and with the timer's default activity
-(57.9 mW), the flow put the largest static drop of ``route9_eco`` at 13.9 mV
-on VDD (2.21%) and 9.8 mV on VSS (1.55%). With M8 and M9 straps of 1.6 um,
-run ``route7`` gave 2.44% on VDD at 58.0 mW. The limit of 2.4% holds at the full-load
+(52.6 mW), the flow put the largest static drop of ``route10_eco`` at 12.2 mV
+on VDD (1.94%) and 8.8 mV on VSS (1.40%). With M8 and M9 straps of 1.6 um,
+run ``route7`` gave 2.44% on VDD at 58.0 mW, and ``route9`` 2.21% at 57.9 mW
+with 2.0 um straps. The limit of 2.4% holds at the full-load
 workload and the typical corner, which only sign-off's drop analysis uses, so
 these figures are estimates with little margin. The deck allows M8 and M9
 straps up to 2.0 um wide.
@@ -214,11 +217,11 @@ Bumps
 The block is fed from one bump array on a 50 um pitch, centred on the die,
 with VDD and VSS alternating as on a chessboard. A site is a bump wherever its
 20 um square pad lies inside the die, which gives the largest centred array:
-``floor((129.222 - 20) / 50) + 1 = 3`` columns and
+``floor((129.438 - 20) / 50) + 1 = 3`` columns and
 ``floor((190.080 - 20) / 50) + 1 = 4`` rows, twelve bumps, six of each net.
 
 ======== ======== ======== =========
-y (um)   x 14.611 x 64.611 x 114.611
+y (um)   x 14.719 x 64.719 x 114.719
 ======== ======== ======== =========
 170.040  VSS      VDD      VSS
 120.040  VDD      VSS      VDD
@@ -240,8 +243,8 @@ takes for power sources, and ``make flow-publish`` copies it to
 .. code-block:: toml
 
    [power.sources]
-   VDD = [["M9", 22.111, 12.540], ["M9", 22.111, 20.040], ["M9", 22.111, 27.540], ...]
-   VSS = [["M9", 67.111, 12.540], ["M9", 67.111, 20.040], ["M9", 67.111, 27.540], ...]
+   VDD = [["M9", 17.219, 12.540], ["M9", 17.219, 20.040], ["M9", 17.219, 27.540], ...]
+   VSS = [["M9", 72.219, 12.540], ["M9", 72.219, 20.040], ["M9", 72.219, 27.540], ...]
 
 Each point is the layer, then x and y in um, at the centre of a strap. The
 floorplan stops if any pad covers fewer than two straps of its net.

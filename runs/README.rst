@@ -35,6 +35,8 @@ route7e  3b4e6cd       ECO, GDS       60.4           0.0            4.2         
 route8   a98f9ff       GDS            72.5           0.0            1.6           0        7,725.5 um2, 61.1%
 route9   0ec029d       GDS            72.5           0.0            1.6           0        7,725.5 um2, 61.1%
 route9e  0ec029d       ECO, GDS       72.5           0.0            5.1           0        7,726.2 um2, 61.1%
+route10  0ec029d       GDS            45.5           0.0            -2.1          0        7,757.3 um2, 61.1%
+route10e a06308b       ECO, GDS       45.5           0.0            5.1           0        7,766.7 um2, 61.2%
 ======== ============= ============== ============== ============== ============= ======== =====================
 
 ======== ===================== ======================= ============
@@ -59,6 +61,8 @@ route7e  0                     129.222 x 190.080       1.6%
 route8   0                     129.222 x 190.080       1.3%
 route9   0                     129.222 x 190.080       1.3%
 route9e  0                     129.222 x 190.080       1.3%
+route10  1 edge                129.438 x 190.080       1.1%
+route10e 1 edge                129.438 x 190.080       1.1%
 ======== ===================== ======================= ============
 
 Each run has a record of its own in this folder, named after it, with the
@@ -66,8 +70,9 @@ cause and the fix behind it; ``cts5`` holds the trials of the tree on the
 ``place4`` placement, ``route3`` also covers ``eco3``, ``route4`` covers
 ``eco4``, and ``route6`` covers ``route5`` to ``route7`` and the ECO of
 ``route7`` (``route7e``, the variant ``route7_eco``), and ``route8`` covers
-``route9`` and its ECO (``route9e``, the variant ``route9_eco``), the
-published block. ``route6`` ran with the gap of commit 3b4e6cd before that
+``route9`` and its ECO (``route9e``, the variant ``route9_eco``).
+``route10`` and its ECO (``route10e``, the variant ``route10_eco``) are the
+published block, built from the RTL of commit 9c29256. ``route6`` ran with the gap of commit 3b4e6cd before that
 commit added the M6 reserve, and ``route8`` with the straps of a98f9ff before
 it was committed. Up to ``cts4`` the figures come from ``make flow-place-report`` and
 ``make flow-place-check``, and every run passed the placement check in both
