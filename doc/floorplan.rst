@@ -160,26 +160,26 @@ largest clock pin slew                      48.7 ps (regfile)
 clock buffers (``clk``, ``clk_cfg``)        1,570 and 15, depth 8 to 10
 =========================================== ================= =================
 
-The tag macros of the upper row arrive about 10 ps after those of the lower
-row, since the group net runs the height of the cluster. Hold repair added
-1,907 cells (mostly HB delay cells, which the flow frees from the platform's
-bar on weak cells), and the ECO stage 136 delay cells at input ports, whose
-hold it closes to 12 ps rather than 5 ps because sign-off read them up to
-6.3 ps lower than the flow. Most sit at the input ports, because a port's delay counts
-from the early latency of a register at the mean while the register that
-captures it is timed late, which opens a gap of about 30 ps at 300 ps of
-latency before uncertainty and hold time. The rest sit on shift paths between
-flops of different branches. Gating checks at the unit gates see the gate
-early in the tree and its enable flop at the leaves, which costs them about
-240 ps of their period.
+The tag macros of the upper row arrive about 7 ps after those of the lower row,
+since the group net runs the height of the cluster. Hold repair added 1,907
+cells, mostly HB delay cells, which the flow frees from the platform's bar on
+weak cells. Most sit at the input ports, because a port's delay counts from
+the early latency of a register at the mean while the register that captures
+it is timed late, which opens a gap of about 30 ps at 300 ps of latency
+before uncertainty and hold time. The rest sit on shift paths between flops
+of different branches. The ECO stage adds a delay cell at each input port
+end whose hold slack is under 12 ps (136 cells), since sign-off read such
+ends up to 6.3 ps lower than the flow. Gating checks at the unit gates see
+the gate early in the tree and its enable flop at the leaves, which costs
+them about 240 ps of their period.
 
 Power grid
 ----------
 
 Signals route on M2 to M7, M1 holds only the cells' own pins, and M8 and M9
-carry power only. The grid is the
-same over the whole core, with a grid of its own on M5 over each macro that
-joins the macro's M4 rails to the core's M6 straps.
+carry power only. The grid is the same over the whole core, with a grid of
+its own on M5 over each macro that joins the macro's M4 rails to the core's
+M6 straps.
 
 ===== ========== ========== ============ ========== ==========
 layer direction  width (um) spacing (um) pitch (um) offset (um)
