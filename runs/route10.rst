@@ -41,7 +41,9 @@ Fix
 A hold margin of 12 ps for every end in the ECO stage added 1,448 buffers
 and was taken back. The ECO stage now gives each end fed from an input port
 whose hold slack is under 12 ps an HB1xp67 of its own (136 cells), after the
-usual repair to 5 ps. Sign-off then passed slack and electrical:
+usual repair to 5 ps. Sign-off then passed slack, electrical and clocks
+(``signoff run --only slack,electrical,clocks``, 14 minutes, most of it in
+the clock check):
 
 ===================== ============ ============ ============ ============
 mode                  setup SS     hold SS      hold TT      hold FF
@@ -49,6 +51,10 @@ mode                  setup SS     hold SS      hold TT      hold FF
 func                  +51.6 ps     +7.7 ps      +8.0 ps      +4.1 ps
 shift                 +181.8 ps    +7.7 ps      +8.0 ps      +4.1 ps
 ===================== ============ ============ ============ ============
+
+Sign-off's clock figures: mean latency 282.0 ps at SS, 212.3 ps at TT and
+173.1 ps at FF, clock skew 33.1 ps, port registers within 19.5 ps of the
+mean, and a largest clock pin slew of 26.4 ps at TT (limit 60 ps).
 
 ============================================ ==============
 figure (flow report, ``route10_eco``)        value
@@ -68,4 +74,4 @@ drop on VDD and VSS fed at the bumps (est.)  1.94%, 1.40%
 ``route10_eco`` is the published block. Its bump feed points moved with the
 core's width, so the sign-off configuration's copy of them must be taken again
 from ``build/gully_stag/gully_stag.bumps.toml``. Not run here: sign-off's
-power, ir, drc, lvs, routing and placement checks.
+power, ir, drc, lvs, routing, antenna, placement and the other checks.
