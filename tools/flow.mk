@@ -44,8 +44,14 @@ flow-synth: $(FLOW_RESULTS)/1_2_yosys.v
 $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_OBJECTS)/outline.mk flow-place-image: SHELL = /bin/bash
 $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_OBJECTS)/outline.mk flow-place-image: .SHELLFLAGS = -o pipefail -c
 
-$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_SOURCES) $(PROJECT_ROOT)/constraints/gully_stag.func.sdc \
-    $(PROJECT_ROOT)/tools/synth.tcl
+# synthesis is redone when the content of its inputs changes, not their dates:
+# the digest file is rewritten only when the digest differs
+SYNTH_INPUTS = $(FLOW_SOURCES) $(PROJECT_ROOT)/constraints/gully_stag.func.sdc $(PROJECT_ROOT)/tools/synth.tcl
+SYNTH_DIGEST = $(FLOW_OBJECTS)/synth_inputs.sha256
+$(shell mkdir -p $(FLOW_OBJECTS) && cat $(SYNTH_INPUTS) | sha256sum > $(SYNTH_DIGEST).new && \
+  (cmp -s $(SYNTH_DIGEST).new $(SYNTH_DIGEST) || mv $(SYNTH_DIGEST).new $(SYNTH_DIGEST)))
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_DIGEST)
 	mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
 	eval "$$($(call orfs_values,SLOW_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS VERILOG_FILES))" && \
 	DESIGN_NAME=gully_stag RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) \
