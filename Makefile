@@ -30,3 +30,30 @@ early: flow-place-def
 targets: flow-place-def
 	$(PYTHON) scripts/check_targets.py --def $(FLOW_RESULTS)/3_place.odb.def \
 	  --floorplan-def $(FLOW_RESULTS)/2_floorplan.odb.def --chains $(FLOW_RESULTS)/scan_chains.txt
+
+# the release: every stage from synthesis in a variant of its own, the hand-off
+# views, the whole sign-off and the project's own checks on the routed block
+SIGNOFF_VARIANT ?= release
+SIGNOFF_THREADS ?= 8
+RELEASE_RESULTS = $(FLOW_WORK)/results/asap7/gully_stag/$(SIGNOFF_VARIANT)
+
+signoff:
+	rm -rf $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT) $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_eco
+	$(MAKE) flow-all FLOW_VARIANT=$(SIGNOFF_VARIANT) FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) signoff-bumps
+	$(MAKE) handoff FLOW_VARIANT=$(SIGNOFF_VARIANT)_eco FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) flow-place-def FLOW_VARIANT=$(SIGNOFF_VARIANT)
+	$(MAKE) signoff-own
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/gully_stag
+
+# the grid's feed points follow the outline, so the configuration takes them from the published block
+signoff-bumps:
+	{ echo "# generated: make signoff-bumps copies the bump feed points that the flow's flow/bumps.tcl wrote for the published block"; \
+	  cat $(BLOCK)/gully_stag.bumps.toml; } > signoff/gully_stag.bumps.toml
+	git diff --quiet -- signoff/gully_stag.bumps.toml || echo "signoff-bumps: the feed points changed, commit signoff/gully_stag.bumps.toml"
+
+# the project's own checks: floorplan and scan targets, scan shift through every chain
+signoff-own:
+	$(PYTHON) scripts/check_targets.py --def $(BLOCK)/final.def \
+	  --floorplan-def $(RELEASE_RESULTS)/2_floorplan.odb.def --chains $(RELEASE_RESULTS)/scan_chains.txt
+	$(PYTHON) scripts/scan_shift_sim.py --def $(BLOCK)/final.def --chains $(RELEASE_RESULTS)/scan_chains.txt
