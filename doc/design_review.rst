@@ -178,8 +178,10 @@ by their plusargs, as listed in *Gully-STAG verification*.
        victim B, yet A still dropped its shadow write, leaving A valid in E
        or M after it had left the L1.
      - serious
-     - A victim drops its write only for a committed fill or eviction, and
-       holds its invalidation while such a fill waits for its verdict.
+     - A victim drops its write only for a committed fill or eviction
+       committed after its lookup and before the edge that accepts its
+       invalidation. Its invalid write goes ahead of the commits of that
+       edge (see P1).
      - ``+test=races`` (two victims in one set with a crossing fill),
        *Gully-STAG protocol models*
    * - S6
@@ -194,6 +196,44 @@ by their plusargs, as listed in *Gully-STAG verification*.
        time.
      - ``+test=register``, ``+test=resets`` (from a random start state),
        sign-off's clock-domain crossing check
+
+   * - P1
+     - The pipeline model showed that an invalidation, once raised, cannot
+       be held back for a fill awaiting its verdict. With the victim's write
+       queued last, a fill committed at the edge that accepted the
+       invalidation was overwritten, and the entry ended invalid while the
+       L1 installed the new line.
+     - serious
+     - The victim's invalid write enters the queue ahead of the commits of
+       the edge that accepts its invalidation.
+     - ``+test=races``, *Gully-STAG protocol models*
+   * - P2
+     - The pipeline model showed that a way replaced in a lookup by a queued
+       fill was still checked with the array's old parity. An upset in the
+       old word made a victim recall a line and skip its write, and an
+       injected error in a queued fill was not seen by snoops.
+     - serious
+     - Queued words carry their parity bits, and a bypassed way is checked
+       with them.
+     - ``+test=errors``, *Gully-STAG protocol models*
+   * - P3
+     - The pipeline model and the testbench showed a replay launched one
+       edge after a new victim of the same line was accepted, while that
+       victim was open.
+     - serious
+     - A replay is held back from a victim accepted at the last edge, and a
+       victim accepted while a replay waits leaves the miss marked.
+     - ``+test=races``, ``+test=random``, *Gully-STAG protocol models*
+   * - P4
+     - The pipeline model showed that a waiting lookup can wait three
+       cycles (victim, write, snoop, write), not two.
+     - minor
+     - The bound is stated as three cycles. The snoop latency bound holds,
+       since it applies without victim traffic.
+     - ``+test=full_load``, ``+test=random`` (ready bounds)
+
+The rows P1 to P4 come from the protocol models, which were run on the
+decisions after the reviews and found faults in them.
 
 The reviewers also recomputed the tag read path, the SEC-DED stage, the
 registered port outputs, the idle power ratio and the SLVT share, and found
