@@ -1,0 +1,29 @@
+name,figure,value
+gully_stag,bench_cycles,5846
+gully_stag,bench_full_load_end_ns,5500
+gully_stag,bench_full_load_evictions_per_cycle,0.378
+gully_stag,bench_full_load_fills_per_cycle,0.97
+gully_stag,bench_full_load_recall_lines_per_cycle,0.223
+gully_stag,bench_full_load_snoops_per_cycle,0.25
+gully_stag,bench_full_load_start_ns,1500
+gully_stag,bench_full_load_victims_per_cycle,0.25
+gully_stag,bench_idle_end_ns,3356
+gully_stag,bench_idle_start_ns,956
+gully_stag,bench_recall_interval_cycles,2
+gully_stag,bench_snoop_interval_cycles,1
+gully_stag,bench_snoop_latency_cycles,3
+gully_stag,bench_snoop_only_end_ns,3356
+gully_stag,bench_snoop_only_start_ns,956
+gully_stag,cell_area_um2,7766.68
+gully_stag,core_area_um2,23241.9
+gully_stag,die_area_um2,24603.6
+gully_stag,excepted_endpoints,2130
+gully_stag,exceptions,20
+gully_stag,hold_slack_ns,0.004108
+gully_stag,max_delays_ns,6
+gully_stag,period_ns,1
+gully_stag,power_mw,45.7258
+gully_stag,setup_slack_ns,0.051561
+gully_stag,synth_cells,41093
+gully_stag,timed_endpoints,38732
+gully_stag,wire_length_um,465982
