@@ -10,7 +10,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
 
-from scan_shift_sim import SimError, def_to_verilog, default_lefs, kit_models, read_top  # noqa: E402
+from scan_shift_sim import SimError, default_lefs, kit_models, read_top  # noqa: E402
 
 TESTBENCH = ROOT / "tests" / "reset_xsim" / "reset_xsim_tb.sv"
 TOP = "reset_xsim_tb"
@@ -29,6 +29,23 @@ def rtl_files(design_path, rtl_root):
     if missing:
         raise SimError(f"RTL files not found: {', '.join(missing)}")
     return design["top"], files
+
+
+def def_to_netlist(def_path, work, args):
+    netlist = work / "final.v"
+    script = work / "write_netlist.tcl"
+    lines = [f"read_lef {lef}" for lef in default_lefs(def_path)]
+    lines += [f"read_def {def_path}", f"write_verilog {netlist}", "puts \"SCRIPT DONE\""]
+    script.write_text("\n".join(lines) + "\n")
+    try:
+        result = subprocess.run([str(args.tcl_runner), str(script)], cwd=work, capture_output=True, text=True,
+                                timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        raise SimError(f"the netlist was not written within {args.timeout} s")
+    (work / "write_netlist.log").write_text(result.stdout + result.stderr)
+    if result.returncode != 0 or "SCRIPT DONE" not in result.stdout or not netlist.exists():
+        raise SimError(f"no netlist from {def_path}, log {work / 'write_netlist.log'}")
+    return netlist
 
 
 def write_list(path, files):
@@ -86,6 +103,7 @@ def main():
     parser.add_argument("--skip-rtl", action="store_true", help="simulate the netlist alone")
     parser.add_argument("--work", default=str(ROOT / "build" / "ownchecks" / "reset_xsim"))
     parser.add_argument("--simulator", default=str(ROOT / "tools" / "sim_run.sh"))
+    parser.add_argument("--tcl-runner", default=str(ROOT / "tools" / "run_tcl.sh"))
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
@@ -116,7 +134,7 @@ def main():
             gate_work.mkdir(exist_ok=True)
             if args.def_file:
                 def_path = Path(args.def_file).resolve()
-                netlist_path = def_to_verilog(def_path, default_lefs(def_path), gate_work)
+                netlist_path = def_to_netlist(def_path, gate_work, args)
             else:
                 netlist_path = Path(args.netlist).resolve()
             if not netlist_path.exists():
