@@ -109,10 +109,10 @@ module reset_xsim_tb;
   gully_stag dut (.*);
 
   // unit gates shut at power-up
-  // a unit gate may then open only on a known 1 at its enable, which at
-  // power-up can come from nothing but the reset path. an unknown enable
-  // would otherwise pass an unknown clock, and its edges would clear the
-  // unit's flops in simulation where silicon would leave them alone
+  // a gate passes the clock only on a known 1 at its enable, which at that
+  // point only the reset path can give. an unknown enable would pass an
+  // unknown clock, whose edges clear the unit's flops in simulation though
+  // not in silicon
   initial begin
     if ($test$plusargs("gates_closed")) begin
 `ifdef GATE_LEVEL
