@@ -417,3 +417,199 @@ Not checked
   lookup of the same set is in flight. The tests never overlap the two.
 * REPLAY_ENTRIES other than 32. The bench takes the value of the
   specification.
+
+Own sign-off checks
+-------------------
+
+Two scripts cover targets that the sign-off command does not measure: the
+four-state reset simulation and the power ratios. Each exits with 0 only when
+its target is met, with 1 when it is missed and with 2 when it cannot run or
+cannot read one of its inputs. ``make signoff`` runs both on the published
+block after the sign-off command::
+
+   python3 scripts/reset_xsim.py --def build/gully_stag/final.def
+   python3 scripts/power_ratios.py --def build/gully_stag/final.def
+
+Their work folders are ``build/ownchecks/reset_xsim`` and
+``build/ownchecks/power``.
+
+Reset simulation
+~~~~~~~~~~~~~~~~
+
+``scripts/reset_xsim.py`` runs the testbench ``tests/reset_xsim/reset_xsim_tb.sv``
+in the simulator in four states, on the RTL of ``design.json`` and, with
+``--netlist`` or ``--def``, on a netlist with the kit's cell models. Every
+register, latch and memory starts unknown. Both resets are asserted at time 0
+and released at 20 ns, their minimum length of *Gully-STAG interface*,
+section Resets (20 ``clk`` cycles and four ``clk_cfg`` cycles). Every input
+is driven to a constant. Valid inputs are low, and so are the readies of the
+invalidation, ``l2_rcl`` and ``l2_replay`` channels, so that a valid output
+without a reset cannot be drained. After the 256-cycle sweep and 20 more
+cycles, one snoop, one victim without a hit and one read of STATUS are sent,
+so that the payloads are seen while their valids are high. A transfer that is
+not accepted or answered within 60 cycles of its clock fails the run.
+
+The outputs are sampled at every falling edge of ``clk``. Those on ``clk`` are
+judged from the first ``clk`` edge after the main reset synchronizer has
+released (the third edge after ``rst_n`` rises) to the end, and ``cfg_ack`` and
+``cfg_rdata`` from the first ``clk_cfg`` edge after the register port's
+synchronizer has released.
+
+======================================================== ===========================
+output                                                   must be 0 or 1
+======================================================== ===========================
+every ready and valid output, ``l1_i_fill_cancel``,      in every sample
+``l1_d_fill_cancel``, ``l1_d_inv_recall``,
+``l2_vic_done_dirty``, ``l2_rcl_uncorrectable``,
+``l2_replay_side``, ``l2_err_rail``, ``snp_rsp_status``,
+``cfg_ack``
+``snp_rsp_id``, ``l1_s_inv_addr``, ``l1_s_inv_way``,     while its valid is high
+``l1_s_inv_tag``, ``l2_vic_done_id``, ``l2_rcl_id``,
+``l2_rcl_data``, ``l2_rcl_check``, ``l2_replay_addr``,
+``l2_replay_id``
+``cfg_rdata``                                            while ``cfg_ack`` is high
+======================================================== ===========================
+
+Each design runs twice. The first run starts from unknown values alone. The
+second also shuts the six unit clock gates at power-up, the case of finding R9
+in *Gully-STAG design review*. The latch input of each ``u_gate_*.u_icg`` is
+forced to be 1 only while its enable is a known 1, so a gate opens only when
+the reset path opens it. Without this an unknown enable gives an unknown
+gated clock, and in the RTL the edges of that clock reset the unit's
+registers, which would hide an enable that lacks the reset term. For each
+unknown output the script lists the number of unknown samples, the first one,
+and how many fell while the output's valid was high.
+
+Results on the RTL of commit dd305f3 and the published block of run route10
+(variant ``route10_eco``):
+
+=========== ================= ======= ================================================
+design      start             verdict unknown outputs
+=========== ================= ======= ================================================
+RTL         unknown           fail    ``l1_d_inv_recall``, ``l2_vic_done_dirty``,
+                                      ``l2_rcl_uncorrectable``, ``l2_replay_side``,
+                                      ``snp_rsp_status``
+RTL         unit gates shut   fail    the same five
+netlist     unknown           fail    the same five, ``cfg_ack`` from the first request
+                                      (292 ns), one ``snp_rsp_status`` with its valid
+                                      high, the read never acknowledged
+netlist     unit gates shut   fail    the same five, ``cfg_ack`` from 292 ns, the read
+                                      never acknowledged
+=========== ================= ======= ================================================
+
+The five flags are loaded with their transfer and have no reset, so each stays
+unknown until its first transfer. None of them is unknown while its valid is
+high. The synthesized netlist ``build/gully_stag/synth.v`` gives the same
+result as the routed one.
+
+The register port's state machine (``state`` and ``req_flag`` of
+``stag_cfg_port``) has no reset. In the RTL the default branch of its case
+statement takes an unknown state to WAIT, but the netlist's gates keep it
+unknown, so ``cfg_ack`` turns unknown as soon as ``cfg_req`` rises. From the
+unknown start the request also reaches the ``clk`` domain as an unknown
+access, which makes CTRL unknown, and the snoop answered after it has an
+unknown status. Every encoding of the state reaches IDLE while the port is
+held in reset, so the fault lies in what the four-state simulation can show,
+not in the port's function. This was read from the RTL and was not
+simulated.
+
+The check was shown to fail on bad inputs. Each input below is a copy of the
+RTL in the build folder, synthesized with the project's synthesis settings
+(not placed). The first copy resets the five flags and the state machine
+(``state`` to IDLE, ``req_flag`` to 0 while ``rst_cfg_n`` is low), and the
+other two start from it.
+
+======================================= ============ ============ ============ ============
+copy of the RTL                         RTL,         RTL, gates   netlist,     netlist,
+                                        unknown      shut         unknown      gates shut
+======================================= ============ ============ ============ ============
+flags and state machine reset           pass         pass         pass         pass
+the same without the reset of           fail         fail         fail         fail
+``l2_replay_valid``
+the same without ``reset_hold`` in the  pass         fail         fail         fail
+snoop unit's gate enable (R9)
+======================================= ============ ============ ============ ============
+
+Without its reset ``l2_replay_valid`` is unknown from the first judged sample
+(23 ns), and the L1 miss readies turn unknown after the sweep. Without
+``reset_hold`` the snoop unit's gate is never opened in reset, and
+``snp_rsp_valid``, ``snp_rsp_status`` and later ``snp_req_ready`` stay unknown.
+The RTL from an unknown start passes that copy, because the edges of the
+unknown gated clock reset the unit, which is why the shut gates are a case of
+their own. In the netlist the cell models do not clear a flop on an unknown
+clock edge, so both cases fail. Note also that the RTL is the more
+pessimistic design for ``l2_replay_valid`` while a ready is high
+(``valid & ~(valid & ready)`` is simplified by synthesis), which is why the
+testbench holds the output readies low.
+
+The RTL runs take under a second and the netlist runs a few seconds each.
+
+Power ratios
+~~~~~~~~~~~~
+
+``scripts/power_ratios.py`` measures the standard-cell power of the final
+netlist at the typical corner over the windows of the bench runs
+``+test=full_load``, ``+test=idle`` and ``+test=snoop_only``, which their
+FIGURE lines bound (``full_load_start_ns`` to ``full_load_end_ns`` and
+likewise). It reports the ratios of idle and snoop-only power to full-load
+power against the specification's limits of 15% and 35%.
+
+The router reads the routed DEF, replaces the ``/`` in flattened names with
+``.`` so that every instance can be matched to the dump, writes the netlist
+without the cells that have no signal pins, and extracts its parasitics with
+the kit's extraction rules, which hold one model that sign-off also uses at
+the typical corner. Each bench run then simulates that netlist with the kit's
+cell models and the macro models in ``models/``, in zero delay and from a
+start of zeros. The whole run must end with ``BENCH PASS``, and its FIGURE
+lines give the window. The same run is repeated with a dump of every signal,
+stopped at the window's end, and the dump is cut to the window. Power is
+reported from the typical Liberty files of the cell flavours in the netlist
+(LVT and SLVT) and of the macros, the netlist, the SDC of mode ``func``, the
+parasitics and the window's dump, read under the scope ``gully_stag_tb/dut``.
+Standard-cell power is the sum of the sequential, combinational and clock
+groups, so the macros are left out.
+
+The script fails when fewer than 99% of the pins take their activity from the
+dump, when any driver is partly without parasitics, or when a net with a load
+has none. Only nets that drive nothing (the unused carry outputs of full
+adders) may go without parasitics. ``--netlist`` and ``--spef`` take a netlist
+and its parasitics in place of the DEF.
+
+Results on the published block of run route10 (variant ``route10_eco``), 4
+threads, 2 min 45 s:
+
+============ =================== ============= =========== ======== ======== ===== =======
+run          window (ns)         standard      of which    macros   ratio    limit verdict
+                                 cells (mW)    clock (mW)  (mW)
+============ =================== ============= =========== ======== ======== ===== =======
+full_load    1531.0 to 5531.0    16.286        7.272       33.928
+idle         958.0 to 3358.0     0.450         0.321       1.418    2.76%    15%   pass
+snoop_only   958.0 to 3358.0     2.269         1.300       23.018   13.93%   35%   pass
+============ =================== ============= =========== ======== ======== ===== =======
+
+Every pin took its activity from the dump. The windows differ by some tens of
+ns from those of the Figures table, because the two simulators draw different
+traffic from the same seed. The same inputs run through OpenROAD's own
+extraction and power report gave 15.956, 0.448 and 2.222 mW, and ratios of
+2.81% and 13.92%.
+
+To show a miss, the test enables of the six unit gates were tied to 1 in a
+copy of the netlist, which keeps every unit clock running, and the script was
+run on it with the block's parasitics. Full load then gave 16.401 mW, idle
+6.057 mW (36.93%) and snoop-only 6.885 mW (41.98%), and the script exited
+with 1.
+
+That no SRAM is enabled in a cycle without an access, the third power rule of
+the specification, is checked by the SRAM enable test above and is not
+repeated here.
+
+Not checked by these scripts:
+
+* Glitches, since the activity comes from a zero-delay simulation.
+* Power at other corners, and an extraction other than the kit's one model.
+* Each reset alone, other release phases against the clocks, and resets
+  after traffic, which the bench's resets run covers from a known state.
+* ``scan_out``, ``scan_en`` and ``test_mode``, which are held at 0.
+* Unknown values that a four-state RTL simulation does not show because
+  ``if`` and ``case`` take an unknown condition as one known branch. The
+  netlist runs are the stronger check.
