@@ -424,8 +424,8 @@ Own sign-off checks
 Two scripts cover targets that the sign-off command does not measure: the
 four-state reset simulation and the power ratios. Each exits with 0 only when
 its target is met, with 1 when it is missed and with 2 when it cannot run or
-cannot read one of its inputs. ``make signoff`` runs both on the published
-block after the sign-off command::
+cannot read one of its inputs. Both run on the published block after the
+sign-off command::
 
    python3 scripts/reset_xsim.py --def build/gully_stag/final.def
    python3 scripts/power_ratios.py --def build/gully_stag/final.def
@@ -447,7 +447,8 @@ invalidation, ``l2_rcl`` and ``l2_replay`` channels, so that a valid output
 without a reset cannot be drained. After the 256-cycle sweep and 20 more
 cycles, one snoop, one victim without a hit and one read of STATUS are sent,
 so that the payloads are seen while their valids are high. A transfer that is
-not accepted or answered within 60 cycles of its clock fails the run.
+not accepted or answered within 60 ``clk`` cycles (40 ``clk_cfg`` cycles for
+the register port) fails the run.
 
 The outputs are sampled at every falling edge of ``clk``. Those on ``clk`` are
 judged from the first ``clk`` edge after the main reset synchronizer has
@@ -537,10 +538,10 @@ Without its reset ``l2_replay_valid`` is unknown from the first judged sample
 The RTL from an unknown start passes that copy, because the edges of the
 unknown gated clock reset the unit, which is why the shut gates are a case of
 their own. In the netlist the cell models do not clear a flop on an unknown
-clock edge, so both cases fail. Note also that the RTL is the more
-pessimistic design for ``l2_replay_valid`` while a ready is high
-(``valid & ~(valid & ready)`` is simplified by synthesis), which is why the
-testbench holds the output readies low.
+clock edge, so both cases fail. The testbench holds the output readies low
+because, with a ready high, synthesis simplifies
+``valid & ~(valid & ready)`` and the netlist then clears an unreset valid by
+itself, which the RTL does not.
 
 The RTL runs take under a second and the netlist runs a few seconds each.
 
@@ -588,10 +589,10 @@ snoop_only   958.0 to 3358.0     2.269         1.300       23.018   13.93%   35%
 ============ =================== ============= =========== ======== ======== ===== =======
 
 Every pin took its activity from the dump. The windows differ by some tens of
-ns from those of the Figures table, because the two simulators draw different
-traffic from the same seed. The same inputs run through OpenROAD's own
-extraction and power report gave 15.956, 0.448 and 2.222 mW, and ratios of
-2.81% and 13.92%.
+ns from those of the Figures table, which come from runs in another
+simulator. The same script with OpenROAD in place of the router, for the
+netlist, the extraction and the power report, gave 15.956, 0.448 and
+2.222 mW, and ratios of 2.81% and 13.92%.
 
 To show a miss, the test enables of the six unit gates were tied to 1 in a
 copy of the netlist, which keeps every unit clock running, and the script was
