@@ -171,12 +171,16 @@ def simulate(args, file_list, test, work):
 
 def trim_vcd(source, target, start, end):
     with open(source, "rb") as reader, open(target, "wb") as writer:
+        header = []
         for line in reader:
             writer.write(line)
+            header.append(line)
             if line.startswith(b"$enddefinitions"):
                 break
         else:
             raise PowerError(f"{source} has no header")
+        if not re.search(rb"\$timescale\s+1\s*ps\s+\$end", b"".join(header)):
+            raise PowerError(f"{source} does not count in ps")
 
         # values at the window's start
         values = {}
