@@ -135,8 +135,14 @@ module stag_cfg_port (
   // reset catches before that is done again after the sweep
   assign cfg_ack_next = cfg_live & (cfg_ack ? cfg_req : answer);
 
+  // the port reset enters the flush, which keeps a raised request flag until
+  // the clk side has answered it or is down, and settles an unknown one
   always_ff @(posedge clk_cfg) begin
-    state <= state_next;
+    if (!rst_cfg_n) begin
+      state <= FLUSH;
+    end else begin
+      state <= state_next;
+    end
     req_flag <= req_flag_next;
     live_before <= cfg_live;
     armed <= ~cfg_req | (armed & ~(live_before & ~cfg_live));
