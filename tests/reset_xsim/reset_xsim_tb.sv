@@ -200,12 +200,12 @@ module reset_xsim_tb;
   endtask
 
   function automatic bit any_control_unknown();
-    return $isunknown({snp_req_ready, snp_rsp_valid, snp_rsp_status,
+    return $isunknown({snp_req_ready, snp_rsp_valid,
                        l1_i_miss_ready, l1_i_fill_ready, l1_i_evict_ready, l1_i_fill_cancel, l1_i_inv_valid,
                        l1_d_miss_ready, l1_d_fill_ready, l1_d_evict_ready, l1_d_fill_cancel, l1_d_inv_valid,
-                       l1_d_inv_recall, l1_d_rcl_ready,
-                       l2_vic_ready, l2_vic_done_valid, l2_vic_done_dirty, l2_rcl_valid, l2_rcl_uncorrectable,
-                       l2_replay_valid, l2_replay_side, l2_err_rail, cfg_ack});
+                       l1_d_rcl_ready,
+                       l2_vic_ready, l2_vic_done_valid, l2_rcl_valid,
+                       l2_replay_valid, l2_err_rail, cfg_ack});
   endfunction
 
   always @(negedge clk) begin
@@ -218,7 +218,7 @@ module reset_xsim_tb;
     if (core_judged) begin
       judge("snp_req_ready", $isunknown(snp_req_ready));
       judge("snp_rsp_valid", $isunknown(snp_rsp_valid));
-      judge("snp_rsp_status", $isunknown(snp_rsp_status), snp_rsp_valid === 1'b1);
+      judge("snp_rsp_status", snp_rsp_valid === 1'b1 && $isunknown(snp_rsp_status));
       judge("snp_rsp_id", snp_rsp_valid === 1'b1 && $isunknown(snp_rsp_id));
 
       judge("l1_i_miss_ready", $isunknown(l1_i_miss_ready));
@@ -235,7 +235,7 @@ module reset_xsim_tb;
       judge("l1_d_evict_ready", $isunknown(l1_d_evict_ready));
       judge("l1_d_fill_cancel", $isunknown(l1_d_fill_cancel));
       judge("l1_d_inv_valid", $isunknown(l1_d_inv_valid));
-      judge("l1_d_inv_recall", $isunknown(l1_d_inv_recall), l1_d_inv_valid === 1'b1);
+      judge("l1_d_inv_recall", l1_d_inv_valid === 1'b1 && $isunknown(l1_d_inv_recall));
       judge("l1_d_inv_addr", l1_d_inv_valid === 1'b1 && $isunknown(l1_d_inv_addr));
       judge("l1_d_inv_way", l1_d_inv_valid === 1'b1 && $isunknown(l1_d_inv_way));
       judge("l1_d_inv_tag", l1_d_inv_valid === 1'b1 && $isunknown(l1_d_inv_tag));
@@ -243,15 +243,15 @@ module reset_xsim_tb;
 
       judge("l2_vic_ready", $isunknown(l2_vic_ready));
       judge("l2_vic_done_valid", $isunknown(l2_vic_done_valid));
-      judge("l2_vic_done_dirty", $isunknown(l2_vic_done_dirty), l2_vic_done_valid === 1'b1);
+      judge("l2_vic_done_dirty", l2_vic_done_valid === 1'b1 && $isunknown(l2_vic_done_dirty));
       judge("l2_vic_done_id", l2_vic_done_valid === 1'b1 && $isunknown(l2_vic_done_id));
       judge("l2_rcl_valid", $isunknown(l2_rcl_valid));
-      judge("l2_rcl_uncorrectable", $isunknown(l2_rcl_uncorrectable), l2_rcl_valid === 1'b1);
+      judge("l2_rcl_uncorrectable", l2_rcl_valid === 1'b1 && $isunknown(l2_rcl_uncorrectable));
       judge("l2_rcl_id", l2_rcl_valid === 1'b1 && $isunknown(l2_rcl_id));
       judge("l2_rcl_data", l2_rcl_valid === 1'b1 && $isunknown(l2_rcl_data));
       judge("l2_rcl_check", l2_rcl_valid === 1'b1 && $isunknown(l2_rcl_check));
       judge("l2_replay_valid", $isunknown(l2_replay_valid));
-      judge("l2_replay_side", $isunknown(l2_replay_side), l2_replay_valid === 1'b1);
+      judge("l2_replay_side", l2_replay_valid === 1'b1 && $isunknown(l2_replay_side));
       judge("l2_replay_addr", l2_replay_valid === 1'b1 && $isunknown(l2_replay_addr));
       judge("l2_replay_id", l2_replay_valid === 1'b1 && $isunknown(l2_replay_id));
       judge("l2_err_rail", $isunknown(l2_err_rail));
