@@ -38,6 +38,7 @@ route9e  0ec029d       ECO, GDS       72.5           0.0            5.1         
 route10  0ec029d       GDS            45.5           0.0            -2.1          0        7,757.3 um2, 61.1%
 route10e a06308b       ECO, GDS       45.5           0.0            5.1           0        7,766.7 um2, 61.2%
 signoff2 e6b3457       sign-off PASS  51.6           0.0            4.1           0        7,766.7 um2, 61.2%
+release1 f751e7e       sign-off PASS  51.6           0.0            4.1           0        7,766.7 um2, 61.2%
 ======== ============= ============== ============== ============== ============= ======== =====================
 
 ======== ===================== ======================= ============
@@ -66,10 +67,11 @@ route10  1 edge                129.438 x 190.080       1.1%
 route10e 1 edge                129.438 x 190.080       1.1%
 ======== ===================== ======================= ============
 
-``signoff1`` and ``signoff2`` are whole runs of the sign-off command:
+``signoff1``, ``signoff2`` and ``release1`` are whole runs of the sign-off command:
 ``signoff1`` on the placed design of variant ``lead1``, with no routed layout
 (its figures are in its record), and ``signoff2`` on ``route10_eco``, timed by
 the sign-off's own extraction, whose hold figure is at the fast corner.
+``release1`` is ``make signoff``, which rebuilds the block from synthesis.
 
 Each run has a record of its own in this folder, named after it, with the
 cause and the fix behind it; ``cts5`` holds the trials of the tree on the

@@ -1,4 +1,4 @@
-release1: make signoff from synthesis, at commit 8c309ef
+release1: make signoff from synthesis, at commit f751e7e
 ========================================================
 
 ``make signoff`` rebuilt the block in the variant ``release`` from
