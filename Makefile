@@ -53,10 +53,11 @@ signoff-bumps:
 	git diff --quiet -- signoff/gully_stag.bumps.toml || echo "signoff-bumps: the feed points changed, commit signoff/gully_stag.bumps.toml"
 
 # the project's own checks: floorplan and scan targets, scan shift through every chain,
-# the four-state reset simulation and the idle and snoop-only power ratios
+# the four-state reset simulation, the idle and snoop-only power ratios and the SLVT share
 signoff-own:
 	$(PYTHON) scripts/check_targets.py --def $(BLOCK)/final.def \
 	  --floorplan-def $(RELEASE_RESULTS)/2_floorplan.odb.def --chains $(RELEASE_RESULTS)/scan_chains.txt
 	$(PYTHON) scripts/scan_shift_sim.py --def $(BLOCK)/final.def --chains $(RELEASE_RESULTS)/scan_chains.txt
 	$(PYTHON) scripts/reset_xsim.py --def $(BLOCK)/final.def
 	$(PYTHON) scripts/power_ratios.py --def $(BLOCK)/final.def
+	$(PYTHON) scripts/slvt_share.py --def $(BLOCK)/final.def
