@@ -17,7 +17,7 @@ check: bench pytest ci-flow
 	@echo "check: every step passed"
 
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
 
 pytest:
 	$(PYTHON) -m pytest -q tests
