@@ -460,14 +460,13 @@ synchronizer has released.
 output                                                   must be 0 or 1
 ======================================================== ===========================
 every ready and valid output, ``l1_i_fill_cancel``,      in every sample
-``l1_d_fill_cancel``, ``l1_d_inv_recall``,
-``l2_vic_done_dirty``, ``l2_rcl_uncorrectable``,
-``l2_replay_side``, ``l2_err_rail``, ``snp_rsp_status``,
-``cfg_ack``
-``snp_rsp_id``, ``l1_s_inv_addr``, ``l1_s_inv_way``,     while its valid is high
-``l1_s_inv_tag``, ``l2_vic_done_id``, ``l2_rcl_id``,
-``l2_rcl_data``, ``l2_rcl_check``, ``l2_replay_addr``,
-``l2_replay_id``
+``l1_d_fill_cancel``, ``l2_err_rail``, ``cfg_ack``
+``snp_rsp_status``, ``snp_rsp_id``, ``l1_s_inv_addr``,   while its valid is high
+``l1_s_inv_way``, ``l1_s_inv_tag``, ``l1_d_inv_recall``,
+``l2_vic_done_id``, ``l2_vic_done_dirty``, ``l2_rcl_id``,
+``l2_rcl_data``, ``l2_rcl_check``,
+``l2_rcl_uncorrectable``, ``l2_replay_addr``,
+``l2_replay_id``, ``l2_replay_side``
 ``cfg_rdata``                                            while ``cfg_ack`` is high
 ======================================================== ===========================
 
@@ -481,8 +480,10 @@ registers, which would hide an enable that lacks the reset term. For each
 unknown output the script lists the number of unknown samples, the first one,
 and how many fell while the output's valid was high.
 
-Results on the RTL of commit dd305f3 and the published block of run route10
-(variant ``route10_eco``):
+The first results, on the RTL of commit dd305f3 and the published block of
+run route10 (variant ``route10_eco``), judged the five transfer flags
+(``l1_d_inv_recall``, ``l2_vic_done_dirty``, ``l2_rcl_uncorrectable``,
+``l2_replay_side``, ``snp_rsp_status``) in every sample:
 
 =========== ================= ======= ================================================
 design      start             verdict unknown outputs
@@ -513,6 +514,14 @@ unknown status. Every encoding of the state reaches IDLE while the port is
 held in reset, so the fault lies in what the four-state simulation can show,
 not in the port's function. This was read from the RTL and was not
 simulated.
+
+Two changes followed. The five flags are fields of a transfer, like its ID,
+and *Gully-STAG interface* gives them no meaning while the valid is low, so
+the testbench now judges them only while their valid is high. The register
+port's state machine now enters its flush state in the port reset (commit
+2538f8b), which settles an unknown request flag because the ``clk`` side is
+in reset at power-up. On the RTL of that commit and on the routed block of
+run ``release2`` all four runs pass.
 
 The check was shown to fail on bad inputs. Each input below is a copy of the
 RTL in the build folder, synthesized with the project's synthesis settings
@@ -587,6 +596,10 @@ full_load    1531.0 to 5531.0    16.286        7.272       33.928
 idle         958.0 to 3358.0     0.450         0.321       1.418    2.76%    15%   pass
 snoop_only   958.0 to 3358.0     2.269         1.300       23.018   13.93%   35%   pass
 ============ =================== ============= =========== ======== ======== ===== =======
+
+On the routed block of run ``release2`` (RTL of commit 2538f8b), in
+``make signoff``: full load 16.156 mW, idle 0.503 mW (3.12%), snoop-only
+2.480 mW (15.35%), both within their limits, every pin annotated.
 
 Every pin took its activity from the dump. The windows differ by some tens of
 ns from those of the Figures table, which come from runs in another
