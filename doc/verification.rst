@@ -462,8 +462,9 @@ output                                                   must be 0 or 1
 every ready and valid output, ``l1_i_fill_cancel``,      in every sample
 ``l1_d_fill_cancel``, ``l2_err_rail``, ``cfg_ack``
 ``snp_rsp_status``, ``snp_rsp_id``, ``l1_s_inv_addr``,   while its valid is high
-``l1_s_inv_way``, ``l1_s_inv_tag``, ``l1_d_inv_recall``,
-``l2_vic_done_id``, ``l2_vic_done_dirty``, ``l2_rcl_id``,
+``l1_s_inv_way``, ``l1_s_inv_tag``,
+``l1_d_inv_recall``, ``l2_vic_done_id``,
+``l2_vic_done_dirty``, ``l2_rcl_id``,
 ``l2_rcl_data``, ``l2_rcl_check``,
 ``l2_rcl_uncorrectable``, ``l2_replay_addr``,
 ``l2_replay_id``, ``l2_replay_side``
