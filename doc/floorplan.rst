@@ -157,7 +157,8 @@ skew between registers                      33.4 ps           23.9 ps
 port registers off the mean, at most        20.8 ps           14.6 ps
 macro clock arrival (late)                  231.6 to 251.8 ps
 largest clock pin slew                      48.7 ps (regfile)
-clock buffers (``clk``, ``clk_cfg``)        1,570 and 15, depth 8 to 10
+clock buffers (``clk``, ``clk_cfg``)        1,570 and 15
+clock tree depth                            8 to 10
 =========================================== ================= =================
 
 The tag macros of the upper row arrive about 7 ps after those of the lower row,

@@ -34,22 +34,22 @@ Setup at TT and FF had over 179 ps in both modes. The worst hold end at FF
 is ``u_replay_tracker.miss_in_line[0][32]`` from its input port, the worst
 setup end at SS ``u_recall_buffer.corrected_event``.
 
-============================================ ============ ============
-figure                                       route4       eco4
-============================================ ============ ============
-hold WNS, FF (flow)                          -3.0 ps      +5.1 ps
-hold TNS, FF (flow)                          -6.4 ps      0.0 ps
-hold cells                                   1,959        1,990
-cells without taps, fill and decaps          48,256       48,287
-cell area                                    7,720.6 um2  7,722.4 um2
-utilization with taps and macros             61.1%        61.1%
-SLVT share                                   1.0%         1.0%
+============================================ ================ ================
+figure                                       route4           eco4
+============================================ ================ ================
+hold WNS, FF (flow)                          -3.0 ps          +5.1 ps
+hold TNS, FF (flow)                          -6.4 ps          0.0 ps
+hold cells                                   1,959            1,990
+cells without taps, fill and decaps          48,256           48,287
+cell area                                    7,720.6 um2      7,722.4 um2
+utilization with taps and macros             61.1%            61.1%
+SLVT share                                   1.0%             1.0%
 register skew, SS and FF                     25.9, 18.9 ps
 mean clock latency, SS and FF                286.8, 178.1 ps
 largest clock pin slew, SS                   49.5 ps
-signal wire                                  446,683 um   446,701 um
-router markers, antenna violations           0, 0         0, 0
-============================================ ============ ============
+signal wire                                  446,683 um       446,701 um
+router markers, antenna violations           0, 0             0, 0
+============================================ ================ ================
 
 Not checked here: sign-off's clock check had not reported when this record
 was written, and drc, lvs, power, ir and the other sign-off checks were not
