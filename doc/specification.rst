@@ -663,6 +663,16 @@ the RTL was written (*Gully-STAG protocol models*).
 * The bypass merge moved from E3 into the tag sides at E2, because victim
   lookups, which do not pass the snoop pipe, need it too.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 2538f8b, after the first full pass through
+layout and sign-off. The last change before the freeze reset the register
+port's state machine into its flush state, because the four-state reset
+simulation showed ``cfg_ack`` unknown in the netlist. A later RTL change
+needs a reason from a report, a review or a failing test, and is made as an
+ECO on the frozen design's database.
+
 Figures from runs
 -----------------
 

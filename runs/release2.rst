@@ -51,5 +51,6 @@ utilization                    61.2%          61.1%
 signal wire                    465,982 um     465,255 um
 ============================== ============== ==============
 
-The worst setup slack lies within the 2% band of the record only by chance
-of placement, so any later change will move it again.
+Setup slack moves by tens of picoseconds with any change of the placement,
+more than the record's band of 20 ps, so every later change of the layout
+needs a new record.
