@@ -670,8 +670,7 @@ The RTL is frozen at commit 2538f8b, after the first full pass through
 layout and sign-off. The last change before the freeze reset the register
 port's state machine into its flush state, because the four-state reset
 simulation showed ``cfg_ack`` unknown in the netlist. A later RTL change
-needs a reason from a report, a review or a failing test, and is made as an
-ECO on the frozen design's database.
+needs a reason from a report, a review or a failing test.
 
 Figures from runs
 -----------------
