@@ -39,6 +39,8 @@ route10  0ec029d       GDS            45.5           0.0            -2.1        
 route10e a06308b       ECO, GDS       45.5           0.0            5.1           0        7,766.7 um2, 61.2%
 signoff2 e6b3457       sign-off PASS  51.6           0.0            4.1           0        7,766.7 um2, 61.2%
 release1 f751e7e       sign-off PASS  51.6           0.0            4.1           0        7,766.7 um2, 61.2%
+release2 8a9aee3       sign-off, FAIL 20.7           0.0            4.5           0        7,740.2 um2, 61.1%
+record2  8a9aee3       sign-off PASS  20.7           0.0            4.5           0        7,740.2 um2, 61.1%
 ======== ============= ============== ============== ============== ============= ======== =====================
 
 ======== ===================== ======================= ============
@@ -71,7 +73,9 @@ route10e 1 edge                129.438 x 190.080       1.1%
 ``signoff1`` on the placed design of variant ``lead1``, with no routed layout
 (its figures are in its record), and ``signoff2`` on ``route10_eco``, timed by
 the sign-off's own extraction, whose hold figure is at the fast corner.
-``release1`` is ``make signoff``, which rebuilds the block from synthesis.
+``release1`` and ``release2`` are ``make signoff``, which rebuilds the block
+from synthesis; ``release2`` failed only its record check, and ``record2``
+(``release2_record``) is the sign-off of the same block with ``--record``.
 
 Each run has a record of its own in this folder, named after it, with the
 cause and the fix behind it; ``cts5`` holds the trials of the tree on the

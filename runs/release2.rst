@@ -32,7 +32,9 @@ The sign-off command passed 29 checks and failed only ``record``::
 The RTL change moved the layout, and with it the worst setup slack from
 +51.6 ps to +20.7 ps, still met, and the count of endpoints under exceptions
 from 2,130 to 2,136. The figures were recorded again from this block with
-``--record`` (run ``release2_record``).
+``--record`` (run ``release2_record``, 15 minutes), which gave
+``SIGNOFF PASS gully_stag: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, record``.
 
 ============================== ============== ==============
 figure                         release1       release2
