@@ -2,8 +2,7 @@ Gully-STAG floorplan
 ====================
 
 ``gully_stag`` is laid out as one flat block of about 48,300 standard cells
-around eleven SRAM macros. The outline is derived from the synthesized
-netlist, and the macros, pins, power grid, bumps and the macros' clock
+around eleven SRAM macros. The outline was frozen with the RTL, and the macros, pins, power grid, bumps and the macros' clock
 branches are placed by scripts that find the macros by their master and
 instance names and the ports by their interface prefix. The figures on this
 page are those of run ``route10_eco`` in the runs table: the RTL of commit
@@ -13,39 +12,49 @@ by its ECO stage.
 Outline
 -------
 
-The core is a rectangle of width to height 2:3 at 54% starting utilization,
-counting the synthesized standard cells, the tap cells and the macros. The
-height is a multiple of 2.16 um, where the 0.27 um rows and the 0.048 um M4
-tracks meet, so the macros that sit flush with the top and bottom core edges
-keep their M4 pins on track. The width then takes whole sites of 0.054 um.
-The tap cells are not known before the floorplan, so they are estimated from
-the rows: two end cells for each row piece and one tap for each 74 um of free
-row, the spacing that the first floorplan of the RTL gave.
+The outline was frozen with the RTL at commit 2538f8b. Die and core are
+fixed in ``flow/floorplan.py``, so later netlists change neither the pin
+order, the bump feed points nor the abstract that integration receives. The
+script writes the frozen outline for every netlist and records the starting
+utilization that the netlist gives inside it, and the target check reports
+that figure against 54% with a tolerance of 1.5 points.
+
+The frozen outline was derived, with ``flow/floorplan.py --derive``, from
+the synthesized netlist of the frozen RTL. The core is a rectangle of width
+to height 2:3 at 54% starting utilization, counting the synthesized standard
+cells, the tap cells and the macros. The height is a multiple of 2.16 um,
+where the 0.27 um rows and the 0.048 um M4 tracks meet, so the macros that
+sit flush with the top and bottom core edges keep their M4 pins on track.
+The width then takes whole sites of 0.054 um. The tap cells are not known
+before the floorplan, so they are estimated from the rows: two end cells for
+each row piece and one tap for each 74 um of free row, the spacing that the
+first floorplan of the RTL gave.
 
 ===================================== =================== ======
 quantity                              value               unit
 ===================================== =================== ======
-standard cells after synthesis        41,093
-standard-cell area                    6,095.5             um2
+standard cells after synthesis        40,795
+standard-cell area                    6,083.6             um2
 macros                                11
 macro area                            6,346.8             um2
-tap cells, estimated (placed)         107.0 (108.0)       um2
-core area (23,239 asked at 54%)       23,242              um2
+tap cells, estimated                  107.0               um2
+core area (23,217 asked at 54%)       23,222              um2
 core height (86 steps of 2.16 um)     185.760             um
-core width (2,317 sites)              125.118             um
-width to height                       0.674
+core width (2,315 sites)              125.010             um
+width to height                       0.673
 core margin on every side             2.160               um
-die                                   129.438 x 190.080   um
-starting utilization, placed taps     54.0                %
+die                                   129.330 x 190.080   um
+die area                              24,583              um2
 ===================================== =================== ======
+
+The die area lies under the specification's goal of 24,700 um2.
 
 Where the tag cluster (84.096 um tall) and the recall column (93.696 um)
 overlap in height, the arrangement needs a core at least 114.0 um wide: two
 pair columns of tag macros (65.744 um), a channel of 15.012 um and the recall
-column (33.25 um). The core of ``route10`` is tall enough that they do not
-overlap (7.97 um apart), and it leaves 26.12 um across. ``floorplan.py`` stops
-if the outline is too narrow for the arrangement, because the arrangement,
-not the utilization, is then to change.
+column (33.25 um). The frozen core is tall enough that they do not overlap
+(7.97 um apart), and it leaves 26.02 um across. ``floorplan.py`` stops if the
+arrangement does not fit the outline.
 
 Macros
 ------

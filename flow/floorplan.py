@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Derive the outline of gully_stag from its synthesized netlist."""
+"""Write the frozen outline of gully_stag and the starting utilization of a netlist inside it."""
 
 import argparse
 import json
@@ -29,6 +29,12 @@ CHECK_HEIGHT = 28.0
 CHANNEL = 15.012
 # stacked macros stand apart by ten M4 tracks
 STACK_GAP = 0.096
+
+# outline frozen with the RTL, derived by --derive from the netlist of the
+# frozen RTL (40,795 cells of 6,083.6 um2); a later netlist only changes the
+# starting utilization inside it
+FROZEN_CORE_WIDTH = 125.010
+FROZEN_CORE_HEIGHT = 185.760
 
 
 def read_sizes(lef_files):
@@ -108,6 +114,20 @@ def arrangement_fits(width, height):
     return problems
 
 
+def derive(cell_area, macro_area, tap_size):
+    # the taps depend on the outline, so the size is found by iteration
+    core_area = (cell_area + macro_area) / UTILIZATION
+    for _ in range(20):
+        width = math.sqrt(core_area * ASPECT)
+        height = width / ASPECT
+        core_area = (cell_area + macro_area + tap_area(width, height, macro_area, tap_size)) / UTILIZATION
+
+    # the height takes the coarse step, the width the fine one
+    height = snap(math.sqrt(core_area / ASPECT), HEIGHT_STEP)
+    width = snap(core_area / height, SITE_WIDTH)
+    return width, height
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--netlist", required=True)
@@ -116,6 +136,8 @@ def main():
     parser.add_argument("--tap", default="TAPCELL_ASAP7_75t_L")
     parser.add_argument("--output", required=True, help="make include to write")
     parser.add_argument("--record", required=True, help="JSON record to write")
+    parser.add_argument("--derive", action="store_true",
+                        help="size the core for this netlist at the starting utilization instead of the frozen outline")
     arguments = parser.parse_args()
 
     sizes, classes = read_sizes(arguments.lef)
@@ -137,16 +159,10 @@ def main():
             cell_area += area
             cells += count
 
-    # the taps depend on the outline, so the size is found by iteration
-    core_area = (cell_area + macro_area) / UTILIZATION
-    for _ in range(20):
-        width = math.sqrt(core_area * ASPECT)
-        height = width / ASPECT
-        core_area = (cell_area + macro_area + tap_area(width, height, macro_area, sizes[arguments.tap])) / UTILIZATION
-
-    # the height takes the coarse step, the width the fine one
-    height = snap(math.sqrt(core_area / ASPECT), HEIGHT_STEP)
-    width = snap(core_area / height, SITE_WIDTH)
+    if arguments.derive:
+        width, height = derive(cell_area, macro_area, sizes[arguments.tap])
+    else:
+        width, height = FROZEN_CORE_WIDTH, FROZEN_CORE_HEIGHT
     taps = tap_area(width, height, macro_area, sizes[arguments.tap])
     utilization = (cell_area + macro_area + taps) / (width * height)
     problems = arrangement_fits(width, height)
@@ -171,13 +187,14 @@ def main():
         "die_width_um": die_width,
         "die_height_um": die_height,
         "utilization": round(utilization, 4),
+        "outline": "derived" if arguments.derive else "frozen",
     }
     with open(arguments.record, "w") as output:
         json.dump(record, output, indent=2)
         output.write("\n")
-    print(f"core {width:.3f} x {height:.3f} um, die {die_width:.3f} x {die_height:.3f} um, "
+    print(f"{'derived' if arguments.derive else 'frozen'} core {width:.3f} x {height:.3f} um, die {die_width:.3f} x {die_height:.3f} um, "
           f"{cells} cells of {cell_area:.0f} um2, {macros} macros of {macro_area:.0f} um2, "
-          f"utilization {100 * utilization:.1f}%")
+          f"starting utilization {100 * utilization:.1f}%")
 
 
 if __name__ == "__main__":

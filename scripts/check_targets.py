@@ -10,6 +10,11 @@ from collections import defaultdict
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "flow"))
+
+from floorplan import FROZEN_CORE_HEIGHT, FROZEN_CORE_WIDTH, MARGIN  # noqa: E402
+
+OUTLINE_TOLERANCE_UM = 0.001
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 LEF_DIR = FLOW_HOME / "platforms" / "asap7" / "lef"
 
@@ -238,8 +243,36 @@ def check_utilization(floorplan, masters):
             cells += area if area is not None else master["width"] * master["height"]
     utilization = (cells + macros) / core_area
     ok = abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE
-    return ok, [f"{utilization * 100:.1f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, core {core_area:.0f} um2), "
+    return ok, [f"{utilization * 100:.1f}% of the frozen outline's core (cells {cells:.0f} um2, macros {macros:.0f} um2, core {core_area:.0f} um2), "
                 f"target {UTILIZATION * 100:.0f} +- {UTILIZATION_TOLERANCE * 100:.1f}%"]
+
+
+def frozen_outline(path):
+    if path is None:
+        die = (0.0, 0.0, FROZEN_CORE_WIDTH + 2 * MARGIN, FROZEN_CORE_HEIGHT + 2 * MARGIN)
+        core = (MARGIN, MARGIN, MARGIN + FROZEN_CORE_WIDTH, MARGIN + FROZEN_CORE_HEIGHT)
+        return die, core
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise ReadError(f"outline {path}: {error}")
+    boxes = {}
+    for name in ("DIE_AREA", "CORE_AREA"):
+        match = re.search(rf"^\s*export\s+{name}\s*=\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$", text, re.M)
+        if not match:
+            raise ReadError(f"outline {path}: no {name}")
+        boxes[name] = tuple(float(value) for value in match.groups())
+    return boxes["DIE_AREA"], boxes["CORE_AREA"]
+
+
+def check_outline(design, outline):
+    die, core = outline
+    found = list(design["die"]) + list(design["core"])
+    ok = all(abs(a - b) <= OUTLINE_TOLERANCE_UM for a, b in zip(found, list(die) + list(core)))
+    width, height = found[2] - found[0], found[3] - found[1]
+    return ok, [f"die {width:.3f} x {height:.3f} um ({width * height:.0f} um2), core {found[4]:.3f} {found[5]:.3f} "
+                f"{found[6]:.3f} {found[7]:.3f}; frozen die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, "
+                f"core {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f}"]
 
 
 def check_aspect(design):
@@ -768,6 +801,7 @@ def main():
     parser.add_argument("--rtl", nargs="+", default=[str(ROOT / "rtl")],
                         help="RTL folders or files, for the synchronizer instances")
     parser.add_argument("--chains", help="chain list of the stitch step, compared with the DEF")
+    parser.add_argument("--outline", help="make include with the frozen DIE_AREA and CORE_AREA; default the outline in flow/floorplan.py")
     args = parser.parse_args()
 
     results = []
@@ -783,7 +817,8 @@ def main():
         if not Path(args.config).is_file():
             raise ReadError(f"no settings file {args.config}")
 
-        results.append(("utilization", *check_utilization(floorplan, masters)))
+        results.append(("outline", *check_outline(design, frozen_outline(args.outline))))
+        results.append(("starting utilization", *check_utilization(floorplan, masters)))
         results.append(("aspect", *check_aspect(design)))
         results.append(("macro orientation", *check_orientation(design, masters)))
         results.append(("macro channels", *check_channels(design, masters)))

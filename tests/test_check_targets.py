@@ -10,9 +10,9 @@ SCRIPT = ROOT / "scripts" / "check_targets.py"
 
 
 def run(placed="good.def", floorplan="good.def", config="config_good.mk", chains="chains_good.txt",
-        rtl="sync_instances.sv"):
+        rtl="sync_instances.sv", outline="outline_good.mk"):
     command = [sys.executable, str(SCRIPT), "--def", str(CASES / placed), "--config", str(CASES / config),
-               "--lef", str(CASES / "test_macro.lef"), "--rtl", str(CASES / rtl)]
+               "--lef", str(CASES / "test_macro.lef"), "--rtl", str(CASES / rtl), "--outline", str(CASES / outline)]
     if floorplan:
         command += ["--floorplan-def", str(CASES / floorplan)]
     if chains:
@@ -26,7 +26,7 @@ def test_good_layout_meets_every_target():
     result, failed = run()
     assert result.returncode == 0, result.stdout + result.stderr
     assert not failed
-    assert "17 of 17 targets met" in result.stdout
+    assert "18 of 18 targets met" in result.stdout
 
 
 @pytest.mark.parametrize("case, check", [
@@ -54,13 +54,19 @@ def test_bad_layout_misses_its_target(case, check):
 def test_utilization_is_measured_at_the_floorplan():
     result, failed = run(floorplan="bad_utilization.def")
     assert result.returncode == 1
-    assert failed == {"utilization"}, result.stdout
+    assert failed == {"starting utilization"}, result.stdout
+
+
+def test_outline_must_stay_frozen():
+    result, failed = run(outline="outline_moved.mk")
+    assert result.returncode == 1
+    assert failed == {"outline"}, result.stdout
 
 
 def test_utilization_without_a_floorplan_fails():
     result, failed = run(floorplan=None)
     assert result.returncode == 1
-    assert failed == {"utilization"}, result.stdout
+    assert failed == {"starting utilization"}, result.stdout
 
 
 @pytest.mark.parametrize("config, check", [

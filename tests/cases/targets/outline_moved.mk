@@ -1,0 +1,2 @@
+export DIE_AREA = 0 0 30.024 45.360
+export CORE_AREA = 1.026 1.080 28.998 44.280
