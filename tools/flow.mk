@@ -177,7 +177,7 @@ flow-eco:
 	mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS) $(FLOW_OBJECTS)
 	cp -p $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/6_final.odb \
 	  $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/gully_stag.bumps.toml \
-	  $(FLOW_RESULTS)/
+	  $(ECO_RESULTS)/scan_chains.txt $(FLOW_RESULTS)/
 	cp -p $(FLOW_WORK)/objects/asap7/gully_stag/$(ECO_FROM)/outline.mk $(FLOW_OBJECTS)/
 	$(ORFS_AFTER_SYNTHESIS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SOURCE=6_final.odb ECO_SPEF=6_final.spef ECO_OUTPUT=6_1_fill
@@ -213,11 +213,9 @@ handoff:
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/gully_stag.v
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/gully_stag.spef
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/gully_stag.gds
-	for file in gully_stag.lef gully_stag_slow.lib gully_stag_typical.lib gully_stag_fast.lib \
-	  gully_stag.v gully_stag.spef gully_stag.gds gully_stag.func.sdc gully_stag.shift.sdc \
-	  gully_stag.pins.csv; do \
-	  test -s $(HANDOFF_DIR)/$$file || { echo "handoff: $$file missing"; exit 1; }; \
-	done
+	cp $(FLOW_RESULTS)/gully_stag.bumps.toml $(HANDOFF_DIR)/gully_stag.bumps.toml
+	$(FLOW_PYTHON) $(PROJECT_ROOT)/scripts/handoff_manifest.py --folder $(HANDOFF_DIR) \
+	  --chains $(FLOW_RESULTS)/scan_chains.txt --run $(FLOW_VARIANT) $(HANDOFF_EXTRA)
 
 flow-clean:
 	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS) $(FLOW_OBJECTS)
