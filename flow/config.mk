@@ -73,7 +73,10 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/pre_global_route.tcl
 
 # repair and hold
-export HOLD_SLACK_MARGIN = 5
+# 12 ps, not 5: sign-off's own extraction read the worst hold end 0.5 ps under
+# the flow's margin, and a top's flat timing reads hold inside a block some
+# 5 ps worse than the block alone
+export HOLD_SLACK_MARGIN = 12
 export ECO_PORT_HOLD_MARGIN = 12
 export ECO_PORT_HOLD_CELL = HB1xp67_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 0
