@@ -41,6 +41,8 @@ signoff2 e6b3457       sign-off PASS  51.6           0.0            4.1         
 release1 f751e7e       sign-off PASS  51.6           0.0            4.1           0        7,766.7 um2, 61.2%
 release2 8a9aee3       sign-off, FAIL 20.7           0.0            4.5           0        7,740.2 um2, 61.1%
 record2  8a9aee3       sign-off PASS  20.7           0.0            4.5           0        7,740.2 um2, 61.1%
+base     a0f6615       ECO, GDS       20.7           0.0            4.5           0        7,740.2 um2, 61.1%
+hold12   9a42ea5       ECO, GDS       35.3           0.0            9.6           0        7,836.4 um2, 61.5%
 ======== ============= ============== ============== ============== ============= ======== =====================
 
 ======== ===================== ======================= ============
@@ -67,6 +69,8 @@ route9   0                     129.222 x 190.080       1.3%
 route9e  0                     129.222 x 190.080       1.3%
 route10  1 edge                129.438 x 190.080       1.1%
 route10e 1 edge                129.438 x 190.080       1.1%
+base     14 edges              129.330 x 190.080       not read
+hold12   7 edges               129.330 x 190.080       not read
 ======== ===================== ======================= ============
 
 ``signoff1``, ``signoff2`` and ``release1`` are whole runs of the sign-off command:
@@ -76,6 +80,10 @@ the sign-off's own extraction, whose hold figure is at the fast corner.
 ``release1`` and ``release2`` are ``make signoff``, which rebuilds the block
 from synthesis; ``release2`` failed only its record check, and ``record2``
 (``release2_record``) is the sign-off of the same block with ``--record``.
+
+``base`` is the frozen RTL rebuilt on the frozen outline, and ``hold12`` the
+same with a hold margin of 12 ps; both were timed by the sign-off's timing or
+slack group on their ECO variants, and ``hold12`` records both.
 
 Each run has a record of its own in this folder, named after it, with the
 cause and the fix behind it; ``cts5`` holds the trials of the tree on the
