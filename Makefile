@@ -10,7 +10,8 @@ include model/models.mk
 -include tools/equiv.mk
 
 .DEFAULT_GOAL := check
-.PHONY: check bench mutants pytest early targets ci-flow signoff signoff-only handoff lint
+.PHONY: check bench mutants pytest early targets ci-flow signoff signoff-only handoff lint \
+  power-report ir-maps
 
 # continuous integration: function, the flow through global placement, and the checks on its result
 check: bench pytest ci-flow
@@ -61,3 +62,21 @@ signoff-own:
 	$(PYTHON) scripts/reset_xsim.py --def $(BLOCK)/final.def
 	$(PYTHON) scripts/power_ratios.py --def $(BLOCK)/final.def
 	$(PYTHON) scripts/slvt_share.py --def $(BLOCK)/final.def
+
+# hand-off power reports and drop maps of the published block, at the typical
+# corner; REPORT_DIR takes them elsewhere, such as into the hand-off folder
+REPORT_DIR ?= $(PROJECT_ROOT)/build/ownchecks
+POWER_WORK ?= $(PROJECT_ROOT)/build/ownchecks/power_report
+IR_WORK ?= $(PROJECT_ROOT)/build/ownchecks/ir_maps
+
+power-report:
+	test -s $(BLOCK_DIR)/final.def
+	test -s $(BLOCK_DIR)/variant.txt
+	$(PYTHON) scripts/power_report.py --def $(BLOCK_DIR)/final.def --variant $$(cat $(BLOCK_DIR)/variant.txt) \
+	  --work $(POWER_WORK) --out $(REPORT_DIR)/power_report
+
+# the power report must be made first, from the same block
+ir-maps:
+	test -s $(BLOCK_DIR)/final.def
+	$(PYTHON) scripts/ir_maps.py --def $(BLOCK_DIR)/final.def --power $(REPORT_DIR)/power_report/power_report.json \
+	  --bumps $(BLOCK_DIR)/gully_stag.bumps.toml --work $(IR_WORK) --out $(REPORT_DIR)/ir_maps
