@@ -24,8 +24,8 @@ netlist            scan-inserted netlist as routed                ``make handoff
 SPEF               extracted parasitics of the routed block       ``make handoff``
 SDC                one file per mode, ``func`` and ``shift``      ``make handoff``
 pin order          each pin's edge, layer and position as built   ``make handoff``
-power reports      idle, snoop-only and full load, at TT          ``make signoff``
-IR reports         static drop and map of each rail for the same  ``make signoff``
+power reports      idle, snoop-only and full load, at TT          ``make power-report``
+IR reports         static drop and map of each rail for the same  ``make ir-maps``
                    three loads, of which full load is judged
 ================== ============================================== ===================
 
@@ -209,6 +209,139 @@ budget. A chip that feeds the block through a grid of its own, instead of
 bumps straight above it, adds a level, so the 3% must be divided between
 that grid and the block, and the block's drop run again with the new feed
 points.
+
+Power and IR
+------------
+
+The power reports and drop maps are made from the published block
+(``build/gully_stag``), after the layout and before sign-off:
+
+.. code-block:: sh
+
+   make power-report
+   make ir-maps
+
+Both write into ``build/ownchecks``. ``REPORT_DIR=DIR`` writes the reports,
+maps and tables into ``DIR/power_report`` and ``DIR/ir_maps`` instead, for
+example into the hand-off folder, while the simulations and the analysis keep
+their work files under ``build/ownchecks``. The maps read the power report of
+the same folder, so ``power-report`` must be run first.
+
+Power reports
+~~~~~~~~~~~~~
+
+The layout is written out as a netlist with parasitics extracted at the
+typical corner. The testbench runs ``idle``, ``snoop_only`` and ``full_load``
+are simulated on that netlist at 1 GHz, and each window that the run's
+FIGURE lines bound (``<window>_start_ns`` to ``<window>_end_ns``) is cut
+from the dump. Power is then read at TT with every pin's activity from the
+window. A run may hold more than one window, as ``full_load`` can hold
+``full_load`` and ``full_load_recall``. Each window is reported, and the one
+of higher total power is the load's point.
+
+============ =============================================================
+load         traffic
+============ =============================================================
+idle         core parked, no snoops
+snoop-only   one snoop every four cycles
+full load    snoops on both arrays in every cycle, with fills, evictions
+             and as many victims as are served
+============ =============================================================
+
+Each report (``<load>.txt`` and ``<load>.csv``, and ``power_report.json``
+for all three) gives the standard cells by group (clock network, registers,
+combinational), by unit, the macros by type, and the total. The netlist is
+flat, so cells are given to units by instance name. Synthesis names most
+combinational cells and the inferred clock gates by number, and these take
+the unit of the nearest named cells that they drive, or failing that, of
+those that drive them. Cells that the router added stay unattributed, in
+rows of their own (clock tree, repair buffers and the scan enable tree).
+
+=============== =================================================
+unit            instances
+=============== =================================================
+tag side I      ``u_tag_side_i``, without its parity checks
+tag side D      ``u_tag_side_d``, without its parity checks
+arbiter         ``u_tag_arb``
+snoop pipe      ``u_snoop_pipe``
+victim engine   ``u_binv_engine``
+replay tracker  ``u_replay_tracker``
+recall buffer   ``u_recall_buffer`` with its SEC-DED checks
+register port   ``u_cfg_port`` and ``u_csr``
+checkers        ``u_error_tree`` and the tag sides' parity checks
+top level       port registers, unit clock gates and reset
+                synchronizers
+=============== =================================================
+
+The macro figures, and with them the totals, are estimates, because they
+rest on the kit's typical-only SRAM views. The clock network's figure also
+includes the load of the macros' clock pins taken from those views. A window
+that is missing, a report section that cannot be read, a cell without power
+or less than 99% of the pins annotated from the dump stops the report with
+exit status 2, and no figure is written.
+
+IR maps
+~~~~~~~
+
+The router's power-grid analysis solves VDD and VSS at TT (0.7 V), fed at
+the bump feed points of the block's ``gully_stag.bumps.toml``, with the
+flow's layer resistances. Every cell takes the power of the load's window
+from the power report. For full load, the cells are taken at 1.25 times
+their power and the macros at 1.25 times the requirements' IR figures
+(*Gully-STAG specification*, section Power). For idle and snoop-only, the
+cells and the macros are taken at the power that the run's own activity
+gives, the macros from their Liberty views.
+
+Each map (``ir_<load>_<rail>.png``) shows the drop over the die, with the
+macros filled in the colour of the worst drop at their supply pins, this
+rail's bumps in white with their feed points, the other rail's in grey, and
+the worst point as a cross. The scale runs from 0 to the map's own worst
+drop. ``ir_maps.txt``, ``ir_maps.csv`` and ``ir_maps.json`` give the worst
+drop of each rail and where it lies, the drop at each macro's supply pins,
+and for full load the drop against the specification's 3%, which equals
+2.4% at full-load power.
+
+The maps are views for integration, not a sign-off. The sign-off command's
+IR figure is the judge. It differs from the maps, because it takes the
+macros at their Liberty power with the additions of *Gully-STAG
+specification*, section Power, the workload's power at 1.0 times, and the
+kit's layer resistances. The analysis warns that 10 pin shapes of each macro
+are not joined to the grid by a wire or via and takes them as joined to the
+nearest metal of the pin.
+
+Figures of a test build
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from the test build ``pw`` of commit bb237e7 (layout
+``pw_eco``), made with ``make flow-all FLOW_VARIANT=pw``. The release figures
+will come from the release run.
+
+===================== ========== ========== ==========
+figure (mW)           idle       snoop-only full load
+===================== ========== ========== ==========
+clock network         0.379      1.522      7.301
+registers             0.078      0.416      3.959
+combinational         0.047      0.541      4.895
+standard cells        0.503      2.480      16.156
+macros (estimate)     1.418      23.017     33.928
+total (estimate)      1.921      25.497     50.084
+===================== ========== ========== ==========
+
+===================== ========== ========== ==========
+worst static drop     idle       snoop-only full load
+===================== ========== ========== ==========
+VDD                   2.78 mV    9.28 mV    9.59 mV
+                      (0.40%)    (1.33%)    (1.37%)
+VSS                   2.55 mV    7.87 mV    8.70 mV
+                      (0.36%)    (1.12%)    (1.24%)
+===================== ========== ========== ==========
+
+The full-load drop is within the 3% limit on both rails (1.10% and 0.99% of
+the supply at full-load power against 2.4%). At full load the worst drop
+lies at a macro clock buffer beside the recall buffer's register file. In
+snoop-only it lies on the tag macros and comes close to the full-load drop,
+because their Liberty views charge 2.69 mW a macro while the clock runs,
+against the 1.5 mW that the requirements take at full rate.
 
 Scan
 ----
