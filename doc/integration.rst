@@ -343,6 +343,13 @@ snoop-only it lies on the tag macros and comes close to the full-load drop,
 because their Liberty views charge 2.69 mW a macro while the clock runs,
 against the 1.5 mW that the requirements take at full rate.
 
+On the same layout, the sign-off command's power and IR checks alone
+(``--only power,ir``) gave 45.65 mW over the whole workload and a drop of
+1.55% on VDD (10.8 mV at the recall buffer's register file) and 1.12% on VSS,
+within its 2.4%. Its VDD figure is higher than the maps' mainly because the
+register file's Liberty view charges 5.48 mW for its two clock pins, against
+the 2 mW that the requirements take.
+
 Scan
 ----
 
