@@ -63,6 +63,15 @@ signoff-own:
 	$(PYTHON) scripts/power_ratios.py --def $(BLOCK)/final.def
 	$(PYTHON) scripts/slvt_share.py --def $(BLOCK)/final.def
 
+# hand-off: the views of the published block, its power reports and drop maps, and the manifest
+handoff:
+	test "$$(cat $(BLOCK_DIR)/variant.txt)" = "$(FLOW_VARIANT)" || \
+	  { echo "handoff: the published block is not of variant $(FLOW_VARIANT)"; exit 1; }
+	$(MAKE) handoff-views
+	$(MAKE) power-report ir-maps REPORT_DIR=$(HANDOFF_DIR)
+	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --chains $(FLOW_RESULTS)/scan_chains.txt \
+	  --run $(FLOW_VARIANT) --reports power_report ir_maps
+
 # hand-off power reports and drop maps of the published block, at the typical
 # corner; REPORT_DIR takes them elsewhere, such as into the hand-off folder
 REPORT_DIR ?= $(PROJECT_ROOT)/build/ownchecks

@@ -28,6 +28,18 @@ VIEWS = [
     ("gully_stag.bumps.toml", "bump feed points of each rail on M9", "", ""),
 ]
 
+# reports in subfolders, by pattern: what it is, corner, mode
+REPORTS = [
+    (r"power_report/(idle|snoop_only|full_load)\.txt", "power report of the {0} load: groups, units, macros (estimate)", "TT", "func"),
+    (r"power_report/(idle|snoop_only|full_load)\.csv", "power of the {0} load by group, unit and macro type", "TT", "func"),
+    (r"power_report/power_report\.json", "power of the three loads, machine readable", "TT", "func"),
+    (r"ir_maps/ir_(idle|snoop_only|full_load)_(VDD|VSS)\.png", "static drop map of {1} at the {0} load, 1.25 times its power if full", "TT", "func"),
+    (r"ir_maps/ir_maps\.txt", "static drop tables of the three loads and both rails", "TT", "func"),
+    (r"ir_maps/ir_maps\.(csv|json)", "static drop figures, machine readable", "TT", "func"),
+]
+
+LOAD_NAMES = {"idle": "idle", "snoop_only": "snoop-only", "full_load": "full"}
+
 
 class ManifestError(Exception):
     pass
@@ -116,8 +128,8 @@ def main():
     parser.add_argument("--folder", required=True, help="hand-off folder")
     parser.add_argument("--chains", required=True, help="chain list of the stitch step")
     parser.add_argument("--run", required=True, help="run that built the routed block")
-    parser.add_argument("--extra", nargs="*", default=[],
-                        help="more files in the folder, each as FILE=WHAT=CORNER=MODE")
+    parser.add_argument("--reports", nargs="*", default=[],
+                        help="subfolders of the folder with power reports and IR maps, every file of which is listed")
     args = parser.parse_args()
 
     folder = Path(args.folder)
@@ -126,11 +138,19 @@ def main():
         check_in_netlist(chains, folder / "gully_stag.v")
         write_chains(chains, folder)
         views = list(VIEWS)
-        for item in args.extra:
-            parts = item.split("=")
-            if len(parts) != 4:
-                raise ManifestError(f"--extra {item}: want FILE=WHAT=CORNER=MODE")
-            views.append(tuple(parts))
+        for subfolder in args.reports:
+            files = sorted(path for path in (folder / subfolder).glob("*") if path.is_file())
+            if not files:
+                raise ManifestError(f"no reports in {folder / subfolder}")
+            for path in files:
+                name = path.relative_to(folder).as_posix()
+                for pattern, what, corner, mode in REPORTS:
+                    match = re.fullmatch(pattern, name)
+                    if match:
+                        views.append((name, what.format(*[LOAD_NAMES.get(word, word) for word in match.groups()]), corner, mode))
+                        break
+                else:
+                    raise ManifestError(f"{name}: not a known report")
         commit = commit_of_tree()
         rows = []
         for name, what, corner, mode in views:
