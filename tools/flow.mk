@@ -35,7 +35,7 @@ FLOW_SOURCES = $(or $(FLOW_VERILOG),$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 
 .PHONY: flow-synth flow-outline flow-floorplan flow-place flow-place-check flow-place-def \
   flow-place-report flow-place-image flow-clean flow-check-func flow-check-shift \
-  flow-cts flow-grt flow-route flow-finish flow-report flow-publish flow-image flow-eco handoff \
+  flow-cts flow-grt flow-route flow-finish flow-report flow-publish flow-image flow-eco handoff-views \
   flow-all
 
 flow-synth: $(FLOW_RESULTS)/1_2_yosys.v
@@ -193,7 +193,7 @@ flow-all: flow-finish
 # hand-off views of the routed block: abstract, Liberty at each corner, the
 # scan-inserted netlist, SPEF, each mode's constraints as built and the pin order
 HANDOFF_DIR ?= $(BLOCK_DIR)/handoff
-handoff:
+handoff-views:
 	test -f $(FLOW_RESULTS)/6_final.odb
 	mkdir -p $(HANDOFF_DIR)
 	grep -v '^set_driving_cell' $(PROJECT_ROOT)/constraints/gully_stag.func.sdc \
@@ -214,8 +214,6 @@ handoff:
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/gully_stag.spef
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/gully_stag.gds
 	cp $(FLOW_RESULTS)/gully_stag.bumps.toml $(HANDOFF_DIR)/gully_stag.bumps.toml
-	$(FLOW_PYTHON) $(PROJECT_ROOT)/scripts/handoff_manifest.py --folder $(HANDOFF_DIR) \
-	  --chains $(FLOW_RESULTS)/scan_chains.txt --run $(FLOW_VARIANT) $(HANDOFF_EXTRA)
 
 flow-clean:
 	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS) $(FLOW_OBJECTS)
