@@ -361,6 +361,15 @@ because its sender is reset with the block. A snoop accepted before the reset
 gets no answer. A transfer offered on any ``clk`` side channel from the release of
 ``rst_n`` on is accepted within 300 cycles of the release.
 
+The first ``clk`` edge that can accept a transfer after ``rst_n`` rises is the
+261st: two edges pass the reset synchronizer, the sweep starts at the third
+and writes one set in each of the next 256 cycles, and the readies are
+registered at the 260th edge. The first ``clk_cfg`` edge that samples
+``cfg_req`` after ``rst_cfg_n`` rises is the sixth: two edges pass the reset
+synchronizer, three more pass the port's own reset flop and its two-flop
+synchronizer, and the sixth loads the request. A request raised before that
+edge is taken there and not earlier.
+
 A reset of ``clk_cfg`` alone returns the register port to idle: ``cfg_ack``
 falls and no register is written except by a request that had already reached
 the ``clk`` domain, which is completed once. A reset of ``clk`` alone keeps
@@ -374,7 +383,12 @@ Idle and wake-up
 
 Units with no work stop their clocks. An input ready may then be low although
 the unit has room. A valid input wakes its unit, and the ready rises within
-four cycles. The snoop latency counts from acceptance. Outside reset, the
+four cycles. The block is parked when no input valid is high, no transfer is
+in progress and no victim, replay or recall line is outstanding (misses may
+wait for their fills). From 32 cycles after the last transfer of a parked
+block until a valid input wakes a unit, every input ready (``snp_req_ready``,
+``l2_vic_ready``, ``l1_d_rcl_ready`` and the miss, fill and eviction readies
+of both sides) is low. The snoop latency counts from acceptance. Outside reset, the
 sweep and wake-up, ``snp_req_ready`` is never low for more than eight
 consecutive cycles, and ``l2_vic_ready`` likewise while fewer than 16 victims
 are open, whatever fill and eviction traffic the L1s send (at most one fill

@@ -476,6 +476,15 @@ register banks are gated by their load enables, which synthesis infers.
 While the core is parked, only the port valid flops, the synchronizers, the
 reset synchronizers and the gate-enable flops are clocked.
 
+The core is parked when no input valid is high and no unit has work: no
+snoop in flight, no open victim, no cancelled miss waiting for its replay, no
+recall line and no queued tag write. Misses that wait for their fills do not
+keep the tracker running. The five gates of the snoop pipe, the tag sides,
+the victim engine, the tracker and the recall buffer are then closed within
+32 cycles of the last transfer, so every input ready is low. The gate of
+``stag_csr`` also stays open while a register access is in progress or an
+``INJECT`` bit waits for its fill, which no ready shows.
+
 A unit's input readies are low while its gate is closed. A valid input is
 caught by the unit's always-on valid flop, which sets the registered gate
 enable at the next edge, and the ready rises within the four cycles that
