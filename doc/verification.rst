@@ -77,14 +77,21 @@ output                      check
                             show 00 or 11 within four cycles (see below)
 readies and valid outputs   low from the first edge after ``rst_n`` is asserted until
                             256 cycles after its release, and any transfer offered
-                            from the release on is accepted within 300 cycles
+                            from the release on is accepted within 300 cycles. In
+                            the resets run the first one is accepted at exactly
+                            edge 261 after the release
+input readies               low in a parked block, from 32 cycles after the last
+                            transfer until a valid input is offered
 ``snp_req_ready``,          never low for more than eight consecutive cycles with a
 ``l2_vic_ready``            request offered, the latter while fewer than 16 victims
                             are open
 ``l1_s_miss_ready``         never accepts a miss with 32 misses tracked
 ``cfg_ack``, ``cfg_rdata``  no rise without a request, none during the main reset and
                             its sweep, low during ``rst_cfg_n``, read data held while
-                            ``cfg_ack`` is high, every register against the model
+                            ``cfg_ack`` is high, every register against the model. A
+                            read raised right after the release of ``rst_cfg_n`` is
+                            not acknowledged before the sixth ``clk_cfg`` edge plus
+                            the edges that a read of an idle port takes
 =========================== ===========================================================
 
 Every run drains its traffic at the end, fails on any transfer that stays
@@ -108,18 +115,19 @@ plusargs                     what it checks                                  cov
                              traffic, the bounded readies
 ``+test=snoop_only``         one snoop every four cycles after a warm-up,    R10         3,651   0.04
                              each answered at exactly N+3
-``+test=idle``               core parked for 2,400 cycles after a warm-up,   R10         3,661   0.03
-                             nothing may move
+``+test=idle``               core parked for 2,400 cycles after a warm-up,   R10         3,661   0.04
+                             nothing may move, every input ready low
 ``+test=snoop_latency``      60 isolated snoops of lines in every state,     R10         6,151   0.05
                              every tenth after 600 idle cycles (parked
-                             block), each answered at exactly N+3
+                             block, every input ready low), each answered
+                             at exactly N+3
 ``+test=snoop_stream``       back-to-back snoops for 2,000 cycles, no other              3,401   0.05
                              traffic, then 100 more cycles while 24 misses
                              arrive with their fills held, every answer
                              within five cycles
 ``+test=recall_stream``      victims of dirty L1D lines offered every cycle, S3          1,881   0.02
                              ``l2_rcl_ready`` always high, 150 lines
-``+test=races``              directed races, then 3,000 cycles of random     R2, R3, R4, 18,606  0.46
+``+test=races``              directed races, then 3,000 cycles of random     R2, R3, R4, 23,511  0.38
                              traffic on six sets                             R5, S1, S2,
                                                                              S3, S5
 ``+test=errors``             tag parity per group and side through INJECT,   R8, S4      8,681   0.16
@@ -132,11 +140,13 @@ plusargs                     what it checks                                  cov
                              writes, ignored addresses and low address bits,
                              ``filter_off``, STATUS under load, and each
                              reset kind in each cycle of a write
-``+test=resets``             register reads raised in the sweep, each reset  R6, R7, R9, 14,221  0.27
-                             alone and both together in mid-traffic at the   S6
-                             minimum length, transfers offered from the
-                             release on, resets at random points of random
-                             traffic, resets while parked
+``+test=resets``             register reads raised in the sweep, the first   R6, R7, R9, 13,456  0.22
+                             read after ``rst_cfg_n``, each reset alone and  S6
+                             both together in mid-traffic at the minimum
+                             length, transfers offered from the release on
+                             and the edge of the first acceptance, resets at
+                             random points of random traffic, resets while
+                             parked with every input ready low
 ``+test=random +seed=1``     16,000 cycles of constrained-random traffic     R1, R3, R4, 16,996  0.75
                              against the model with the ready bounds         R5
                              asserted, random readies, shuffled recall
@@ -145,7 +155,7 @@ plusargs                     what it checks                                  cov
 ``+test=random +seed=2``     the same with other hot sets and tags           as above    17,006  0.67
 ============================ =============================================== =========== ======= =======
 
-The twelve runs take about 3.4 s together. The review findings R1 to R12 and
+The twelve runs take about 3.3 s together. The review findings R1 to R12 and
 the second-review cases S1 to S6 are described in *Gully-STAG design review*.
 R11 and R12 are layout findings and have no bench run.
 
@@ -162,6 +172,12 @@ The directed races are these:
   its completion, with the answer and then the line held back (S1),
 * victim lookups zero to five cycles after a refill of the same way was
   accepted (S2),
+* a snoop of a filled line zero to three cycles after its fill was accepted,
+  behind zero to four other fills of the same way with their evictions, on
+  either side and in every granted state, while other snoops keep a lookup
+  waiting in every cycle, and a snoop of the line with tag 0 after an
+  eviction of its set and way, in the same settings (lookups of queued
+  writes),
 * a replayed miss behind ten dirty lines held in the recall buffer (S3),
 * two victims in one set with a crossing fill that is cancelled (S5),
 * a second victim of a line zero to three cycles after the first one closes,
@@ -176,6 +192,14 @@ The directed races are these:
   victim has closed before the fill and once for a fill cancelled while its
   victim is open, the victim then completing well after its invalidation.
   One more miss is held on the side after each pair, up to fifteen.
+
+The lookups of queued writes have twins for the reference model in
+``tests/cases`` (``bypass_snoop_at_fill_commit.seq`` and
+``bypass_tag_zero_after_eviction.seq``), with the wrong answers as rejected
+lines. The bench keeps them as directed races rather than reading the
+sequences, because the sign-off allows twelve runs and the ports do not let a
+sequence fix the edges at which the block takes its inputs. The races sweep
+those edges instead.
 
 The ports do not show which victim entry or tracker entry a transfer takes,
 so the last two races are repeated until every entry has been used. Each
@@ -337,51 +361,76 @@ random +seed=1      pass      pass                   pass
 random +seed=2      pass      pass                   pass
 =================== ========= ====================== =========================
 
-The sign-off check of the design and the bench passed with these runs.
+The sign-off check of the design and the bench passed with these runs. The
+four-state and random-start columns were taken before the bench gained the
+lookups of queued writes, the parked readies and the first accesses after a
+reset, and were not repeated.
 
 Mutation survivors
 ------------------
 
-The sign-off mutant check left seven survivors against the bench of the
-previous revision. Each was applied by hand to a copy of the RTL, and the
-races run now fails on three of them. The other four change no port
-behaviour that the specification fixes.
+The sign-off mutant check of run ``release2`` left five survivors (3, 22,
+28, 90 and 92) with a score of 27 of 30 in all modules and 18 of 20 in
+control logic. Mutant 16 of the earlier draw is kept in the table because it
+had no test either. Each was applied by hand to a copy of the RTL and all
+twelve runs were repeated on it. The real RTL passes every run. With the
+bench of this revision, ``make bench`` draws the same mutants and scores 28
+of 30 in all modules and 20 of 20 in control logic. Survivors 3 and 22 are
+left, and ``signoff/pending`` lists them.
 
-====== ========================================= ========================================= ========================
+====== ========================================= ========================================= ===============================
 mutant change                                    effect at the ports                       caught by
-====== ========================================= ========================================= ========================
-16     first stage of the register port reset    the register port leaves its reset one    none
-       synchronizer stuck at 1                   ``clk_cfg`` cycle earlier
-20     the drop bit that an L1D fill sets for    a refill of a hit way no longer stops the races, refill behind
-       victim entry 11 is written into entry 9   invalid write of entry 11, and entry 9    other open victims
-                                                 drops a write that it must make
+====== ========================================= ========================================= ===============================
+3      the dirty flag of write queue slot 0 of   none, because no fill is ever queued in   none
+       the L1D tag side's bypass is read from    slot 0
+       slot 4
+16     first stage of the register port reset    the port samples ``cfg_req`` at the fifth resets, first read after
+       synchronizer stuck at 1 (earlier draw)    ``clk_cfg`` edge after the release        ``rst_cfg_n``
 22     the tracking flag of a victim entry       none                                      none
        stays set after the entry closes
-24     set-address bit 3 of L1D way 2 stuck at   sets that differ only in bit 3 share one  races, sets that differ
-       0                                         word of way 2                             in one bit
-90     ``wake_fill_i`` stuck at 1                the tag and tracker clocks never stop,    none
-                                                 and the L1 miss, fill and eviction
-                                                 readies stay high in a parked block
-92     the tracker's gate enable stuck at 1      the tracker clock never stops, and the    none
-                                                 L1 miss readies stay high in a parked
-                                                 block
-97     tracker entry 1 left out of the tracker's the tracker clock can stop under a replay races, replay from every
-       gate enable                               raised from entry 1, so L2's acceptance   tracker entry
-                                                 is not seen and the replay is taken twice
-====== ========================================= ========================================= ========================
+28     the state term of the queued compare of   a fill waiting in slot 5 of the L1I tag   races, lookups of queued writes
+       slot 5 stuck at 0 in the L1I tag side     side is not seen by a snoop accepted at
+                                                 its commit edge
+90     ``wake_fill_i`` stuck at 1                the tag and tracker clocks never stop, so idle, snoop_latency, resets
+                                                 the miss, fill and eviction readies stay  (parked readies)
+                                                 high in a parked block
+92     the tracker's gate enable stuck at 1      the tracker clock never stops, so the     idle, snoop_latency, resets
+                                                 miss readies stay high in a parked block  (parked readies)
+====== ========================================= ========================================= ===============================
 
-Mutant 20 first shows behind eleven open victims on L1D. The snoop of the
-refilled line answers miss where hit is expected, and the line of the tenth
-victim answers hit after its invalidation. Mutant 24 shows at the first
-snoop of way 2 of L1D in the pair of sets 0xE2 and 0xEA. Mutant 97 shows in
-both L1I replays behind one held miss, where ``l2_replay`` stays high after
-L2 has taken it.
+The failing lines on each caught mutant are these (the first of each run):
 
-Mutant 16 removes one stage of the register port reset synchronizer, so a
-request raised after the release of ``rst_cfg_n`` is acknowledged one
-``clk_cfg`` cycle sooner. The specification gives the register port no
-latency, and the second stage only guards against metastability, which a
-zero-delay simulation cannot show.
+* 28, races: ``snoop 757 of line 234568ce95 (set 149) accepted at edge 1195
+  answered miss, expected hit``. The same term dropped (stuck at 1) in the
+  L1D tag side fails races with ``snoop 0 of line 0000000035 (set 53)
+  accepted at edge 3747 answered hit, expected miss``, which the bench could
+  not see before because no line of tag 0 was ever snooped.
+* 90, idle: ``l1_i_miss_ready high in a parked block`` at edge 993, and the
+  same in snoop_latency (edge 695) and resets (edge 10989).
+* 92, idle: ``l1_i_miss_ready high in a parked block`` at edge 993, and the
+  same in snoop_latency (edge 708) and resets (edge 11954).
+* 16, resets: ``read raised at clk_cfg edge 2 after the release of rst_cfg_n
+  acknowledged at edge 8, expected 9 at the earliest``.
+
+The parked-ready rule and the first edges after each reset are stated in
+*Gully-STAG interface* (sections Idle and wake-up, and Resets), from the
+clock gating and reset sections of the specification.
+
+Mutant 3 changes no output. A fill takes the highest free slot of the six,
+and an eviction the lowest. A fill or eviction ready is raised only while at
+most four slots, counting the writes in the two stages ahead of the queue and
+the transfers of that cycle, are claimed. When a fill reaches the queue, at
+most four other slots are therefore taken, apart from an eviction queued at
+the same edge, which takes the lower free slot. The fill always finds a free
+slot above slot 0, which only ever holds evictions, whose word is invalid
+and matches no lookup. A probe bound to both tag sides counted the queued
+fills by slot over the full_load, races, errors, recall_stream, snoop_stream,
+resets and both random runs, and found none in slots 0 and 1 (the random
+run queued 4,052 fills in slot 5, 1,923 in slot 4, 362 in slot 3 and 7 in
+slot 2 of the L1D side). The probe is not kept in the project. An attempted
+proof of the same property on the L1D tag side, with the readies modelled
+from the write room, gave a trace that did not reach slot 0 when its inputs
+were replayed on the RTL, so the argument rests on the reasoning above.
 
 Mutant 22 changes no output. The tracking flag only lets fills and
 evictions set the entry's drop mask, and the mask is read only while the
@@ -391,13 +440,6 @@ flag in both designs. A bounded check of the victim engine against this
 mutant, with the tag arbiter's lookup pipeline in front of both, found no
 output difference in the first 18 cycles from a start of zeros. An unbounded
 proof did not finish in ten minutes.
-
-Mutants 90 and 92 hold clock gates open. A probe of the idle run counted
-the cycles with each ready high over the 2,400 parked cycles. The RTL keeps
-every ready low. Mutant 90 keeps the miss, fill and eviction readies of both
-sides high throughout, and mutant 92 the miss readies. The interface allows a
-ready to be low or high while its unit is stopped, so no test written from
-it can fail these two.
 
 Not checked
 -----------
