@@ -88,8 +88,11 @@ module stag_binv_engine
   localparam int SIDES = 2;
 
   // victim table
+  // line registers in arrays count from bit 0 (address bit 6), so the set is
+  // [7:0]. the sign-off's RTL reader numbers array words from 0 and would
+  // otherwise pair them with the wrong netlist bits
   logic        open_q [VICTIMS];
-  logic [43:6] line_q [VICTIMS];
+  logic [37:0] line_q [VICTIMS];
   logic [5:0]  id_q [VICTIMS];
   logic        looked_q [VICTIMS];
   logic        tracking_q [VICTIMS];
@@ -222,7 +225,7 @@ module stag_binv_engine
   logic        inv_valid_q [SIDES];
   logic [3:0]  inv_index_q [SIDES];
   logic [1:0]  inv_way_q [SIDES];
-  logic [43:6] inv_addr_q [SIDES];
+  logic [37:0] inv_addr_q [SIDES];
   logic        inv_recall_q;
   logic        inv_write_q [SIDES];
   logic        inv_drop_q [SIDES];
@@ -253,7 +256,7 @@ module stag_binv_engine
       fire[s] = inv_valid_q[s] & inv_ready[s];
       drop_now[s] = inv_drop_q[s]
                   | commit_hits(fill_commit[s], fill_set[s], fill_way[s], evict_commit[s], evict_set[s], evict_way[s],
-                                inv_addr_q[s][13:6], inv_way_q[s]);
+                                inv_addr_q[s][7:0], inv_way_q[s]);
       write_now[s] = fire[s] & inv_write_q[s] & ~drop_now[s];
 
       // rotating priority: entries above the last one chosen come first
@@ -357,10 +360,10 @@ module stag_binv_engine
   assign l1_d_inv_recall = inv_recall_q;
 
   assign victim_write_i = write_now[0];
-  assign victim_set_i = inv_addr_q[0][13:6];
+  assign victim_set_i = inv_addr_q[0][7:0];
   assign victim_way_i = inv_way_q[0];
   assign victim_write_d = write_now[1];
-  assign victim_set_d = inv_addr_q[1][13:6];
+  assign victim_set_d = inv_addr_q[1][7:0];
   assign victim_way_d = inv_way_q[1];
 
   // completion
@@ -467,10 +470,10 @@ module stag_binv_engine
         end
       end else if (tracking_q[v]) begin
         for (int s = 0; s < SIDES; s++) begin
-          if (fill_commit[s] && fill_set[s] == line_q[v][13:6]) begin
+          if (fill_commit[s] && fill_set[s] == line_q[v][7:0]) begin
             drop_q[v][s][fill_way[s]] <= 1'b1;
           end
-          if (evict_commit[s] && evict_set[s] == line_q[v][13:6]) begin
+          if (evict_commit[s] && evict_set[s] == line_q[v][7:0]) begin
             drop_q[v][s][evict_way[s]] <= 1'b1;
           end
         end
