@@ -72,10 +72,12 @@ module stag_replay_tracker
   localparam int INDEX_BITS = index_width(ENTRIES);
 
   // tracked misses
+  // line registers in arrays count from bit 0 (address bit 6), as in the
+  // victim engine, so that the sign-off's RTL reader pairs their bits
   logic               entry_valid [ENTRIES];
   logic               entry_side [ENTRIES];
   logic [4:0]         entry_id [ENTRIES];
-  logic [43:6]        entry_line [ENTRIES];
+  logic [37:0]        entry_line [ENTRIES];
   logic               entry_marked [ENTRIES];
   logic               entry_cancelled [ENTRIES];
   logic [VICTIMS-1:0] entry_wait [ENTRIES];
@@ -109,10 +111,10 @@ module stag_replay_tracker
 
   // input registers
   logic        miss_in_valid [SIDES];
-  logic [43:6] miss_in_line [SIDES];
+  logic [37:0] miss_in_line [SIDES];
   logic [4:0]  miss_in_id [SIDES];
   logic        fill_in_valid [SIDES];
-  logic [43:6] fill_in_line [SIDES];
+  logic [37:0] fill_in_line [SIDES];
   logic [1:0]  fill_in_way [SIDES];
   logic [1:0]  fill_in_state [SIDES];
   logic [4:0]  fill_in_id [SIDES];

@@ -37,7 +37,7 @@ module stag_snoop_pipe
   logic [1:0]  count_next;
   logic [1:0]  count_kept;
   logic [9:0]  queue_id [2];
-  logic [43:6] queue_line [2];
+  logic [37:0] queue_line [2];
 
   // request queue, slot 0 is the head
   assign accept = snp_req_valid & snp_req_ready;
