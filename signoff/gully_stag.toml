@@ -62,11 +62,3 @@ reason = "register port request, acknowledge and clk-side status cross through t
 scheme = "qualified"
 from = ["u_cfg_port.held_write", "u_cfg_port.held_addr", "u_cfg_port.held_wdata", "u_cfg_port.rdata_hold"]
 reason = "register port fields are held stable while the synchronized request or acknowledge that qualifies them is high"
-
-# the sign-off's RTL reader numbers the bits of unpacked arrays of [43:6] line
-# registers from 0, synthesis from 6, so these registers do not pair by name;
-# the placed netlist is proved equal to the RTL by the project's own
-# equivalence check, and the random runs compare what these registers feed
-[[retimed]]
-registers = ["u_binv_engine.*", "u_replay_tracker.*", "u_snoop_pipe.*", "u_tag_side_i.*", "u_tag_side_d.*", "u_recall_buffer.*", "u_cfg_port.*"]
-reason = "register names of arrays with an offset bit range differ between the RTL reader and synthesis; the equivalence check of the placed netlist proves them"
