@@ -672,6 +672,15 @@ port's state machine into its flush state, because the four-state reset
 simulation showed ``cfg_ack`` unknown in the netlist. A later RTL change
 needs a reason from a report, a review or a failing test.
 
+Under closure review item 3 the line registers that are held in unpacked
+arrays (``line_q`` and ``inv_addr_q`` of the victim engine, ``entry_line``,
+``miss_in_line`` and ``fill_in_line`` of the replay tracker and
+``queue_line`` of the snoop pipe) were recoded from ``[43:6]`` to ``[37:0]``,
+with bit 0 holding address bit 6, in commits 3923399 and 11fddc8. The
+sign-off's RTL reader numbers the bits of array words from 0, and only with
+this coding do its register names pair with those of synthesis. Ports and
+behaviour are unchanged.
+
 Figures from runs
 -----------------
 

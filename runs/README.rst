@@ -41,6 +41,8 @@ signoff2 e6b3457       sign-off PASS  51.6           0.0            4.1         
 release1 f751e7e       sign-off PASS  51.6           0.0            4.1           0        7,766.7 um2, 61.2%
 release2 8a9aee3       sign-off, FAIL 20.7           0.0            4.5           0        7,740.2 um2, 61.1%
 record2  8a9aee3       sign-off PASS  20.7           0.0            4.5           0        7,740.2 um2, 61.1%
+rtl0     bb237e7       ECO, GDS       21.5           0.0            5.1           0        7,740.2 um2, 61.1%
+rtl2     11fddc8       ECO, GDS       34.3           0.0            5.2           0        7,746.4 um2, 61.2%
 ======== ============= ============== ============== ============== ============= ======== =====================
 
 ======== ===================== ======================= ============
@@ -67,6 +69,8 @@ route9   0                     129.222 x 190.080       1.3%
 route9e  0                     129.222 x 190.080       1.3%
 route10  1 edge                129.438 x 190.080       1.1%
 route10e 1 edge                129.438 x 190.080       1.1%
+rtl0     0                     129.330 x 190.080       0.8%
+rtl2     0                     129.330 x 190.080       1.0%
 ======== ===================== ======================= ============
 
 ``signoff1``, ``signoff2`` and ``release1`` are whole runs of the sign-off command:
@@ -76,6 +80,10 @@ the sign-off's own extraction, whose hold figure is at the fast corner.
 ``release1`` and ``release2`` are ``make signoff``, which rebuilds the block
 from synthesis; ``release2`` failed only its record check, and ``record2``
 (``release2_record``) is the sign-off of the same block with ``--record``.
+``rtl0`` is the frozen RTL built again, and ``rtl2`` the RTL whose line
+registers were recoded under closure review item 3, each with its ECO stage
+(the variants ``rtl0_eco`` and ``rtl2_eco``). Their record is ``rtl2``, which
+also covers ``rtl1``, the victim engine recoded alone.
 
 Each run has a record of its own in this folder, named after it, with the
 cause and the fix behind it; ``cts5`` holds the trials of the tree on the

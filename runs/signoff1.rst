@@ -52,7 +52,8 @@ rtl          error     not run   fail      pass
   from different states. Listing the affected modules under ``[[retimed]]``
   made the check pass (7 of 7 items, 18 of 26,677 points on 20,000 random
   cycles). The project's own equivalence check proves the placed netlist
-  equal to the RTL without that help.
+  equal to the RTL without that help. The entry was removed under closure
+  review item 3, once the line registers were recoded (run ``rtl2``).
 
 Not covered here: timing, power, IR, DRC and LVS, which need the routed
 layout.
