@@ -99,12 +99,12 @@ mutants    27 of 30 over all modules (90%), 18 of 20 in control
 ========== ======================================================
 
 The project's tests (``pytest``) passed, 74 of 74. The equivalence check
-proved the placed netlist of ``rtl2`` equal to the recoded RTL (exit 0, 18 s).
-Against the frozen RTL the same check gave no answer within its 300 s budget
-(exit 2), because its hints relate the netlist to the recoded registers.
-The frozen and the recoded units were also read by Yosys with ``read_slang``,
-as the RTL check reads them, and mapped to registers. With source locations
-removed, the two netlists of each of the three units are identical.
+proved the placed netlist of ``rtl2`` equal to the recoded RTL (exit 0,
+18 s). Against the frozen RTL, with the hints written for the recoded RTL, the
+same check gave no answer within its 300 s budget (exit 2). The frozen and
+the recoded units were also read by Yosys with ``read_slang``, as the RTL
+check reads them, and mapped to registers. With source locations removed,
+the two netlists of each of the three units are identical.
 
 Layout
 ------
@@ -131,13 +131,28 @@ drop on VDD fed at the bumps (estimate)      1.98%          1.97%
 SLVT share                                   0.8%           1.0%
 ============================================ ============== ==============
 
+The sign-off's slack and electrical checks (``signoff run --only
+slack,electrical -j 4``, 251 s) passed on ``rtl2_eco``, 42 of 42 and 13 of
+13 items::
+
+    pass setup/func/SS - 0.041049 ns (at least 0), u_binv_engine.new_line[23]$_DFFE_PP_/QN
+      to u_replay_tracker.l2_replay_addr[36]$_DFFE_PP_/D
+    pass hold/func/FF - 0.003523 ns (at least 0), u_recall_buffer.stage2_data[97]$_DFFE_PP_/QN
+      to u_recall_buffer.check_pairs[27]$_SDFFE_PP0P_/SI
+
+Setup slack rose from +20.7 ps in ``release2`` to +41.0 ps, and hold slack
+at FF fell from +4.5 ps to +3.5 ps, on a scan path that the functional mode
+also times.
+
 Not checked
 -----------
 
 Of the eight compare points that rest on random cycles, six are the
 tracker's occupancy count and two the L1 miss readies computed from it. The
-count adds one bit for each of the 32 entries, and the proof gives up on the
-adder that synthesis rebuilt. These registers pair by name. The whole
-sign-off was not run on ``rtl2``, so its record check has not compared these
-figures with ``runs/signoff.csv``. The setup slack moved by more than its
-band, so the next ``make signoff`` needs a new record.
+count sums one bit for each of the 32 entries, and the proof leaves its next
+state undecided. These registers pair by name. The whole
+sign-off was not run on ``rtl2``. Its bench on the netlists, DRC, LVS,
+power, IR, clock and crossing checks were not run on this block, and its
+record check has not compared these figures with ``runs/signoff.csv``. The
+setup slack moved by more than the record's band, so the next ``make
+signoff`` needs a new record.
