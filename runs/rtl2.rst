@@ -144,15 +144,18 @@ Setup slack rose from +20.7 ps in ``release2`` to +41.0 ps, and hold slack
 at FF fell from +4.5 ps to +3.5 ps, on a scan path that the functional mode
 also times.
 
+The size, structure, equiv and crossings checks (44 s) and the bench on
+the synthesized and final netlists (``gatesim``, 24 of 24 items, 393 s)
+also passed on ``rtl2_eco``.
+
 Not checked
 -----------
 
 Of the eight compare points that rest on random cycles, six are the
 tracker's occupancy count and two the L1 miss readies computed from it. The
 count sums one bit for each of the 32 entries, and the proof leaves its next
-state undecided. These registers pair by name. The whole
-sign-off was not run on ``rtl2``. Its bench on the netlists, DRC, LVS,
-power, IR, clock and crossing checks were not run on this block, and its
-record check has not compared these figures with ``runs/signoff.csv``. The
-setup slack moved by more than the record's band, so the next ``make
-signoff`` needs a new record.
+state undecided. These registers pair by name. The whole sign-off was not
+run on ``rtl2``. Its layout, DRC, LVS, power, IR, clock and other timing
+checks were not run on this block, and its record check has not compared
+these figures with ``runs/signoff.csv``. The setup slack moved by more than
+the record's band, so the next ``make signoff`` needs a new record.
