@@ -123,34 +123,35 @@ def figures(output):
     return found
 
 
-def simulate(args, file_list, test, work):
+def simulate(args, file_list, test, work, window=None):
     plusargs = [f"+test={test}", "+period_ns=1"]
+    window = window or test
 
     # flops start at 0, because from an unknown start the register port's state
     # machine stays unknown in the netlist and the bench stops on cfg_ack
     base = [str(args.simulator), "--cells", "--zero-start", "--threads", str(args.threads)]
 
     # whole run for the bench's verdict and the window
-    status = work / f"{test}.status"
+    status = work / f"{window}.status"
     status.unlink(missing_ok=True)
-    log = work / f"{test}.log"
+    log = work / f"{window}.log"
     result = run_tool([*base, "--status", str(status), str(file_list), "gully_stag_tb", *plusargs],
                       log, work, args.timeout)
     output = result.stdout + result.stderr
     if result.returncode != 0 or "BENCH PASS" not in output:
         raise PowerError(f"the bench run {test} on the netlist did not pass, log {log}")
     found = figures(output)
-    start_ns = found.get(f"{test}_start_ns")
-    end_ns = found.get(f"{test}_end_ns")
+    start_ns = found.get(f"{window}_start_ns")
+    end_ns = found.get(f"{window}_end_ns")
     if start_ns is None or end_ns is None or end_ns <= start_ns:
-        raise PowerError(f"no window in the FIGURE lines of {test}, log {log}")
+        raise PowerError(f"no window {window} in the FIGURE lines of {test}, log {log}")
     start_ps = round(start_ns * 1000)
     end_ps = round(end_ns * 1000)
 
     # the same run again, dumped and stopped at the window's end
-    dump = work / f"{test}.full.vcd"
+    dump = work / f"{window}.full.vcd"
     status.unlink(missing_ok=True)
-    log = work / f"{test}.dump.log"
+    log = work / f"{window}.dump.log"
     result = run_tool([*base, "--status", str(status), "--vcd", str(dump), "--stop-ps", str(end_ps),
                        str(file_list), "gully_stag_tb", *plusargs], log, work, args.timeout)
     output = result.stdout + result.stderr
@@ -162,11 +163,11 @@ def simulate(args, file_list, test, work):
     if not dump.exists():
         raise PowerError(f"the dumped run of {test} wrote no dump")
 
-    window = work / f"{test}.vcd"
-    trim_vcd(dump, window, start_ps, end_ps)
+    cut = work / f"{window}.vcd"
+    trim_vcd(dump, cut, start_ps, end_ps)
     if not args.keep_dumps:
         dump.unlink()
-    return window, start_ns, end_ns
+    return cut, start_ns, end_ns
 
 
 def trim_vcd(source, target, start, end):
@@ -307,6 +308,9 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--keep-dumps", action="store_true", help="keep the whole runs' dumps beside the windows")
+    parser.add_argument("--window", action="append", default=[], metavar="NAME",
+                        help="a further window of the full-load run, named as in its FIGURE lines, measured and "
+                             "printed beside it but not used for the ratios")
     args = parser.parse_args()
 
     powers = {}
@@ -340,16 +344,17 @@ def main():
         file_list = work / "files.f"
         file_list.write_text("\n".join(str(path) for path in [*models, *macro_models, netlist, *bench_files(design)])
                              + "\n")
-        for test in (FULL_LOAD, *TARGETS):
-            window, start_ns, end_ns = simulate(args, file_list, test, work)
-            power = standard_cell_power(args, test, netlist, spef, window, libraries, macros, work)
+        runs = [(FULL_LOAD, FULL_LOAD), *((FULL_LOAD, name) for name in args.window), *((test, test) for test in TARGETS)]
+        for test, name in runs:
+            cut, start_ns, end_ns = simulate(args, file_list, test, work, name)
+            power = standard_cell_power(args, name, netlist, spef, cut, libraries, macros, work)
             if power["annotated"] < MIN_ANNOTATED:
-                raise PowerError(f"{test}: only {100 * power['annotated']:.1f}% of the pins have activity from the dump")
+                raise PowerError(f"{name}: only {100 * power['annotated']:.1f}% of the pins have activity from the dump")
             power.update(start_ns=start_ns, end_ns=end_ns)
-            powers[test] = power
-            print(f"power {test}: window {start_ns:.1f} to {end_ns:.1f} ns, standard cells {power['cells_mw']:.3f} mW "
+            powers[name] = power
+            print(f"power {name}: window {start_ns:.1f} to {end_ns:.1f} ns, standard cells {power['cells_mw']:.3f} mW "
                   f"(clock {power['clock_mw']:.3f} mW), macros {power['macro_mw']:.3f} mW, "
-                  f"{100 * power['annotated']:.2f}% of pins annotated")
+                  f"total {power['total_mw']:.3f} mW, {100 * power['annotated']:.2f}% of pins annotated")
     except (PowerError, OSError, KeyError, ValueError) as error:
         print(f"power ratios: not measured: {error}", file=sys.stderr)
         return 2
