@@ -597,11 +597,68 @@ rules.
      - see Power
      - estimate
 
-Full load is an offered load: back-to-back snoops, refills and evictions at
-the L1s' rate (one fill and one eviction per side every two cycles) and a
-dirty victim every other cycle. That asks for 1.5 lookups a cycle, more than
-the arrays can serve, so the arrays are busy in all cycles. The testbench
-prints the served rates with the power figures.
+Full load
+---------
+
+The requirements' full load is an offered load: a snoop in every cycle,
+fills and evictions at the L1s' rate (one fill and one eviction per side
+every two cycles) in their write slots, and a dirty recall every other cycle.
+Every lookup reads all eight arrays and every write cycle writes all eight,
+and an array takes one access a cycle, so each cycle is either a lookup, a
+write cycle or idle. The offered load asks for the following accesses in each
+cycle.
+
+========================================= ======== ================ ================
+source                                    lookups  writes to each   writes to each
+                                                   L1I array        L1D array
+========================================= ======== ================ ================
+snoops, one a cycle                       1.0
+dirty victims, one every other cycle      0.5                       0.125
+fills, 0.5 a side                                  0.125            0.125
+evictions, 0.5 a side                              0.125            0.125
+total                                     1.5      0.25             0.375
+========================================= ======== ================ ================
+
+The writes assume the four ways share them evenly. Each recalled line needs
+the invalid write of its L1D entry. The lookups alone ask for 1.5 cycles in
+every cycle. Even if every write cycle wrote all four L1D ways, 0.375 of the
+cycles would be write cycles, so the offered load needs 1.875 array cycles a
+cycle.
+
+The arbiter alternates lookups and write cycles while both are waiting. Under
+this load a write waits in every cycle, so 0.5 lookups and 0.5 write cycles
+are served a cycle, and the snoop and victim queues share the lookups round
+robin. The full-load point is therefore the served mix below, and the limits
+on idle and snoop-only power are taken against its standard-cell power.
+
+=================================== ==============================================
+transfer                            served a cycle at the full-load point
+=================================== ==============================================
+snoops                              0.25, half of the lookups
+victims                             0.25, the other half
+recall lines on ``l2_rcl``          0.25, one for each victim, when every victim
+                                    finds a modified line in L1D
+fills                               about 1.0, both sides together
+evictions                           what the write cycles leave room for
+=================================== ==============================================
+
+The three stated rates cannot be served at once. While a snoop waits in every
+cycle, the victims get at most half of the lookups. The lookups in turn get
+at most half of the cycles while a write waits after each of them, which the
+fills and the victims' own invalid writes ensure. The recall path then
+carries at most 0.25 lines a cycle. A recall every other cycle
+takes 0.5 victim lookups and, since the arbiter grants a write cycle after
+each lookup while the invalid write waits, 0.5 write cycles. That is every
+array cycle, so no snoop can be served beside it, and each snoop that is
+served takes the lookup of one victim.
+
+The recall point is the second load of the full-load run: a victim every
+other cycle with a modified L1D line, no snoops, and L1I fills in the write
+cycles. L1D takes no fills there, because their writes would queue ahead of
+the victims' invalid writes in the same ways, and a side's write queue holds
+at most two victim writes, so the invalidations would wait. The lines come
+from an L1D filled with modified lines beforehand. Static IR drop is judged at
+the power of whichever of the two points draws more.
 
 Power
 -----
@@ -625,9 +682,10 @@ macro                    count Liberty (mW) required     added (mW)
 
 Only the 64x256 falls short, by 4.0 - 2.69 = 1.31 mW, and that is what the
 sign-off configuration adds to each of the two. The addition assumes that the
-recall buffer's clock runs throughout the full-load run, which holds
-because writes and reads alternate at a dirty recall every other cycle. The
-macros' clock pins are then counted at 8 x 2.69 + 2 x 4.0 + 5.38 = 34.9 mW,
+recall buffer's clock runs throughout the full-load run. That holds at the
+recall point, where writes and reads of the buffer alternate in every cycle,
+and it is an upper bound at the full-load point, where one line passes every
+four cycles. The macros' clock pins are then counted at 8 x 2.69 + 2 x 4.0 + 5.38 = 34.9 mW,
 and about 36 mW with leakage, against the 22 mW that the requirements'
 figures give, so the IR run is judged at more than the requirements ask.
 
