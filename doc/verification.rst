@@ -101,11 +101,15 @@ one core of the project's machine.
 ============================ =============================================== =========== ======= =======
 plusargs                     what it checks                                  covers      cycles  seconds
 ============================ =============================================== =========== ======= =======
-``+test=full_load``          power workload after a warm-up: snoops offered  R1, R3      5,846   0.19
-                             in every cycle, fills at the L1 rate on both
-                             sides, a victim of a dirty L1D line offered
-                             every other cycle, 4,000 cycles of steady
-                             traffic, the bounded readies
+``+test=full_load``          power workload after a warm-up, in two          R1, R3      8,296   0.29
+                             windows. ``full_load``: snoops offered in
+                             every cycle, fills at the L1 rate on both
+                             sides, a victim of a modified L1D line offered
+                             every other cycle, 4,000 cycles.
+                             ``full_load_recall``: L1D refilled with
+                             modified lines, then a victim every other
+                             cycle with L1I fills and no snoops or L1D
+                             fills, 1,200 cycles. The bounded readies
 ``+test=snoop_only``         one snoop every four cycles after a warm-up,    R10         3,651   0.04
                              each answered at exactly N+3
 ``+test=idle``               core parked for 2,400 cycles after a warm-up,   R10         3,661   0.03
@@ -145,7 +149,7 @@ plusargs                     what it checks                                  cov
 ``+test=random +seed=2``     the same with other hot sets and tags           as above    17,006  0.67
 ============================ =============================================== =========== ======= =======
 
-The twelve runs take about 3.4 s together. The review findings R1 to R12 and
+The twelve runs take about 3.5 s together. The review findings R1 to R12 and
 the second-review cases S1 to S6 are described in *Gully-STAG design review*.
 R11 and R12 are layout findings and have no bench run.
 
@@ -201,29 +205,40 @@ zero-delay simulation cannot show the mixed capture of S6 itself.
 Figures
 -------
 
-======================================== ================ ================================
-FIGURE line                              run              value on the current RTL
-======================================== ================ ================================
-``snoop_latency_cycles``                 snoop_latency    3
-``snoop_interval_cycles``                snoop_stream     1.000
-``recall_interval_cycles``               recall_stream    2.000
-``full_load_snoops_per_cycle``           full_load        0.250
-``full_load_fills_per_cycle``            full_load        0.970
-``full_load_evictions_per_cycle``        full_load        0.378
-``full_load_victims_per_cycle``          full_load        0.250
-``full_load_recall_lines_per_cycle``     full_load        0.223
-``full_load_start_ns``, ``_end_ns``      full_load        1500.0, 5500.0
-``snoop_only_start_ns``, ``_end_ns``     snoop_only       956.0, 3356.0
-``idle_start_ns``, ``_end_ns``           idle             956.0, 3356.0
-``cycles``                               every run        see Runs
-======================================== ================ ================================
+============================================== ================ ================================
+FIGURE line                                    run              value on the current RTL
+============================================== ================ ================================
+``snoop_latency_cycles``                       snoop_latency    3
+``snoop_interval_cycles``                      snoop_stream     1.000
+``recall_interval_cycles``                     recall_stream    2.000
+``full_load_snoops_per_cycle``                 full_load        0.250
+``full_load_fills_per_cycle``                  full_load        0.983
+``full_load_evictions_per_cycle``              full_load        0.298
+``full_load_victims_per_cycle``                full_load        0.250
+``full_load_recall_lines_per_cycle``           full_load        0.247
+``full_load_start_ns``, ``_end_ns``            full_load        1528.0, 5528.0
+``full_load_recall_snoops_per_cycle``          full_load        0.000
+``full_load_recall_fills_per_cycle``           full_load        0.486
+``full_load_recall_evictions_per_cycle``       full_load        0.187
+``full_load_recall_victims_per_cycle``         full_load        0.500
+``full_load_recall_recall_lines_per_cycle``    full_load        0.500
+``full_load_recall_start_ns``, ``_end_ns``     full_load        6728.0, 7928.0
+``snoop_only_start_ns``, ``_end_ns``           snoop_only       956.0, 3356.0
+``idle_start_ns``, ``_end_ns``                 idle             956.0, 3356.0
+``cycles``                                     every run        see Runs
+============================================== ================ ================================
 
 The latency is the largest count of cycles from the accepting edge to the
 edge that launches the answer. The snoop interval is the mean number of
 cycles between acceptances, and the recall interval the mean number of
 cycles between lines on ``l2_rcl``. The full-load rates are served transfers
-per cycle over the steady window, and the ``_ns`` figures bound the windows
-that the power runs integrate over.
+per cycle over each steady window, and the ``_ns`` figures bound the windows
+that the power runs integrate over. The first window is the full-load point
+and the second the recall point of *Gully-STAG specification*, section Full
+load. The full-load figures are those of commit 53c9650, which changed the
+offered traffic of the run (run ``mix1``). Its earlier window served 0.970
+fills, 0.378 evictions and 0.223 recall lines at the same 0.250 snoops and
+victims.
 
 Readings of the specification
 -----------------------------
@@ -580,6 +595,12 @@ parasitics and the window's dump, read under the scope ``gully_stag_tb/dut``.
 Standard-cell power is the sum of the sequential, combinational and clock
 groups, so the macros are left out.
 
+``--window NAME`` measures a further window of the full-load run, bounded by
+its FIGURE lines ``NAME_start_ns`` and ``NAME_end_ns``, and prints its
+standard-cell, macro and total power beside the others. The ratios stay on
+the first window, the full-load point of the specification. A window that the
+run does not print ends the script with 2.
+
 The script fails when fewer than 99% of the pins take their activity from the
 dump, when any driver is partly without parasitics, or when a net with a load
 has none. Only nets that drive nothing (the unused carry outputs of full
@@ -601,6 +622,33 @@ snoop_only   958.0 to 3358.0     2.269         1.300       23.018   13.93%   35%
 On the routed block of run ``release2`` (RTL of commit 2538f8b), in
 ``make signoff``: full load 16.156 mW, idle 0.503 mW (3.12%), snoop-only
 2.480 mW (15.35%), both within their limits, every pin annotated.
+
+Both full-load windows were measured with ``--window full_load_recall`` on the
+routed block of run ``mix1`` (``make flow-all FLOW_VARIANT=mix`` at commit
+bb237e7, published from ``mix_eco``), with the script of commit da040d0 and
+the testbench of commit 53c9650, 4 threads, 7 min 4 s:
+
+================= ================= ========= ========= ======== ======== ========
+window            ns                standard  of which  macros   total    ratio
+                                    cells     clock     (mW)     (mW)
+                                    (mW)      (mW)
+================= ================= ========= ========= ======== ======== ========
+full_load         1547.0 to 5547.0  16.443    7.407     34.045   50.487
+full_load_recall  6747.0 to 7947.0  17.348    7.534     34.154   51.503
+idle              958.0 to 3358.0   0.503     0.379     1.418    1.921    3.06%
+snoop_only        958.0 to 3358.0   2.480     1.522     23.017   25.497   15.08%
+================= ================= ========= ========= ======== ======== ========
+
+The earlier window of the run (testbench of commit bb237e7) gave 16.156 mW of
+standard cells (7.301 mW clock), 33.928 mW of macros and 50.084 mW in all on
+the same block, from 1531.0 to 5531.0 ns. The recall window draws 0.905 mW
+more in standard cells than the first window and 1.016 mW more in all, so
+it sets the IR figure. The macro power rests on the kit's
+typical-only views and is an estimate, and sign-off adds 1.31 mW to each
+64x256 on top of it (53.1 and 54.1 mW in all). The served rates of the
+netlist runs were those of the Figures table within 0.01. The script was
+seen to exit with 2 on a window name that the run does not print
+(``--window full_load_nothing``).
 
 Every pin took its activity from the dump. The windows differ by some tens of
 ns from those of the Figures table, which come from runs in another

@@ -76,6 +76,8 @@ the sign-off's own extraction, whose hold figure is at the fast corner.
 ``release1`` and ``release2`` are ``make signoff``, which rebuilds the block
 from synthesis; ``release2`` failed only its record check, and ``record2``
 (``release2_record``) is the sign-off of the same block with ``--record``.
+``mix1`` rebuilt the frozen RTL with ``make flow-all FLOW_VARIANT=mix`` only to
+measure the power of the two full-load windows, and has no row above.
 
 Each run has a record of its own in this folder, named after it, with the
 cause and the fix behind it; ``cts5`` holds the trials of the tree on the
