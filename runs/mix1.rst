@@ -135,6 +135,9 @@ lock not applicable in this working copy. The mutant survivors are 3, 22,
 28, 90 and 92, those already listed in *Gully-STAG verification*, section
 Mutation survivors, and in ``signoff/pending``. The script was seen to exit
 with 2 on ``--window full_load_nothing``.
+``python3 -m pytest -q tests`` passed its 74 tests, and
+``tests/sram_enable/run.py`` gave all eight cases as expected, the new
+full-load run among them.
 
 Not checked
 -----------
