@@ -92,6 +92,8 @@ also covers ``rtl1``, the victim engine recoded alone.
 ``base`` is the frozen RTL rebuilt on the frozen outline, and ``hold12`` the
 same with a hold margin of 12 ps; both were timed by the sign-off's timing or
 slack group on their ECO variants, and ``hold12`` records both.
+``mix1`` rebuilt the frozen RTL with ``make flow-all FLOW_VARIANT=mix`` only to
+measure the power of the two full-load windows, and has no row above.
 
 Each run has a record of its own in this folder, named after it, with the
 cause and the fix behind it; ``cts5`` holds the trials of the tree on the
