@@ -144,16 +144,17 @@ from the edge at which its lookup is granted.
 Write queue and write cycles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each tag side has a write queue of four entries (way, set, tag, state and
-parity), kept in commit order. Three sources can enqueue on a side at the
-same edge, in this order: a committed eviction, a committed fill, and a victim
-invalidation write. A fill and an eviction are committed at the edge after
-their acceptance. ``l1_s_fill_ready`` and ``l1_s_evict_ready`` are low unless
-the queue has room for what may be committed, so the queue cannot
-overflow.
-If four entries turn out to throttle the L1s below one fill and one eviction
-per side every two cycles, the depth is raised and the reason recorded in
-runs/.
+Each tag side has a write queue of eight slots (way, set, tag, state and
+parity), kept in commit order by an age matrix. Six slots take committed fills
+and evictions, and two are kept for victim invalidation writes. A fill takes
+the highest free one of the six and an eviction the lowest. Three sources can
+enqueue on a side at the same edge, in this order: a committed eviction, a
+committed fill, and a victim invalidation write. A fill and an eviction are
+committed at the edge after their acceptance. ``l1_s_fill_ready`` and
+``l1_s_evict_ready`` are low unless at most four of the six slots, counting
+the writes in flight and the transfers of that cycle, are claimed, so the
+queue cannot overflow. The victim engine holds one credit for each victim
+slot of a side and sends an invalidation write only with a credit in hand.
 
 An array takes one access a cycle. In a write cycle, each of the eight arrays
 writes the oldest queued write that targets it, on both sides at once.
