@@ -32,6 +32,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after the first global placement"
 
+# ir is judged at the recall window, the full-load run's point of higher power
+[power]
+from_ns = "full_load_recall_start_ns"
+to_ns = "full_load_recall_end_ns"
+
 # the kit's liberty clocks each 64x256 at 2.69 mW, the requirement asks 4 mW at full rate
 [power.macro_mw]
 fakeram7_64x256 = 1.31
