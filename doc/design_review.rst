@@ -238,3 +238,76 @@ decisions after the reviews and found faults in them.
 The reviewers also recomputed the tag read path, the SEC-DED stage, the
 registered port outputs, the idle power ratio and the SLVT share, and found
 them within budget by estimate. Those figures are measured in the runs.
+
+Closure review
+--------------
+
+After the block first passed sign-off at the frozen RTL, its result was
+read as the block's integration would read it. The findings C1 to C7 came
+from that reading, and the RTL changes that they needed were made under the
+freeze for that reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - The specification's limits gained a goal on the die area, at most
+       24,700 um2, which the sign-off configuration did not yet hold.
+     - minor
+     - The locked limits were copied into the sign-off configuration.
+     - sign-off ``lock`` and ``goals``
+   * - C2
+     - The outline was derived from each new netlist, so any netlist change
+       moved the pin order, the bump feed points and the abstract.
+     - serious
+     - Die and core are fixed at the figures of the frozen netlist (129.330
+       x 190.080 um). The derivation stays in ``flow/floorplan.py --derive``
+       and *Gully-STAG floorplan*, and the target check reports the starting
+       utilization of each netlist inside the frozen outline.
+     - target check (``outline``, ``starting utilization``), CI
+   * - C3
+     - The sign-off RTL check compared the registers of seven units only
+       over random cycles, because its reader numbers the bits of unpacked
+       ``[43:6]`` line arrays from 0.
+     - serious
+     - The six line-register arrays are held from bit 0 (``[37:0]``), with
+       no change of behaviour. Every register now pairs by name, and the
+       entry for moved registers is gone.
+     - sign-off ``rtl``, run ``rtl2``
+   * - C4
+     - Mutant survivors in the L1D tag side's queued-write bypass and in the
+       clock-gate wake terms had no catching test.
+     - serious
+     - Snoops of queued writes in the races run; every input ready low in a
+       parked block; the first edges after each reset. Mutants 3 and 22
+       change no output, as *Gully-STAG verification* argues.
+     - ``+test=races``, ``+test=idle``, ``+test=resets``, sign-off
+       ``mutants``
+   * - C5
+     - The full-load run served 0.25 snoops and 0.223 recall lines a cycle,
+       so the recall path ran at under half its stated rate and full-load
+       power and IR were low.
+     - serious
+     - The full-load point is settled in *Gully-STAG specification*,
+       section Full load, with the reason why the three stated rates cannot
+       be served at once. The run gained a recall window at 0.5 lines a
+       cycle, and sign-off judges power and IR over it.
+     - ``+test=full_load``, run ``mix1``, sign-off ``power`` and ``ir``
+   * - C6
+     - Hold at FF was +4.5 ps, with the flow's and sign-off's extraction
+       differing by some picoseconds.
+     - minor
+     - The flow repairs hold to 12 ps instead of 5.
+     - run ``hold12``, sign-off ``slack``
+   * - C7
+     - The block had to be rebuilt and signed off on the result from a
+       clean build folder.
+     - minor
+     - ``make signoff`` on the closed design.
+     - the release run in runs/
