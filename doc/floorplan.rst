@@ -2,12 +2,12 @@ Gully-STAG floorplan
 ====================
 
 ``gully_stag`` is laid out as one flat block of about 48,300 standard cells
-around eleven SRAM macros. The outline was frozen with the RTL, and the macros, pins, power grid, bumps and the macros' clock
-branches are placed by scripts that find the macros by their master and
-instance names and the ports by their interface prefix. The figures on this
-page are those of run ``route10_eco`` in the runs table: the RTL of commit
-9c29256, laid out by the flow of commit 0ec029d (run ``route10``) and closed
-by its ECO stage.
+around eleven SRAM macros. The outline was frozen with the RTL, and the
+macros, pins, power grid, bumps and the macros' clock branches are placed by
+scripts that find the macros by their master and instance names and the
+ports by their interface prefix. Macro positions and bump sites on this page
+are those of run ``release3`` in the runs table, on the frozen outline. The
+grid's drop figures name the runs that gave them.
 
 Outline
 -------
@@ -71,8 +71,8 @@ words 4 to 7 above it, both with their pins facing west into a 15.012 um
 channel. Macros stacked in a column stand 0.096 um (two M4 tracks) apart,
 because the lowest pin of the upper macro lies 0.048 um above its edge and
 broke M4 spacing to the obstruction of an abutting macro below. A gap this
-narrow counts as abutting under the channel rule below. The check-bit macro stands across that channel, mirrored, with its
-pins facing east.
+narrow counts as abutting under the channel rule below. The check-bit
+macro stands across that channel, mirrored, with its pins facing east.
 
 ======================================== ================= ====== ========= =========
 instance                                 master            orient x (um)    y (um)
@@ -85,9 +85,9 @@ u_tag_side_d.u_way_0.u_ram               fakeram7_256x34   MY       35.032   145
 u_tag_side_d.u_way_1.u_ram               fakeram7_256x34   R0       58.974   145.920
 u_tag_side_d.u_way_2.u_ram               fakeram7_256x34   MY       35.032   103.824
 u_tag_side_d.u_way_3.u_ram               fakeram7_256x34   R0       58.974   103.824
-u_recall_buffer.u_data_low.u_ram         fakeram7_64x256   R0       94.028     2.160
-u_recall_buffer.u_data_high.u_ram        fakeram7_64x256   R0       94.028    49.056
-u_recall_buffer.u_check_bits.u_regfile   fakeregfile_64x64 MY       70.656     2.160
+u_recall_buffer.u_data_low.u_ram         fakeram7_64x256   R0       93.920     2.160
+u_recall_buffer.u_data_high.u_ram        fakeram7_64x256   R0       93.920    49.056
+u_recall_buffer.u_check_bits.u_regfile   fakeregfile_64x64 MY       70.548     2.160
 ======================================== ================= ====== ========= =========
 
 Coordinates are the lower-left corners of the placed macros. Every macro is
@@ -227,11 +227,11 @@ Bumps
 The block is fed from one bump array on a 50 um pitch, centred on the die,
 with VDD and VSS alternating as on a chessboard. A site is a bump wherever its
 20 um square pad lies inside the die, which gives the largest centred array:
-``floor((129.438 - 20) / 50) + 1 = 3`` columns and
+``floor((129.330 - 20) / 50) + 1 = 3`` columns and
 ``floor((190.080 - 20) / 50) + 1 = 4`` rows, twelve bumps, six of each net.
 
 ======== ======== ======== =========
-y (um)   x 14.719 x 64.719 x 114.719
+y (um)   x 14.665 x 64.665 x 114.665
 ======== ======== ======== =========
 170.040  VSS      VDD      VSS
 120.040  VDD      VSS      VDD
@@ -253,8 +253,8 @@ takes for power sources, and ``make flow-publish`` copies it to
 .. code-block:: toml
 
    [power.sources]
-   VDD = [["M9", 17.219, 12.540], ["M9", 17.219, 20.040], ["M9", 17.219, 27.540], ...]
-   VSS = [["M9", 72.219, 12.540], ["M9", 72.219, 20.040], ["M9", 72.219, 27.540], ...]
+   VDD = [["M9", 17.165, 12.540], ["M9", 17.165, 20.040], ["M9", 17.165, 27.540], ...]
+   VSS = [["M9", 72.165, 12.540], ["M9", 72.165, 20.040], ["M9", 72.165, 27.540], ...]
 
 Each point is the layer, then x and y in um, at the centre of a strap. The
 floorplan stops if any pad covers fewer than two straps of its net.

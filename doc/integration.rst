@@ -11,33 +11,70 @@ what the chip must provide and what it receives.
 Deliverables
 ------------
 
-================== ============================================== ===================
-item               contents                                       built by
-================== ============================================== ===================
-GDS                block layout with the standard cells merged.   ``make handoff``
-                   The SRAMs appear as empty cells of the same
-                   name, since the kit has no layout for them
-LEF                abstract with pins, obstructions on M1 to M9   ``make handoff``
-                   and supply pins on M9
-Liberty            timing views at SS, TT and FF                  ``make handoff``
-netlist            scan-inserted netlist as routed                ``make handoff``
-SPEF               extracted parasitics of the routed block       ``make handoff``
-SDC                one file per mode, ``func`` and ``shift``      ``make handoff``
-pin order          each pin's edge, layer and position as built   ``make handoff``
-power reports      idle, snoop-only and full load, at TT          ``make power-report``
-IR reports         static drop and map of each rail for the same  ``make ir-maps``
-                   three loads, of which full load is judged
-================== ============================================== ===================
+``make handoff`` writes every view of the published block into
+``build/gully_stag/handoff``, with ``manifest.csv``, which names each file,
+what it is, its corner or mode, the run and commit that made it, its size and
+its SHA-256 digest. ``make signoff`` rebuilds the block from a clean checkout
+to GDS, writes the hand-off folder and runs the sign-off and the project's
+own checks.
 
-``make handoff`` writes the views from the latest routed database.
-``make signoff`` rebuilds the block from a clean checkout to GDS and runs the
-sign-off and the project's own checks, including the power and IR runs.
+======================================= ============================================== ==========
+file                                    contents                                       corner or
+                                                                                       mode
+======================================= ============================================== ==========
+``gully_stag.gds``                      layout with the standard cells merged. The
+                                        SRAMs are empty cells of their own name,
+                                        since the kit has no layout for them
+``gully_stag.lef``                      abstract: pins, obstructions on M1 to M9,
+                                        supply pins on M9
+``gully_stag_slow.lib``,                timing views                                   SS, TT, FF
+``_typical.lib``, ``_fast.lib``
+``gully_stag.v``                        scan-inserted netlist as routed
+``gully_stag.spef``                     parasitics extracted from the routed block
+``gully_stag.func.sdc``,                constraints as built                           ``func``,
+``gully_stag.shift.sdc``                                                               ``shift``
+``gully_stag.pins.csv``                 pin order as built: port, edge, layer and
+                                        centre of each pin
+``gully_stag.scan_chains.csv``          chain, clock, length, ``scan_in`` and          ``shift``
+                                        ``scan_out`` port of each chain
+``gully_stag.scan_order.txt``           flops of each chain in shift order             ``shift``
+``gully_stag.bumps.toml``               bump feed points of each rail on M9
+``power_report/``                       power of the idle, snoop-only and full loads   TT
+``ir_maps/``                            static drop map and table of each rail for     TT
+                                        the same three loads
+======================================= ============================================== ==========
 
-The idle report gives the block's share of the chip's standby budget, with
-the core parked but powered and no snoops. The SRAM views are abstracts with
-typical-only Liberty. Their arcs are
-derated by 10% at all corners, so the SS and FF views of the block carry an
-estimate for every path through a macro.
+Outline, pins and bumps
+-----------------------
+
+The die is 129.330 x 190.080 um (24,583 um2), with the core 2.160 um inside
+it on every side. The outline was frozen with the RTL and does not move with
+the netlist (*Gully-STAG floorplan*, section Outline). Pins stand on the
+edge of their interface:
+
+========== ========================================= ====== ==========
+edge       ports                                     pins   layers
+========== ========================================= ====== ==========
+west       ``l1_*``                                  890    M4, M6
+east       ``l2_*``                                  687    M4, M6
+north      ``snp_*``                                 63     M5, M7
+south      ``cfg_*``, clocks, resets, scan, test     113    M5, M7
+========== ========================================= ====== ==========
+
+``gully_stag.pins.csv`` gives the position of each pin as built. The top's
+pins must meet them on the same layer.
+
+The block is fed from a bump array on a 50 um pitch, centred on the die,
+with VDD and VSS alternating as on a chessboard. Every site whose 20 um
+square pad lies inside the die is a bump: three columns at x = 14.665,
+64.665 and 114.665 um and four rows at y = 20.040, 70.040, 120.040 and
+170.040 um, six bumps of each net. The chip's bump map must put bumps of the
+same net on those sites, or the IR figures do not hold. Each bump feeds the
+two M9 straps of its net under its pad at three points, as
+``gully_stag.bumps.toml`` lists. The grid runs from M1 and M2 rails through
+straps on M5, M6 and M7 to M8 and M9 straps under the bumps, with a grid on
+M5 over each macro. M8 and M9 carry power only, so the top can route no
+signal over the block.
 
 Clocks
 ------
@@ -63,10 +100,21 @@ Clocks
 The block's timing assumes 30 ps of setup and 8 ps of hold uncertainty on
 each clock, which must cover the jitter of the clock as delivered. Both
 clocks enter on the south edge and have their own trees inside the block.
-The Liberty views give the insertion delay as built. Port budgets are counted
-from the mean arrival of the clock at the block's registers, so the chip's
-tree must balance the block's insertion delay against the registers on the
-other side of each interface.
+Port budgets are counted from the mean arrival of the clock at the block's
+registers, so the chip's tree must balance the block's insertion delay
+against the registers on the other side of each interface. The Liberty views
+give the insertion delay as built. In run ``release3`` it was:
+
+=========== ========== ========== ========== =====================
+clock       SS         TT         FF         skew at the registers
+=========== ========== ========== ========== =====================
+``clk``     305.8 ps   230.9 ps   188.2 ps   24.6 ps (SS)
+``clk_cfg`` 97.3 ps    72.2 ps    57.8 ps
+=========== ========== ========== ========== =====================
+
+The port registers of ``clk`` lie within 14.8 ps of its mean arrival. The
+SRAM clock pins are on the register tree and are reached 251 to 272 ps after
+the ``clk`` pin at SS.
 
 Both clocks must run while either reset is asserted.
 
@@ -95,11 +143,23 @@ asserted alone at any time.
      - 20 ns (4 cycles)
      - the register bus reset, or alone
 
-The lengths are derived in *Gully-STAG specification*, section Resets. After
-``rst_n`` is released, the block sweeps its tag arrays for 256 cycles and
-holds all readies low. A transfer offered from the release on is accepted
-within 300 cycles of it. The register port gives no acknowledge until the
-sweep has ended.
+The lengths are derived in *Gully-STAG specification*, section Resets. Both
+resets are asserted asynchronously and released through a two-flop
+synchronizer in their own domain.
+
+``rst_n`` alone clears every ``clk`` register: the victim entries, the
+tracker, the recall buffer, the error counters and the configuration
+registers. From the first ``clk`` edge after it is asserted, every ready and
+every valid output is low, and a snoop accepted before it gets no answer.
+After its release the block sweeps its tag arrays for 256 cycles, and the
+first ``clk`` edge that can accept a transfer is the 261st. A register port
+request that is open across it is completed after the sweep.
+
+``rst_cfg_n`` alone returns the register port to idle: ``cfg_ack`` falls,
+and no register is written except by a request that had already reached the
+``clk`` domain, which is completed once. The first ``clk_cfg`` edge that
+samples ``cfg_req`` after its release is the sixth. A register port request
+gives one access or none in every case, never an access to another address.
 
 Port timing
 -----------
@@ -163,6 +223,50 @@ Each input is timed with a BUFx2_ASAP7_75t_L (LVT) driver and each output
 with a 4 fF load. A longer wire outside the block must be buffered by the
 chip close to the pin.
 
+Modes and test ports
+--------------------
+
+========== =========== ============= =============================================
+mode       ``scan_en`` ``test_mode`` use
+========== =========== ============= =============================================
+``func``   0           0             normal operation, both clocks at full rate
+``shift``  1           1             scan shift at 100 MHz on both clocks
+========== =========== ============= =============================================
+
+``scan_in[15:0]`` and ``scan_out[15:0]`` are the chains' ends on the south
+edge. While ``test_mode`` is 1 the reset synchronizers are bypassed, so
+``rst_n`` and ``rst_cfg_n`` reach the flops directly and the tester controls
+them. The SRAM enables are held low while ``scan_en`` is 1. In functional
+mode ``scan_en`` and ``test_mode`` must be held at 0. Only shift is timed as
+a test mode, so capture cycles should be run at the shift rate.
+
+Scan
+----
+
+There are 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14
+shift on ``clk`` and hold 544 or 545 flops each, and chain 15 shifts on
+``clk_cfg`` and holds 63, in all 8,233 flops. The synchronizer flops are on
+no chain. ASAP7's scan flop has only an inverted output, so a chain inverts
+its data at every flop, and the position of a flop in
+``gully_stag.scan_order.txt`` gives the parity of its bit at ``scan_out``. Chain order follows the placement and is read
+from the scan-inserted netlist of each build.
+
+Timing views
+------------
+
+The three Liberty views are written by the router's timing-model command
+from the routed block with its extracted parasitics, one corner a session,
+since a view written with several corners loaded takes the slow clock to
+output at the fast corner too. They use the functional constraints without
+the input driving cells, so the top's own drivers are not counted twice, and
+the clocks are propagated through the block's trees.
+
+The views leave out the shift mode, noise and crosstalk, and power. The SRAM
+views of the kit are typical only, with their arcs derated by 10% at every
+corner, so every arc through a macro is an estimate at SS and FF. The reset
+ports are asserted asynchronously and carry no arc that the top must meet
+beyond their release, which is bounded to one period of their own clock.
+
 Transfer rules for the L1s and L2
 ---------------------------------
 
@@ -185,33 +289,55 @@ the surrounding logic must keep, beyond the valid/ready handshakes:
 The first and third rules were found by the protocol models, which fail
 without them (*Gully-STAG protocol models*).
 
-Power grid and bumps
---------------------
+Power
+-----
 
-The grid runs from M1 and M2 rails through straps on M5, M6 and M7 to M8
-and M9 straps under the bumps, with a grid on M5 over each macro. M8 and M9
-carry power only, so the block uses every layer from M1 to M9 and leaves no
-room for routing over it.
+Power at TT in run ``release3``, from the bench windows of each load on the
+routed netlist with its extracted parasitics (``power_report/``). Macro
+figures rest on the kit's typical-only SRAM views and are estimates, and so
+are the totals.
 
-The block is fed from one bump array on a 50 um pitch, centred on the die,
-with VDD and VSS alternating as on a chessboard. Each site whose 20 um square
-pad lies wholly inside the die is a bump, and it feeds the M9 straps of its
-net under the pad. On the planned die this gives four bumps a rail. The
-chip's bump map must put bumps of the same net on those sites, or the IR
-figures do not hold. The sites are derived in *Gully-STAG floorplan*.
+===================== ========== ========== ========== ==========
+figure (mW)           idle       snoop-only full load  recall
+===================== ========== ========== ========== ==========
+standard cells        0.492      2.518      16.847     17.797
+macros (estimate)     1.418      23.017     34.045     34.156
+total (estimate)      1.910      25.535     50.892     51.953
+===================== ========== ========== ========== ==========
 
-The specification's IR limit is a static drop of 3% of the supply at 1.25
-times full-load power, checked as 2.4% at full-load power. It covers the
-block's grid from the bumps down to the cells. In a hierarchy the drop limit
-is shared between the levels, because their drops add. The drop in the
-package and the bumps comes on top of the block's and is for the chip to
-budget. A chip that feeds the block through a grid of its own, instead of
-bumps straight above it, adds a level, so the 3% must be divided between
-that grid and the block, and the block's drop run again with the new feed
-points.
+Full load is the served mix of *Gully-STAG specification*, section Full
+load: 0.25 snoops, 0.25 victims with their recall lines, and about one fill a
+cycle. The recall column is the second window of the same run, with the
+recall path at one line every other cycle and no snoops. The idle figure is
+the block's share of the chip's standby budget, with the core parked but
+powered. Idle standard-cell power is 2.92% and snoop-only 14.95% of full
+load, against the specification's 15% and 35%. The sign-off command reads
+54.26 mW over the recall window, since it adds 1.31 mW to each 64x256 to
+reach the requirements' figure.
 
-Power and IR
-------------
+IR drop and its share
+---------------------
+
+The specification's limit is a static drop of 3% of the supply on each rail
+at 1.25 times full-load power, checked by sign-off as 2.4% at full-load
+power. It covers the block's grid from the bumps down to the cells. The
+sign-off figure of run ``release3`` is 2.17% on VDD (15.2 mV at the recall
+buffer's check-bit macro) and 1.38% on VSS over the recall window, which is
+2.71% and 1.72% at 1.25 times the power. The drop maps of ``ir_maps/``,
+which take the macros at the requirements' IR figures, read 1.54% and 1.39%
+at 1.25 times the power.
+
+The drops of the levels add. The block takes 3% of the chip's static drop
+budget for its own grid, and at its measured worst it uses 2.71% of that at
+1.25 times full load. The package, the bumps and any grid of the top lie
+above the block and must fit their drops into what the chip's budget leaves
+after the block's 3%. A chip that feeds the block through a grid of its own
+instead of bumps straight above it adds a level, so the 3% must then be
+divided between that grid and the block, and the block's drop run again with
+the new feed points.
+
+Power reports and drop maps
+---------------------------
 
 The power reports and drop maps are made from the published block
 (``build/gully_stag``), after the layout and before sign-off:
@@ -309,66 +435,28 @@ kit's layer resistances. The analysis warns that 10 pin shapes of each macro
 are not joined to the grid by a wire or via and takes them as joined to the
 nearest metal of the pin.
 
-Figures of a test build
-~~~~~~~~~~~~~~~~~~~~~~~
+Known weaknesses
+----------------
 
-The figures below come from the test build ``pw`` of commit bb237e7 (layout
-``pw_eco``), made with ``make flow-all FLOW_VARIANT=pw``. The release figures
-will come from the release run.
-
-===================== ========== ========== ==========
-figure (mW)           idle       snoop-only full load
-===================== ========== ========== ==========
-clock network         0.379      1.522      7.301
-registers             0.078      0.416      3.959
-combinational         0.047      0.541      4.895
-standard cells        0.503      2.480      16.156
-macros (estimate)     1.418      23.017     33.928
-total (estimate)      1.921      25.497     50.084
-===================== ========== ========== ==========
-
-===================== ========== ========== ==========
-worst static drop     idle       snoop-only full load
-===================== ========== ========== ==========
-VDD                   2.78 mV    9.28 mV    9.59 mV
-                      (0.40%)    (1.33%)    (1.37%)
-VSS                   2.55 mV    7.87 mV    8.70 mV
-                      (0.36%)    (1.12%)    (1.24%)
-===================== ========== ========== ==========
-
-The full-load drop is within the 3% limit on both rails (1.10% and 0.99% of
-the supply at full-load power against 2.4%). At full load the worst drop
-lies at a macro clock buffer beside the recall buffer's register file. In
-snoop-only it lies on the tag macros and comes close to the full-load drop,
-because their Liberty views charge 2.69 mW a macro while the clock runs,
-against the 1.5 mW that the requirements take at full rate.
-
-On the same layout, the sign-off command's power and IR checks alone
-(``--only power,ir``) gave 45.65 mW over the whole workload and a drop of
-1.55% on VDD (10.8 mV at the recall buffer's register file) and 1.12% on VSS,
-within its 2.4%. Its VDD figure is higher than the maps' mainly because the
-register file's Liberty view charges 5.48 mW for its two clock pins, against
-the 2 mW that the requirements take.
-
-Scan
-----
-
-There are 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14
-shift on ``clk`` and chain 15 on ``clk_cfg``. Both clocks shift at 100 MHz
-with ``scan_en`` and ``test_mode`` at 1. While ``test_mode`` is 1 the reset
-synchronizers are bypassed, so ``rst_n`` and ``rst_cfg_n`` reach the flops
-directly and the tester controls them. The SRAM enables are held low while
-``scan_en`` is 1, and the synchronizer flops are not on any chain. Chain
-lengths and order follow the placement and are read from the scan-inserted
-netlist. In functional mode ``scan_en`` and ``test_mode`` must be held at 0.
-Only shift is timed as a test mode, so capture cycles should be run at the
-shift rate.
+* Power and IR rest on the kit's typical-only SRAM views, so they are
+  estimates (full load 50.9 mW, recall window 52.0 mW at TT).
+* The sign-off drop on VDD is 2.17% of the 2.4% allowed at full-load power,
+  at the recall buffer's check-bit macro, whose Liberty view charges 5.56 mW
+  against the requirements' 2 mW.
+* Hold at FF is +9.2 ps, at the L1 recall data inputs. A top that times the
+  block flat can read hold inside it some picoseconds worse.
+* The rate of the three stated full-load streams cannot be served at once:
+  with a snoop in every cycle the recall path carries 0.25 lines a cycle, and
+  at 0.5 lines a cycle no snoop is served.
+* DRC ran on a sample of the die's windows, as the sign-off command takes
+  them, and LVS traced metal to the cells' pins without device extraction,
+  since the kit has no LVS deck.
+* The sign-off RTL check leaves 8 of 26,558 compare points (the replay
+  tracker's occupancy count and the two L1 miss readies) to 64 random runs
+  of 20,000 cycles.
 
 Status of the deliverables
 --------------------------
 
-Layout, timing, power and IR figures come from the runs recorded in runs/,
-and the README sets the latest against the targets. Until the block has
-passed sign-off, each view above comes from the best routed database so far,
-and the README says so. Items not yet built or not yet met are listed in
-signoff/pending with their current figure.
+The README sets the release run's figures against the targets and names its
+commit. Items not met are listed in signoff/pending with their figure.
