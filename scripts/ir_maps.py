@@ -153,7 +153,7 @@ def draw_map(path, title, layout, points, drops, net, feeds, worst, macro_drops)
     # frame with the title above and the scale to the right
     margin = 8
     bar = 16
-    canvas = np.full((height + 2 * margin + 24, width + 2 * margin + bar + 92, 3), 255, np.uint8)
+    canvas = np.full((height + 2 * margin + 24, width + 2 * margin + bar + 120, 3), 255, np.uint8)
     canvas[margin + 24:margin + 24 + height, margin:margin + width] = image
     outline(canvas, (margin - 1, margin + 23, margin + width, margin + 24 + height), (0, 0, 0))
     text(canvas, margin, margin, title, (0, 0, 0))
