@@ -740,7 +740,7 @@ port's state machine into its flush state, because the four-state reset
 simulation showed ``cfg_ack`` unknown in the netlist. A later RTL change
 needs a reason from a report, a review or a failing test.
 
-Under closure review item 3 the line registers that are held in unpacked
+Under closure review finding C3 the line registers that are held in unpacked
 arrays (``line_q`` and ``inv_addr_q`` of the victim engine, ``entry_line``,
 ``miss_in_line`` and ``fill_in_line`` of the replay tracker and
 ``queue_line`` of the snoop pipe) were recoded from ``[43:6]`` to ``[37:0]``,

@@ -85,7 +85,7 @@ the sign-off's own extraction, whose hold figure is at the fast corner.
 from synthesis; ``release2`` failed only its record check, and ``record2``
 (``release2_record``) is the sign-off of the same block with ``--record``.
 ``rtl0`` is the frozen RTL built again, and ``rtl2`` the RTL whose line
-registers were recoded under closure review item 3, each with its ECO stage
+registers were recoded under closure review finding C3, each with its ECO stage
 (the variants ``rtl0_eco`` and ``rtl2_eco``). Their record is ``rtl2``, which
 also covers ``rtl1``, the victim engine recoded alone.
 

@@ -1,5 +1,5 @@
-mix1: served mix of the full-load run, closure review item 5
-==============================================================
+mix1: served mix of the full-load run, closure review finding C5
+================================================================
 
 The full-load run served 0.250 snoops, 0.250 victims and 0.223 recall lines
 a cycle, so the recall path, its SEC-DED stage and both 64x256 macros ran at

@@ -1,7 +1,7 @@
 rtl2: line registers counted from bit 0, and the RTL check without moved registers
-====================================================================================
+==================================================================================
 
-Closure review item 3. ``rtl0`` is the frozen RTL of commit 2538f8b built
+Closure review finding C3. ``rtl0`` is the frozen RTL of commit 2538f8b built
 at bb237e7, ``rtl1`` has the victim engine recoded (commit 3923399) and
 ``rtl2`` also the replay tracker and snoop pipe (commit 11fddc8). Each ran
 ``make flow-all`` on 4 threads in about 3 minutes, and the sign-off's RTL
