@@ -45,6 +45,8 @@ rtl0     bb237e7       ECO, GDS       21.5           0.0            5.1         
 rtl2     11fddc8       ECO, GDS       34.3           0.0            5.2           0        7,746.4 um2, 61.2%
 base     a0f6615       ECO, GDS       20.7           0.0            4.5           0        7,740.2 um2, 61.1%
 hold12   9a42ea5       ECO, GDS       35.3           0.0            9.6           0        7,836.4 um2, 61.5%
+release3 a678422       sign-off, FAIL 40.1           0.0            9.2           0        7,826.5 um2, 61.5%
+record3  a678422       sign-off PASS  40.1           0.0            9.2           0        7,826.5 um2, 61.5%
 ======== ============= ============== ============== ============== ============= ======== =====================
 
 ======== ===================== ======================= ============
@@ -75,6 +77,7 @@ rtl0     0                     129.330 x 190.080       0.8%
 rtl2     0                     129.330 x 190.080       1.0%
 base     0                     129.330 x 190.080       not read
 hold12   0                     129.330 x 190.080       not read
+release3 0                     129.330 x 190.080       1.0%
 ======== ===================== ======================= ============
 
 ``signoff1``, ``signoff2`` and ``release1`` are whole runs of the sign-off command:
@@ -92,6 +95,10 @@ also covers ``rtl1``, the victim engine recoded alone.
 ``base`` is the frozen RTL rebuilt on the frozen outline, and ``hold12`` the
 same with a hold margin of 12 ps; both were timed by the sign-off's timing or
 slack group on their ECO variants, and ``hold12`` records both.
+``release3`` is ``make signoff`` on the closed design, which failed only its
+record check, and ``record3`` (``release3_record``) is the sign-off of the
+same block with ``--record``; ``release3`` records both.
+
 ``mix1`` rebuilt the frozen RTL with ``make flow-all FLOW_VARIANT=mix`` only to
 measure the power of the two full-load windows, and has no row above.
 
