@@ -397,7 +397,7 @@ left, and ``signoff/pending`` lists them.
 mutant change                                    effect at the ports                       caught by
 ====== ========================================= ========================================= ===============================
 3      the dirty flag of write queue slot 0 of   none, because no fill is ever queued in   none
-       the L1D tag side's bypass is read from    slot 0
+       the L1D tag side's bypass is read from    slot 0 (proved)
        slot 4
 16     first stage of the register port reset    the port samples ``cfg_req`` at the fifth resets, first read after
        synchronizer stuck at 1 (earlier draw)    ``clk_cfg`` edge after the release        ``rst_cfg_n``
@@ -431,21 +431,47 @@ The parked-ready rule and the first edges after each reset are stated in
 *Gully-STAG interface* (sections Idle and wake-up, and Resets), from the
 clock gating and reset sections of the specification.
 
-Mutant 3 changes no output. A fill takes the highest free slot of the six,
-and an eviction the lowest. A fill or eviction ready is raised only while at
-most four slots, counting the writes in the two stages ahead of the queue and
-the transfers of that cycle, are claimed. When a fill reaches the queue, at
-most four other slots are therefore taken, apart from an eviction queued at
-the same edge, which takes the lower free slot. The fill always finds a free
-slot above slot 0, which only ever holds evictions, whose word is invalid
-and matches no lookup. A probe bound to both tag sides counted the queued
-fills by slot over the full_load, races, errors, recall_stream, snoop_stream,
-resets and both random runs, and found none in slots 0 and 1 (the random
-run queued 4,052 fills in slot 5, 1,923 in slot 4, 362 in slot 3 and 7 in
-slot 2 of the L1D side). The probe is not kept in the project. An attempted
-proof of the same property on the L1D tag side, with the readies modelled
-from the write room, gave a trace that did not reach slot 0 when its inputs
-were replayed on the RTL, so the argument rests on the reasoning above.
+Mutant 3 changes no output, and this is proved. A fill takes the highest
+free slot of the six, and an eviction the lowest. A fill or eviction ready
+is raised only while at most four slots, counting the writes in the two
+stages ahead of the queue and the transfers of that cycle, are claimed. When
+a fill reaches the queue, at most four other slots are therefore taken,
+apart from an eviction queued at the same edge, which takes the lower free
+slot. The fill always finds a free slot above slot 0, which only ever holds
+evictions, whose word is invalid and matches no lookup.
+
+The pytest ``test_queue_slot_proof`` proves two properties of both tag sides
+by k-induction with SymbiYosys on the whole ``gully_stag``: no fill is ever
+taken into slot 0, and a valid slot 0 always holds a word of state I. The
+second makes the term that the mutant changes 0 in both designs, so the
+bypass dirty flag is the same at every lookup. The proof runs four cycles of
+reset and then leaves every input free, ``rst_n`` included, apart from
+``scan_en`` and ``test_mode``, which are held at 0. It assumes no rule of
+*Gully-STAG interface*. The tag, data and check macros and the register port
+are black boxes whose outputs are free at every edge, so the proof covers
+more behaviour than the design has. Each unit clock gate is replaced by a
+clock enable from its gate enable register, which is the value the gate
+latch passes to the edge. The base case and the inductive step both pass at
+a depth of 12 cycles, so the properties hold at every cycle after reset, the
+sweep included. The test takes about 35 seconds on two cores at commit
+4f1b28c.
+
+The proof was seen to fail on a scratch copy of the RTL in which the write
+room compare allows one more claimed slot (``FILL_SLOTS - 1 - taken``). The
+inductive step fails on the first property after 48 seconds, and the base
+case passes because 12 cycles do not reach the end of the sweep. A bounded
+check of that copy from reset to cycle 290 was stopped after 15 minutes
+without a result, so no trace from reset was obtained for it.
+
+The same properties also pass on one tag side alone, with free inputs, the
+readies registered from the write room and the fill valid one edge after
+the fill transfer, as the top builds them (142 seconds). The earlier attempt
+on the L1D tag side, whose trace did not reach slot 0 on the RTL, therefore
+allowed some behaviour of its inputs that this model does not, or checked a
+different property. Its model was not kept, so which is not known. The probe
+that counted queued fills by slot over eight runs, and found none in slots 0
+and 1, is not kept either. Slot 1 is not covered by the proof, and the
+inductive step for it fails, which may come from an unreachable start state.
 
 Mutant 22 changes no output. The tracking flag only lets fills and
 evictions set the entry's drop mask, and the mask is read only while the
