@@ -47,6 +47,8 @@ base     a0f6615       ECO, GDS       20.7           0.0            4.5         
 hold12   9a42ea5       ECO, GDS       35.3           0.0            9.6           0        7,836.4 um2, 61.5%
 release3 a678422       sign-off, FAIL 40.1           0.0            9.2           0        7,826.5 um2, 61.5%
 record3  a678422       sign-off PASS  40.1           0.0            9.2           0        7,826.5 um2, 61.5%
+rel1.0   2abda9a       sign-off PASS  40.1           0.0            9.2           0        7,826.5 um2, 61.5%
+rel1.0r  2abda9a       release PASS   40.1           0.0            9.2           0        7,826.5 um2, 61.5%
 ======== ============= ============== ============== ============== ============= ======== =====================
 
 ======== ===================== ======================= ============
@@ -78,6 +80,7 @@ rtl2     0                     129.330 x 190.080       1.0%
 base     0                     129.330 x 190.080       not read
 hold12   0                     129.330 x 190.080       not read
 release3 0                     129.330 x 190.080       1.0%
+rel1.0   0                     129.330 x 190.080       1.0%
 ======== ===================== ======================= ============
 
 ``signoff1``, ``signoff2`` and ``release1`` are whole runs of the sign-off command:
@@ -98,6 +101,10 @@ slack group on their ECO variants, and ``hold12`` records both.
 ``release3`` is ``make signoff`` on the closed design, which failed only its
 record check, and ``record3`` (``release3_record``) is the sign-off of the
 same block with ``--record``; ``release3`` records both.
+
+``rel1.0`` (``release1.0``) is ``make signoff`` from a clean clone of commit
+2abda9a with an empty build folder, and ``rel1.0r`` (``release1.0r``) the
+sign-off of its block with ``--release``; their record is ``release1_0``.
 
 ``mix1`` rebuilt the frozen RTL with ``make flow-all FLOW_VARIANT=mix`` only to
 measure the power of the two full-load windows, and has no row above.
