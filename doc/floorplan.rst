@@ -6,7 +6,7 @@ around eleven SRAM macros. The outline was frozen with the RTL, and the
 macros, pins, power grid, bumps and the macros' clock branches are placed by
 scripts that find the macros by their master and instance names and the
 ports by their interface prefix. Macro positions and bump sites on this page
-are those of run ``release3`` in the runs table, on the frozen outline. The
+are those of run ``release1.0`` in the runs table, on the frozen outline. The
 grid's drop figures name the runs that gave them.
 
 Outline

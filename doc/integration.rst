@@ -103,7 +103,7 @@ clocks enter on the south edge and have their own trees inside the block.
 Port budgets are counted from the mean arrival of the clock at the block's
 registers, so the chip's tree must balance the block's insertion delay
 against the registers on the other side of each interface. The Liberty views
-give the insertion delay as built. In run ``release3`` it was:
+give the insertion delay as built. In run ``release1.0`` it was:
 
 =========== ========== ========== ========== =====================
 clock       SS         TT         FF         skew at the registers
@@ -292,7 +292,7 @@ without them (*Gully-STAG protocol models*).
 Power
 -----
 
-Power at TT in run ``release3``, from the bench windows of each load on the
+Power at TT in run ``release1.0``, from the bench windows of each load on the
 routed netlist with its extracted parasitics (``power_report/``). Macro
 figures rest on the kit's typical-only SRAM views and are estimates, and so
 are the totals.
@@ -321,7 +321,7 @@ IR drop and its share
 The specification's limit is a static drop of 3% of the supply on each rail
 at 1.25 times full-load power, checked by sign-off as 2.4% at full-load
 power. It covers the block's grid from the bumps down to the cells. The
-sign-off figure of run ``release3`` is 2.17% on VDD (15.2 mV at the recall
+sign-off figure of run ``release1.0`` is 2.17% on VDD (15.2 mV at the recall
 buffer's check-bit macro) and 1.38% on VSS over the recall window, which is
 2.71% and 1.72% at 1.25 times the power. The drop maps of ``ir_maps/``,
 which take the macros at the requirements' IR figures, read 1.54% and 1.39%
