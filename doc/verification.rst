@@ -718,6 +718,12 @@ netlist runs were those of the Figures table within 0.01. The script was
 seen to exit with 2 on a window name that the run does not print
 (``--window full_load_nothing``).
 
+On the routed block of the release run ``release1.0`` (commit 2abda9a), in
+``make signoff``: full load 16.847 mW of standard cells, recall window
+17.797 mW, idle 0.492 mW (2.92% of full load) and snoop-only 2.518 mW
+(14.95%), every pin annotated. The sign-off command read 54.26 mW over the
+recall window, macros included.
+
 Every pin took its activity from the dump. The windows differ by some tens of
 ns from those of the Figures table, which come from runs in another
 simulator. The same script with OpenROAD in place of the router, for the
