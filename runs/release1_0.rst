@@ -81,4 +81,5 @@ The antenna check has no rules for the kit, and DRC ran on 52 of the die's
 260 windows, as the sign-off command samples them. The protocol models
 (``make model``) were not run again for this release, since the RTL's
 protocol did not change after they last passed. The CI command ``make
-check`` was run separately on the same commit.
+check`` was run separately on the same commit through ``.ci/run``, in a fresh
+clone with an empty home folder, and passed in 5 minutes 26 seconds.
