@@ -8,6 +8,7 @@ BLOCK := $(PROJECT_ROOT)/build/gully_stag
 include tools/flow.mk
 include model/models.mk
 -include tools/equiv.mk
+include tools/eco.mk
 
 .DEFAULT_GOAL := check
 .PHONY: check bench mutants pytest early targets ci-flow signoff signoff-only handoff lint \
@@ -89,3 +90,21 @@ ir-maps:
 	test -s $(BLOCK_DIR)/final.def
 	$(PYTHON) scripts/ir_maps.py --def $(BLOCK_DIR)/final.def --power $(REPORT_DIR)/power_report/power_report.json \
 	  --bumps $(BLOCK_DIR)/gully_stag.bumps.toml --work $(IR_WORK) --out $(REPORT_DIR)/ir_maps
+
+# release 1.1: the patches of eco/ applied to a copy of the frozen RTL and
+# bench, with a design file that names the copy
+ECO_NAME ?= eco1
+ECO_DIR = build/$(ECO_NAME)
+ECO_SRC = $(PROJECT_ROOT)/$(ECO_DIR)/src
+ECO_PATCHES = eco/rtl.patch eco/bench.patch
+
+.PHONY: eco-src
+eco-src:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  test ! -s $$patch || patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	$(PYTHON) scripts/eco_design.py --design $(ECO_SRC)/design.json --prefix $(ECO_DIR)/src \
+	  --output $(ECO_DIR)/design.json

@@ -327,7 +327,45 @@ address name              access contents
 0x18    INJECT            RW     bit 0: invert parity bit 0, bit 1: invert parity bit 1, of
                                  the next committed fill on either side. Each bit clears when
                                  used
+0x1C    TAG_ERR_LINE      RW     the first lookup with a tag parity error since reset or the
+                                 last write, below
 ======= ================= ====== ===========================================================
+
+This is the register map of release 1.1. Release 1.0 has no TAG_ERR_LINE, so
+there 0x1C reads 0 and ignores writes like any address not listed.
+
+Tag error line
+~~~~~~~~~~~~~~
+
+TAG_ERR_LINE tells where a tag parity error was found, so that firmware can
+tell one failing entry, which it scrubs by invalidating that L1 line, from
+widespread upset.
+
+===== ====== ================================================================
+bits  field  contents
+===== ====== ================================================================
+31    valid  a tag parity error has been captured since reset or since the last
+             write
+16    side   0: instruction tags, 1: data tags
+9:8   way    way of the entry with the error
+7:0   set    set of the entry with the error, address bits 13:6 of the lookup
+===== ====== ================================================================
+
+Every lookup that TAG_ERRORS counts, snoop or victim, is a lookup with an
+error. While ``valid`` is 0, the next such lookup is captured and ``valid``
+becomes 1. While ``valid`` is 1, later errors leave the register unchanged. A
+lookup with an error is captured whether or not TAG_ERRORS has saturated.
+Where one lookup finds errors in several ways or on both sides, the data side
+is captured before the instruction side, and within a side the lowest way.
+
+A write of any value clears the register: every field reads 0 until the next
+capture. An error that TAG_ERRORS counts in the ``clk`` cycle in which the
+write takes effect is captured, as a counter adds an event to the written
+value, so the register then reads that error with ``valid`` 1. As for every
+register, ``cfg_rdata`` of the write gives the value from before it.
+
+``rst_n`` clears the register. A reset of ``rst_cfg_n`` alone leaves it
+unchanged.
 
 Register port protocol
 ~~~~~~~~~~~~~~~~~~~~~~

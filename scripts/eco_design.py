@@ -1,0 +1,29 @@
+#!/usr/bin/env python3
+"""Writes the design file of a patched copy, with its sources named from the project's root."""
+import argparse
+import json
+from pathlib import Path
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--design", required=True, help="design.json inside the patched copy")
+    parser.add_argument("--prefix", required=True, help="the copy's folder, relative to the project's root")
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    design = json.loads(Path(args.design).read_text())
+    prefix = args.prefix.rstrip("/")
+    design["files"] = [f"{prefix}/{name}" for name in design["files"]]
+    design["inc"] = [f"{prefix}/{name}" for name in design.get("inc", [])]
+    bench = design["bench"]
+    bench["files"] = [f"{prefix}/{name}" for name in bench["files"]]
+    bench["inc"] = [f"{prefix}/{name}" for name in bench.get("inc", [])]
+    for name in design["files"] + bench["files"]:
+        if not Path(name).is_file():
+            raise SystemExit(f"eco_design: {name} is missing")
+    Path(args.output).write_text(json.dumps(design, indent=2) + "\n")
+
+
+if __name__ == "__main__":
+    main()
