@@ -351,8 +351,9 @@ bits  field  contents
 7:0   set    set of the entry with the error, address bits 13:6 of the lookup
 ===== ====== ================================================================
 
-Every lookup that TAG_ERRORS counts, snoop or victim, is a lookup with an
-error. While ``valid`` is 0, the next such lookup is captured and ``valid``
+A lookup with an error is one that TAG_ERRORS counts: a snoop or victim
+lookup that finds a tag parity error in any way of either side. While
+``valid`` is 0, the next lookup with an error is captured and ``valid``
 becomes 1. While ``valid`` is 1, later errors leave the register unchanged. A
 lookup with an error is captured whether or not TAG_ERRORS has saturated.
 Where one lookup finds errors in several ways or on both sides, the data side
