@@ -1,5 +1,6 @@
 PROJECT_ROOT := $(abspath .)
 CONFIG := signoff/gully_stag.toml
+ECO_CONFIG := signoff/gully_stag_eco1.toml
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 PYTHON ?= python3
@@ -11,15 +12,19 @@ include model/models.mk
 include tools/eco.mk
 
 .DEFAULT_GOAL := check
-.PHONY: check bench mutants pytest early targets ci-flow signoff signoff-only handoff lint \
+.PHONY: check bench bench-eco mutants pytest early targets ci-flow signoff signoff-eco signoff-only handoff lint \
   power-report ir-maps
 
 # continuous integration: function, the flow through global placement, and the checks on its result
-check: bench pytest ci-flow
+check: bench bench-eco pytest ci-flow
 	@echo "check: every step passed"
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
+
+# the patched RTL and bench of release 1.1
+bench-eco: eco-src
+	$(SIGNOFF) run $(ECO_CONFIG) --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench_eco1
 
 pytest:
 	$(PYTHON) -m pytest -q tests
@@ -40,13 +45,30 @@ SIGNOFF_THREADS ?= 8
 RELEASE_RESULTS = $(FLOW_WORK)/results/asap7/gully_stag/$(SIGNOFF_VARIANT)
 
 signoff:
-	rm -rf $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT) $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_eco
+	rm -rf $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT) $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_eco \
+	  $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_$(ECO_NAME)
 	$(MAKE) flow-all FLOW_VARIANT=$(SIGNOFF_VARIANT) FLOW_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) signoff-bumps
 	$(MAKE) handoff FLOW_VARIANT=$(SIGNOFF_VARIANT)_eco FLOW_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) flow-place-def FLOW_VARIANT=$(SIGNOFF_VARIANT)
 	$(MAKE) signoff-own
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/gully_stag
+	$(MAKE) signoff-eco
+
+# release 1.1: the ECO on the routed 1.0 block, its hand-off, the project's
+# own checks and the sign-off of its configuration
+ECO_VARIANT = $(SIGNOFF_VARIANT)_$(ECO_NAME)
+ECO_BLOCK = $(PROJECT_ROOT)/build/gully_stag_$(ECO_NAME)
+signoff-eco:
+	$(MAKE) eco-synth FLOW_VARIANT=$(ECO_VARIANT) FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) eco-flow FLOW_VARIANT=$(ECO_VARIANT) ECO_FROM=$(SIGNOFF_VARIANT)_eco FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) eco-publish FLOW_VARIANT=$(ECO_VARIANT)
+	$(MAKE) eco-frozen
+	$(MAKE) handoff FLOW_VARIANT=$(ECO_VARIANT) BLOCK_DIR=$(ECO_BLOCK) OWN_DESIGN=$(ECO_DIR)/design.json \
+	  FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) signoff-own OWN_BLOCK=$(ECO_BLOCK) OWN_CHAINS=$(ECO_BLOCK)/scan_chains.txt \
+	  OWN_DESIGN=$(ECO_DIR)/design.json OWN_RTL=$(ECO_DIR)/src/rtl OWN_WORK=build/ownchecks/$(ECO_NAME)
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/gully_stag_$(ECO_NAME)
 
 # the grid's feed points follow the outline, so the configuration takes them from the published block
 signoff-bumps:
@@ -56,13 +78,21 @@ signoff-bumps:
 
 # the project's own checks: floorplan and scan targets, scan shift through every chain,
 # the four-state reset simulation, the idle and snoop-only power ratios and the SLVT share
+OWN_BLOCK ?= $(BLOCK)
+OWN_CHAINS ?= $(RELEASE_RESULTS)/scan_chains.txt
+OWN_DESIGN ?= design.json
+OWN_RTL ?= rtl
+OWN_WORK ?=
 signoff-own:
-	$(PYTHON) scripts/check_targets.py --def $(BLOCK)/final.def \
-	  --floorplan-def $(RELEASE_RESULTS)/2_floorplan.odb.def --chains $(RELEASE_RESULTS)/scan_chains.txt
-	$(PYTHON) scripts/scan_shift_sim.py --def $(BLOCK)/final.def --chains $(RELEASE_RESULTS)/scan_chains.txt
-	$(PYTHON) scripts/reset_xsim.py --def $(BLOCK)/final.def
-	$(PYTHON) scripts/power_ratios.py --def $(BLOCK)/final.def
-	$(PYTHON) scripts/slvt_share.py --def $(BLOCK)/final.def
+	$(PYTHON) scripts/check_targets.py --def $(OWN_BLOCK)/final.def \
+	  --floorplan-def $(RELEASE_RESULTS)/2_floorplan.odb.def --chains $(OWN_CHAINS) --rtl $(OWN_RTL)
+	$(PYTHON) scripts/scan_shift_sim.py --def $(OWN_BLOCK)/final.def --chains $(OWN_CHAINS) \
+	  $(if $(OWN_WORK),--work $(OWN_WORK)/shift_sim)
+	$(PYTHON) scripts/reset_xsim.py --def $(OWN_BLOCK)/final.def --design $(OWN_DESIGN) \
+	  $(if $(OWN_WORK),--work $(OWN_WORK)/reset_xsim)
+	$(PYTHON) scripts/power_ratios.py --def $(OWN_BLOCK)/final.def --design $(OWN_DESIGN) \
+	  $(if $(OWN_WORK),--work $(OWN_WORK)/power)
+	$(PYTHON) scripts/slvt_share.py --def $(OWN_BLOCK)/final.def
 
 # hand-off: the views of the published block, its power reports and drop maps, and the manifest
 handoff:
@@ -83,13 +113,13 @@ power-report:
 	test -s $(BLOCK_DIR)/final.def
 	test -s $(BLOCK_DIR)/variant.txt
 	$(PYTHON) scripts/power_report.py --def $(BLOCK_DIR)/final.def --variant $$(cat $(BLOCK_DIR)/variant.txt) \
-	  --work $(POWER_WORK) --out $(REPORT_DIR)/power_report
+	  --design $(OWN_DESIGN) --work $(POWER_WORK) --out $(REPORT_DIR)/power_report
 
 # the power report must be made first, from the same block
 ir-maps:
 	test -s $(BLOCK_DIR)/final.def
 	$(PYTHON) scripts/ir_maps.py --def $(BLOCK_DIR)/final.def --power $(REPORT_DIR)/power_report/power_report.json \
-	  --bumps $(BLOCK_DIR)/gully_stag.bumps.toml --work $(IR_WORK) --out $(REPORT_DIR)/ir_maps
+	  --design $(OWN_DESIGN) --bumps $(BLOCK_DIR)/gully_stag.bumps.toml --work $(IR_WORK) --out $(REPORT_DIR)/ir_maps
 
 # release 1.1: the patches of eco/ applied to a copy of the frozen RTL and
 # bench, with a design file that names the copy
@@ -108,3 +138,12 @@ eco-src:
 	done
 	$(PYTHON) scripts/eco_design.py --design $(ECO_SRC)/design.json --prefix $(ECO_DIR)/src \
 	  --output $(ECO_DIR)/design.json
+
+# the [frozen] table of the ECO's configuration, from the ECO run's record
+.PHONY: eco-frozen
+eco-frozen:
+	$(PYTHON) scripts/eco_frozen.py --record build/gully_stag_$(ECO_NAME)/eco_record.txt \
+	  --registers eco/registers.txt --start build/gully_stag/final.def \
+	  --output signoff/gully_stag_$(ECO_NAME).frozen.toml
+	git diff --quiet -- signoff/gully_stag_$(ECO_NAME).frozen.toml || \
+	  echo "eco-frozen: the table changed, commit signoff/gully_stag_$(ECO_NAME).frozen.toml"

@@ -1,6 +1,6 @@
 # release 1.1: the tag error line, made as an ECO on the routed 1.0 block.
 # The same locked limits; make eco-src writes the patched copy that design names
-include = ["signoff/gully_stag.limits.toml", "signoff/gully_stag.bumps.toml"]
+include = ["signoff/gully_stag.limits.toml", "signoff/gully_stag.bumps.toml", "signoff/gully_stag_eco1.frozen.toml"]
 design = "build/eco1/design.json"
 
 [files]
@@ -71,3 +71,19 @@ reason = "register port request, acknowledge and clk-side status cross through t
 scheme = "qualified"
 from = ["u_cfg_port.held_write", "u_cfg_port.held_addr", "u_cfg_port.held_wdata", "u_cfg_port.rdata_hold"]
 reason = "register port fields are held stable while the synchronized request or acknowledge that qualifies them is high"
+
+
+# the ECO's own targets, from the size of the cones in the patched netlist
+# before the ECO runs (Gully-STAG release 1.1 ECO, section Frozen figures):
+# 207 cone cells and 370 cone nets
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 310
+
+[[goal]]
+figure = "nets_rerouted"
+max = 740
