@@ -52,37 +52,76 @@ the equivalence of the patched netlist with the patched RTL shows.
 How the change enters the database
 ----------------------------------
 
+The ECO starts from the routed, ECO-repaired 1.0 database (``6_final.odb``
+of the variant ``release_eco`` under ``make signoff``). Its steps are the make
+targets ``eco-synth``, ``eco-cones``, ``eco-flow`` and ``eco-publish``.
+
 1. The patched copy is synthesized by the project's own synthesis script, so
-   register names are those of 1.0, and the 1.0 netlist and the patched one
-   pair register by register.
-2. In a session of its own, the router reads the patched netlist and finds
-   the fan-in cone of the data input of every new and changed register, back
-   to register outputs, macro outputs and ports. The cones are written out as
-   a list of cells and connections.
-3. The ECO session reads the 1.0 routed database, creates the new registers
-   as scan flops and every cone cell under a name of its own, joins the cone
-   inputs to the nets of the same-named registers, and moves the data inputs
-   of the changed registers onto the new cones. Gates left without a load are
-   swept, repeatedly, until none is left.
-4. Each new flop takes its clock from the leaf net that clocks its nearest
-   register of the same gated clock, and its scan enable from the nearest leaf
-   of the scan enable tree. The new flops are stitched into the chains of the
-   main clock near them, so that the chains of one clock still differ in
-   length by one flop at most.
-5. The new cells are placed near the pins that they connect, and legalized
-   with every start cell locked. Timing and hold are repaired with every
-   start cell marked don't-touch, so no start cell is resized or moved, and
-   the repair buffers are legalized the same way.
-6. Only the nets whose pins changed lose their wires and are routed again,
-   then fill is inserted and supplies are connected. The stock final report
-   and GDS merge follow, as for the 1.0 ECO stage.
+   register names are those of 1.0 and the two netlists pair register by
+   register. The patched netlist has 40,897 cells and the same 1,140 clock
+   gates as 1.0: the TAG_ERR_LINE fields keep their hold as a multiplexer on
+   the ``stag_csr`` clock, and no gate is inferred for the new registers.
+2. ``flow/eco_cones.tcl`` reads the patched netlist in a session of its own
+   and walks back from the data input of every register that matches
+   ``eco/registers.txt``, through logic, up to registers, clock gates, macros,
+   ports and cells of the modules whose hierarchy synthesis kept (the reset
+   synchronizer and the checker cells), which stand under the same names in
+   the routed block. It writes the registers, the cone cells and the driver of
+   every net that the cones read from outside. For the patch of release 1.1
+   that is 63 registers (31 new and the 32 read data registers), 176 logic
+   cells and 162 nets read from the block.
+3. ``flow/eco_function.tcl`` reads the routed database and its extracted
+   parasitics, removes the fill, and creates the new registers as scan flops
+   and the cone cells under new names (``eco_cell_*``, ``eco_net_*``), since
+   the block has cells of the same synthesis names. Cone inputs join the nets
+   of the same-named cells of the block, an input port behind its buffer. The
+   read data registers take their inputs from the new cones, and the gates
+   that fed only their old inputs are swept back to registers. A new register
+   whose output reaches a cell outside the copied cones, or whose clock has
+   no register in the block, stops the ECO, which keeps a clock gate that
+   synthesis might infer from being left out.
+4. The new cells start at the mean of the pins that they share with placed
+   cells, and every start cell is locked from then on. Each new flop takes the
+   leaf clock net of the nearest register on its clock in the patched netlist,
+   the scan enable of the nearest scan flop, and a place in a chain of the
+   main clock, ahead of that chain's nearest flop. Chains with room are chosen
+   so that the chains of the main clock still differ by one flop at most.
+   The changed chain order is written as the block's new chain list.
+5. The new cells are legalized, and the design rules, setup and hold are
+   repaired with every start cell marked don't-touch and locked, so repair can
+   only add and size new cells. Hold is repaired with the flow's margin, and
+   the shift paths of the new chain links are timed because the flow's
+   constraints leave the scan enable free.
+6. The wires of every net whose pins changed are removed, the global route is
+   completed incrementally, and the router routes them. Fill and supply
+   connections follow, and the ECO stops if any start cell has moved. The
+   stock final report and GDS merge then run as after the 1.0 ECO stage.
+
+Sign-off compares the routed result, not the patched netlist alone: its
+``equiv`` check proves the netlist of the ECO database equal to the patched
+netlist, ``rtl`` compares it with the patched RTL, and the gate-level runs of
+the patched bench use it.
 
 Frozen figures
 --------------
 
-``signoff/gully_stag_eco1.toml`` compares the result with the 1.0 routed DEF.
-It keeps ports, pins, pin order, outline and placement, and the clock tree
-except for the clock pins of the new registers. It does not keep the netlist,
-logic or base layers, since the change adds logic on every layer. Its own
-goals hold cells moved at 0 and bound cells added and nets routed again, from
-the size of the cones before the ECO runs.
+``signoff/gully_stag_eco1.toml`` includes the locked limits unchanged and
+compares the result with the 1.0 routed DEF (``build/gully_stag/final.def``).
+Its ``[frozen]`` table keeps ports, pins, pin order, outline, placement and
+the clock tree. The exceptions are the swept cells of the old read
+multiplexer, which ``make eco-frozen`` lists from the ECO's record, and the
+new registers as clock sinks. Netlist, logic and base layers are not kept,
+since the change adds logic on every layer.
+
+The ECO's own goals are set from the cones in the patched netlist before
+the ECO runs: 207 cone cells (176 logic cells and 31 new flops) and 370 nets
+of the cones.
+
+============= ===== ==================================================================
+figure        bound reason
+============= ===== ==================================================================
+cells_moved   0     every start cell keeps its place
+cells_added   310   the cone cells and at most one repair buffer for every two of them
+nets_rerouted 740   every cone net, and as many neighbouring nets that the router may
+                    take up and route again beside them
+============= ===== ==================================================================

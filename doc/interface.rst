@@ -178,6 +178,9 @@ either answer there. The status is:
 5. hit, when L1D holds it in S or L1I holds it in any valid state;
 6. miss otherwise.
 
+Every snoop is looked up, also while ``CTRL.filter_off`` is 1, so a tag
+parity error that it finds is counted in every case.
+
 Misses and fills (replay tracker)
 ---------------------------------
 

@@ -317,8 +317,10 @@ foreach chain $chains {
     incr at_top
   }
 }
+set link_ends {}
 foreach item $new_registers {
   set inst [lindex $item 0]
+  lappend link_ends [$inst findITerm D] [$inst findITerm SI]
   set best {}
   foreach position [lsearch -all -index 1 $chains clk] {
     set flops [lindex $chains $position 2]
@@ -342,6 +344,7 @@ foreach item $new_registers {
     incr at_top
   }
   set scan_in [$flop findITerm SI]
+  lappend link_ends $scan_in
   set before [$scan_in getNet]
   $scan_in disconnect
   [$inst findITerm SI] connect $before
@@ -401,12 +404,28 @@ repair_timing -setup -skip_last_gasp -skip_cell_moves -setup_margin 0
 eco_check_moved "the setup repair"
 repair_timing -hold -skip_cell_moves -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
 eco_check_moved "the hold repair"
+
 foreach name [dict keys $start] {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} {
     $inst setDoNotTouch 0
   }
 }
+
+# sign-off's extraction read a new scan link 5.6 ps under the hold slack that
+# this repair saw on estimated wires, so the data and scan inputs of the new
+# flops and of the flops behind them get a delay cell under 18 ps
+set link_margin 18
+set delayed 0
+foreach iterm $link_ends {
+  set pin [sta::db_to_sta_pin $iterm]
+  if {[llength [find_timing_paths -to $pin -path_delay min -slack_max $link_margin]] > 0} {
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin -buffer_name eco_link_hold \
+      -net_name eco_link_hold_net
+    incr delayed
+  }
+}
+puts "eco: $delayed new links given a delay cell"
 detailed_placement
 eco_check_moved "the second legalization"
 foreach inst $locked {
