@@ -12,7 +12,7 @@ include model/models.mk
 include tools/eco.mk
 
 .DEFAULT_GOAL := check
-.PHONY: check bench bench-eco mutants pytest early targets ci-flow signoff signoff-eco signoff-only handoff lint \
+.PHONY: check bench bench-eco mutants pytest early targets ci-flow signoff signoff-eco signoff-only handoff handoff-eco lint \
   power-report ir-maps
 
 # continuous integration: function, the flow through global placement, and the checks on its result
@@ -64,11 +64,14 @@ signoff-eco:
 	$(MAKE) eco-flow FLOW_VARIANT=$(ECO_VARIANT) ECO_FROM=$(SIGNOFF_VARIANT)_eco FLOW_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) eco-publish FLOW_VARIANT=$(ECO_VARIANT)
 	$(MAKE) eco-frozen
-	$(MAKE) handoff FLOW_VARIANT=$(ECO_VARIANT) BLOCK_DIR=$(ECO_BLOCK) OWN_DESIGN=$(ECO_DIR)/design.json \
-	  FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) handoff-eco FLOW_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) signoff-own OWN_BLOCK=$(ECO_BLOCK) OWN_CHAINS=$(ECO_BLOCK)/scan_chains.txt \
 	  OWN_DESIGN=$(ECO_DIR)/design.json OWN_RTL=$(ECO_DIR)/src/rtl OWN_WORK=build/ownchecks/$(ECO_NAME)
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/gully_stag_$(ECO_NAME)
+
+# the hand-off views of the release 1.1 block, with its power reports and drop maps
+handoff-eco:
+	$(MAKE) handoff FLOW_VARIANT=$(ECO_VARIANT) BLOCK_DIR=$(ECO_BLOCK) OWN_DESIGN=$(ECO_DIR)/design.json
 
 # the grid's feed points follow the outline, so the configuration takes them from the published block
 signoff-bumps:

@@ -311,3 +311,83 @@ freeze for that reason.
      - minor
      - ``make signoff`` on the closed design.
      - the release run in runs/
+
+Release 1.1 ECO review
+----------------------
+
+The ECO plan for TAG_ERR_LINE (*Gully-STAG release 1.1 ECO*) was reviewed
+before the ECO ran, by a reviewer who had no part in it and read the
+requirements, the interface page, the plan and the RTL patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - The ECO's sign-off configuration had no ``[frozen]`` table and none of
+       the ECO's own goals, so a moved cell or pin would pass.
+     - serious
+     - ``[frozen]`` keeps ports, pins, pin order, outline, placement and the
+       clock tree against the 1.0 routed DEF; goals hold cells moved at 0
+       and bound cells added and nets routed again from the cone size.
+     - sign-off ``frozen`` and ``goals``
+   * - E2
+     - The TAG_ERR_LINE fields hold unless captured or cleared. Had
+       synthesis turned that hold into a new clock gate, the copied cones
+       would have lost it, and a second error or any register access would
+       have cleared the register.
+     - serious
+     - The patched netlist has the same 1,140 clock gates as 1.0, and the
+       fields' cones read their own outputs. The ECO stops where a new
+       register's clock has no register in the block, as a new gate would
+       give.
+     - run ``eco1``, the cone file; bench ``+test=register``
+   * - E3
+     - Equivalence of the patched netlist with the patched RTL says nothing
+       of the database that ships.
+     - serious
+     - None needed in the plan: sign-off's ``equiv`` proves the ECO
+       database's netlist equal to the patched netlist, ``rtl`` compares it
+       with the patched RTL, and the gate-level runs use it. The plan now
+       says so.
+     - sign-off ``equiv``, ``rtl``, ``gatesim``
+   * - E4
+     - The 1.0 database is filled, so new cells would find no free site.
+     - minor
+     - The ECO removes the fill first and places it again at the end; the
+       placement comparison does not count fill.
+     - run ``eco1``
+   * - E5
+     - Chain balance within one flop means that every chain of the main
+       clock takes a new flop, and the new chain links need hold in shift.
+     - minor
+     - Each new flop goes ahead of the nearest flop of a chain with room,
+       and the chains end at 546 or 547 flops. The flow's hold repair times
+       the shift paths, and new links under 18 ps get a delay cell.
+     - target check ``chain balance``, scan shift, sign-off ``slack``
+   * - E6
+     - The clock cycle in which a register write takes effect is not seen
+       at the ports, so the rule for a write and an error in one cycle
+       cannot be checked from outside without a fixed timing reference.
+     - minor
+     - See *Gully-STAG verification* for how the bench pins that cycle.
+     - bench, below
+   * - E7
+     - It was not stated whether a snoop with ``filter_off`` set is looked up
+       and its error counted.
+     - minor
+     - The interface page states that every snoop is looked up, so its
+       error is counted and captured.
+     - *Gully-STAG interface*, section Snoops
+   * - E8
+     - ``result_set`` shares a leaf clock net with the read-line flops that
+       launch the tag compare, so the added sinks move that leaf's latency.
+     - minor
+     - Measured instead of avoided: setup at SS is +40.1 ps after the ECO
+       as before it.
+     - sign-off ``slack``, run ``eco1``

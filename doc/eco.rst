@@ -91,7 +91,11 @@ targets ``eco-synth``, ``eco-cones``, ``eco-flow`` and ``eco-publish``.
    repaired with every start cell marked don't-touch and locked, so repair can
    only add and size new cells. Hold is repaired with the flow's margin, and
    the shift paths of the new chain links are timed because the flow's
-   constraints leave the scan enable free.
+   constraints leave the scan enable free. The new cells' wires are only
+   estimated at that point, and on the first ECO run sign-off read a new
+   chain link 5.6 ps under the repair's figure (+6.4 ps at FF). The data and
+   scan inputs of the new flops and of the flops behind them therefore get a
+   delay cell wherever their hold slack is under 18 ps.
 6. The wires of every net whose pins changed are removed, the global route is
    completed incrementally, and the router routes them. Fill and supply
    connections follow, and the ECO stops if any start cell has moved. The

@@ -8,6 +8,26 @@ the register port, scan, clocks and resets on the south. The ports and the
 transfer rules are specified in *Gully-STAG interface*. These notes cover
 what the chip must provide and what it receives.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the register TAG_ERR_LINE at 0x1C (*Gully-STAG interface*,
+section Registers), made as an ECO on the routed block of release 1.0
+(*Gully-STAG release 1.1 ECO*). For integration it changes the following:
+
+* The register map gains TAG_ERR_LINE. Firmware that reads 0x1C on 1.0 gets
+  0, and on 1.1 the first tag parity error's side, way and set.
+* The timing views, netlist, SPEF, GDS, LEF and power reports are renewed.
+  The clock trees gain the new flops as sinks of existing leaf nets, and the
+  chains of the main clock are one or two flops longer (546 or 547 flops).
+* No port, pin, bump or outline moves, and no cell of 1.0 moves or changes
+  size. The pin order and bump feed points of 1.0 stand.
+
+``make signoff`` writes the views of both blocks, those of 1.1 into
+``build/gully_stag_eco1/handoff``, and ``make handoff-eco`` writes them again
+from the published 1.1 block. The rest of these notes hold for both releases,
+with the figures of 1.0 unless a 1.1 figure is given.
+
 Deliverables
 ------------
 
