@@ -26,6 +26,8 @@ REG_ECC_CORRECTED = 0x0C
 REG_ECC_UNCORRECTABLE = 0x10
 REG_RAIL_ERRORS = 0x14
 REG_INJECT = 0x18
+REG_TAG_ERR_LINE = 0x1C
+ERR_LINE_VALID = 1 << 31
 COUNTERS = (REG_TAG_ERRORS, REG_ECC_CORRECTED, REG_ECC_UNCORRECTABLE, REG_RAIL_ERRORS)
 
 
@@ -129,6 +131,7 @@ class Lookup:
     edge: int
     invs: dict            # (side, way) -> (recall, write)
     parity_error: bool
+    place: int = None     # TAG_ERR_LINE value of the error, None without one
 
 
 @dataclass
@@ -164,6 +167,7 @@ class Snoop:
     accepted: int
     statuses: dict = field(default_factory=dict)   # edge -> set of statuses
     errors: set = field(default_factory=set)       # edges with a parity error in the set
+    places: dict = field(default_factory=dict)     # edge -> TAG_ERR_LINE value of the error
 
 
 class StagModel:
@@ -187,9 +191,11 @@ class StagModel:
         self.counter_slack = {addr: 0 for addr in COUNTERS}
         self.alternatives = {}
         self.rail_events = 0
+        self.err_line = {0}
 
     # Events are applied edge by edge in this order. A register write comes
-    # first, so that a counter event of the same edge adds to the written value.
+    # first, so that a counter event of the same edge adds to the written value
+    # and a lookup error of the same edge is captured in TAG_ERR_LINE.
     ORDER = ("write", "done", "victim", "inv", "commit", "free", "fill", "evict", "miss",
              "recall", "l2_rcl", "replay", "snoop", "answer")
 
@@ -226,6 +232,7 @@ class StagModel:
             snoop.statuses[edge] = self._status_set(snoop.addr, edge)
             if self._set_errors(set_index(snoop.addr)):
                 snoop.errors.add(edge)
+                snoop.places[edge] = self._error_place(set_index(snoop.addr))
 
     # port events
 
@@ -298,10 +305,17 @@ class StagModel:
             return value, min(value + self.counter_slack[addr], COUNTER_MAX)
         if addr in self.registers:
             return self.registers[addr], self.registers[addr]
+        if addr == REG_TAG_ERR_LINE:
+            return min(self.err_line), max(self.err_line)
         return 0, 0
 
     def check_read(self, addr, value):
         addr &= 0xFC
+        if addr == REG_TAG_ERR_LINE:
+            if value not in self.err_line:
+                raise ProtocolError(f"TAG_ERR_LINE reads 0x{value:X}, expected one of "
+                                    f"{sorted(hex(v) for v in self.err_line)}")
+            return
         if addr in self.alternatives:
             if value not in self.alternatives[addr]:
                 raise ProtocolError(f"register 0x{addr:02X} reads 0x{value:X}, expected one of "
@@ -327,6 +341,29 @@ class StagModel:
         return any(self.shadow[side][s][way].parity_error()
                    for side in (SIDE_I, SIDE_D) for way in range(WAYS))
 
+    # data side first, then the lowest way
+    def _error_place(self, s):
+        for side in (SIDE_D, SIDE_I):
+            for way in range(WAYS):
+                if self.shadow[side][s][way].parity_error():
+                    return ERR_LINE_VALID | side << 16 | way << 8 | s
+        return None
+
+    # places holds None where the lookup may have found no error
+    def _capture(self, places):
+        found = places - {None}
+        if not found:
+            return
+        values = set()
+        for value in self.err_line:
+            if value & ERR_LINE_VALID:
+                values.add(value)
+                continue
+            if None in places:
+                values.add(value)
+            values |= found
+        self.err_line = values
+
     def _lookup(self, addr, edge):
         invs = {}
         s = set_index(addr)
@@ -337,7 +374,7 @@ class StagModel:
                     invs[(side, way)] = (side == SIDE_D, False)
                 elif entry.holds(addr):
                     invs[(side, way)] = (side == SIDE_D and entry.state in (ST_E, ST_M), True)
-        return Lookup(edge, invs, self._set_errors(s))
+        return Lookup(edge, invs, self._set_errors(s), self._error_place(s))
 
     # The lookup of a victim may fall at any edge from its acceptance to its
     # first invalidation, so every distinct result in that time is kept.
@@ -396,6 +433,7 @@ class StagModel:
         victim.done = edge
         errors = [c for c in complete if c.parity_error]
         self._count(REG_TAG_ERRORS, 1 if len(errors) == len(complete) else 0, 1 if errors else 0)
+        self._capture({c.place for c in complete})
         self.rail_events += 1 if errors else 0
         del self.victims[victim.serial]
         self.finished.append(victim)
@@ -569,9 +607,13 @@ class StagModel:
         if errors:
             self._count(REG_TAG_ERRORS, 1 if len(errors) == len(window) else 0, 1)
             self.rail_events += 1
+            self._capture({snoop.places.get(e) for e in window})
         self.snoops.popleft()
 
     def _do_write(self, edge, addr, value, maybe):
+        if addr == REG_TAG_ERR_LINE:
+            self.err_line = self.err_line | {0} if maybe else {0}
+            return
         old = self.registers.get(addr)
         self.alternatives.pop(addr, None)
         if addr == REG_CTRL:
