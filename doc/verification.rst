@@ -226,6 +226,108 @@ every other register its old value (its reset value where ``rst_n`` took
 part), and no acknowledge may appear without a request. Note that a
 zero-delay simulation cannot show the mixed capture of S6 itself.
 
+Tag error line (release 1.1)
+----------------------------
+
+The bench of release 1.1 is the 1.0 bench with ``eco/bench.patch`` applied,
+and it runs on the patched copy of the RTL. Its reference model keeps the
+values that TAG_ERR_LINE may hold. A lookup with a possible parity error adds
+the entry it would capture at each edge of its window (the data side first,
+then the lowest way) while the register is clear, and leaves a valid value
+alone. A register access accepts any value that the model held while its
+transfer was open, and a write clears the model, after which every lookup
+seen during the transfer may still be captured. Every register check of the
+1.0 bench reads TAG_ERR_LINE as well, and 0x1C is no longer among the
+unlisted addresses of the register run.
+
+=============== ============================================================= ===========
+test            what is checked                                               run
+=============== ============================================================= ===========
+capture         a fill damaged through INJECT captures nothing, and the next  errors
+                snoop of its set, or in another case a victim lookup, reads
+                back with valid 1 and the side, way and set of that entry.
+                The first parity case since reset is the value held until
+                the first write
+no overwrite    later snoop and victim errors, and writes to TAG_ERRORS,      errors,
+                ECC_UNCORRECTABLE, INJECT and CTRL, leave the register. Each  register
+                reset kind in each cycle of a write to every register finds
+                an error held in it
+clear           writes of ``0xFFFFFFFF``, 0, ``0x8001_03FF`` and other        errors
+                patterns return the value from before on ``cfg_rdata`` and
+                leave every field 0
+write and error a write during a stream of lookup errors captures the error   errors
+in one cycle    that TAG_ERRORS counts in the write's cycle (see below)
+order of ways   one lookup with damaged ways D1, D3, I0 and I2 gives D1, I1   errors
+                and I3 give I1, I0 and D3 (a victim lookup) give D3, D2 and
+                D3 give D2, D0 and I0 give D0
+saturation      an error is captured with TAG_ERRORS at ``0xFFFF``            errors
+resets          ``rst_cfg_n`` alone keeps a held error, an error found while  resets
+                ``rst_cfg_n`` is low is captured, ``rst_n`` alone and both
+                resets together clear it
+first read      the first access after each of these resets is a read of      resets
+                TAG_ERR_LINE. After ``rst_n`` it is raised in the sweep and
+                answered after it with 0
+=============== ============================================================= ===========
+
+The clk cycle in which a write takes effect is not visible at the ports, so
+the errors run pins it with the counter rule. Eight sets hold one damaged
+entry each, at every side and way, and snoops of them are accepted in
+consecutive cycles while a write is raised 24 cycles into the stream. For a
+write to TAG_ERRORS the old value gives the number of errors counted before
+the write's cycle, so the next snoop of the stream is the one whose error
+meets the write, and the counter must end at the written value plus that
+error and all later ones. The distance from the request to the acceptance of
+that snoop is kept. A write to TAG_ERR_LINE is then raised in the same way,
+with the register valid and holding an entry outside the stream, and it must
+read back the entry of the snoop at the same distance from its request. A
+second TAG_ERRORS write after it must give the same distance, or the run
+fails. The clocks keep fixed phases, so the distance is repeatable. This
+rests on a reading that *Gully-STAG interface* does not state, namely that
+the cycle in which a write takes effect depends only on the phase of its
+request and not on its address or data. On the patched RTL the write met the
+24th snoop of the stream, which was accepted three edges after the request
+was raised.
+
+The check was seen to fail on scratch copies of the patched RTL:
+
+====================================================== ======================
+copy                                                   first failing run
+====================================================== ======================
+a write clears the register and drops an error of its  errors, at the write
+own cycle (capture only while ``valid`` is 0)          during the stream
+the highest damaged way is captured                    errors
+the instruction side is captured first                 errors
+a write clears ``valid`` alone                         errors, register
+a write to any address clears the register             errors, register
+``rst_n`` leaves ``valid`` set                         resets, register
+====================================================== ======================
+
+The directed sequence ``tests/cases/model_tag_err_line.seq`` is the twin of
+these cases for the Python reference model, with the wrong values as
+rejected lines. There an error counted at the edge of a write is captured,
+because the model applies a register write first at its edge.
+
+On the patched RTL all twelve runs pass, and together take 2.7 s. The
+errors, register and resets runs take 13,576, 132,731 and 15,636 cycles.
+The register run measured a write of 35 cycles there, because the
+measurement starts before the wait for a ``clk_cfg`` edge, so each reset is
+asserted in each of 38 cycles of the transfer. The sign-off mutant check of
+the ECO configuration draws the mutants of release 1.0, except that 1.0's
+mutant 13 (``u_csr.write`` stuck at 0) gives way to mutant 11
+(``err_line_capture`` stuck at 0), which the errors run catches. The score is
+28 of 30 in all modules and 20 of 20 in control logic, and survivors 3 and 22
+are those of release 1.0 in code that the ECO leaves unchanged. Coverage
+reaches 99.49% of lines and 99.13% of branches, and every line and branch
+that the ECO adds is covered.
+
+Not checked for TAG_ERR_LINE:
+
+* A write of another address taking effect in another cycle than a write of
+  TAG_ERRORS, which the reading above excludes.
+* A read while a victim lookup with an error is still open. The model takes
+  a victim's lookup when the victim completes, so the tests read only after
+  every victim has completed.
+
 Figures
 -------
 
