@@ -248,24 +248,37 @@ proc eco_distance {a b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
-# clocks: the leaf net of the nearest register on the same clock
+# clocks: the leaf net of the nearest register on the same clock. All twelve
+# TAG_ERR_LINE flops on one leaf raised its clock slew from 21.8 to 36.5 ps,
+# so a leaf takes at most six new sinks
+set leaf_added [dict create]
 foreach item $new_registers {
   lassign $item inst pins siblings
   set best NULL
+  set found 0
   foreach name $siblings {
     set sibling [$block findInst $name]
     if {$sibling eq "NULL" || ![dict exists $start $name]} {
+      continue
+    }
+    set found 1
+    set leaf [[[$sibling findITerm CLK] getNet] getName]
+    if {[dict exists $leaf_added $leaf] && [dict get $leaf_added $leaf] >= 6} {
       continue
     }
     if {$best eq "NULL" || [eco_distance $inst $sibling] < [eco_distance $inst $best]} {
       set best $sibling
     }
   }
-  if {$best eq "NULL"} {
+  if {!$found} {
     error "eco: no register of the clock of [$inst getName] is in the block"
+  }
+  if {$best eq "NULL"} {
+    error "eco: every leaf of the clock of [$inst getName] has taken six new sinks"
   }
   set clock_net [[$best findITerm CLK] getNet]
   [$inst findITerm CLK] connect $clock_net
+  dict incr leaf_added [$clock_net getName]
   dict set touched [$clock_net getName] $clock_net
 }
 
