@@ -83,8 +83,10 @@ targets ``eco-synth``, ``eco-cones``, ``eco-flow`` and ``eco-publish``.
 4. The new cells start at the mean of the pins that they share with placed
    cells, and every start cell is locked from then on. Each new flop takes the
    leaf clock net of the nearest register on its clock in the patched netlist
-   whose leaf has taken fewer than six new sinks (all twelve TAG_ERR_LINE
-   flops on one leaf raised its clock slew from 21.8 to 36.5 ps),
+   whose leaf has taken fewer than six new sinks, and is moved to that
+   register, after which the logic cells are placed again around the flops
+   (flops left where their logic pulled them lay 30 to 45 um from their
+   leaf, and raised the worst clock-pin slew from 21.8 to 34.8 ps),
    the scan enable of the nearest scan flop, and a place in a chain of the
    main clock, ahead of that chain's nearest flop. Chains with room are chosen
    so that the chains of the main clock still differ by one flop at most.

@@ -205,37 +205,41 @@ set core [$block getCoreArea]
 foreach inst $new_cells {
   dict set position $inst [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
 }
-for {set round 0} {$round < 30} {incr round} {
-  foreach inst $new_cells {
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if {$neighbour eq $inst} {
+proc eco_spread {cells} {
+  global position
+  for {set round 0} {$round < 30} {incr round} {
+    foreach inst $cells {
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} {
           continue
         }
-        if {[dict exists $position $neighbour]} {
-          lassign [dict get $position $neighbour] x y
-        } elseif {[$neighbour isPlaced]} {
-          lassign [eco_center $neighbour] x y
-        } else {
-          continue
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst} {
+            continue
+          }
+          if {[dict exists $position $neighbour]} {
+            lassign [dict get $position $neighbour] x y
+          } elseif {[$neighbour isPlaced]} {
+            lassign [eco_center $neighbour] x y
+          } else {
+            continue
+          }
+          lappend xs $x
+          lappend ys $y
         }
-        lappend xs $x
-        lappend ys $y
       }
-    }
-    if {[llength $xs] > 0} {
-      dict set position $inst [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+      if {[llength $xs] > 0} {
+        dict set position $inst [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+          [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+      }
     }
   }
 }
+eco_spread $new_cells
 foreach inst $new_cells {
   lassign [dict get $position $inst] x y
   $inst setLocation $x $y
@@ -248,9 +252,10 @@ proc eco_distance {a b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
-# clocks: the leaf net of the nearest register on the same clock. All twelve
-# TAG_ERR_LINE flops on one leaf raised its clock slew from 21.8 to 36.5 ps,
-# so a leaf takes at most six new sinks
+# clocks: the leaf net of the nearest register on the same clock, where a
+# leaf takes at most six new sinks. Each new flop is then placed at that
+# register, because flops left where their logic pulled them lay 30 to 45 um
+# from their leaf, which raised the clock slew from 21.8 to 34.8 ps
 set leaf_added [dict create]
 foreach item $new_registers {
   lassign $item inst pins siblings
@@ -280,6 +285,15 @@ foreach item $new_registers {
   [$inst findITerm CLK] connect $clock_net
   dict incr leaf_added [$clock_net getName]
   dict set touched [$clock_net getName] $clock_net
+  $inst setLocation {*}[$best getLocation]
+  dict set position $inst [eco_center $best]
+}
+
+# the logic cells follow the flops to their new places
+set new_logic [lmap inst $new_cells {expr {[string match eco_cell_* [$inst getName]] ? $inst : [continue]}}]
+eco_spread $new_logic
+foreach inst $new_logic {
+  $inst setLocation {*}[dict get $position $inst]
 }
 
 # scan enable: the leaf net of the nearest scan flop
