@@ -749,6 +749,23 @@ sign-off's RTL reader numbers the bits of array words from 0, and only with
 this coding do its register names pair with those of synthesis. Ports and
 behaviour are unchanged.
 
+Releases
+--------
+
+=========== ========= =========================================================
+release     commit    register map
+=========== ========= =========================================================
+1.0         2abda9a   *Gully-STAG interface*, section Registers, without
+                      TAG_ERR_LINE: 0x1C reads 0 and ignores writes
+1.1         4076792   *Gully-STAG interface*, section Registers, with
+                      TAG_ERR_LINE at 0x1C
+=========== ========= =========================================================
+
+Release 1.1 is an ECO on the routed block of 1.0 (*Gully-STAG release 1.1
+ECO*). The frozen RTL in ``rtl/`` is that of 1.0, and the RTL of 1.1 is the
+frozen RTL with ``eco/rtl.patch`` applied. Nothing else in the block's
+behaviour differs between the two.
+
 Figures from runs
 -----------------
 

@@ -49,6 +49,12 @@ release3 a678422       sign-off, FAIL 40.1           0.0            9.2         
 record3  a678422       sign-off PASS  40.1           0.0            9.2           0        7,826.5 um2, 61.5%
 rel1.0   2abda9a       sign-off PASS  40.1           0.0            9.2           0        7,826.5 um2, 61.5%
 rel1.0r  2abda9a       release PASS   40.1           0.0            9.2           0        7,826.5 um2, 61.5%
+eco1a    023829d       ECO, sign-off  40.1           0.0            6.4           0        7,850.2 um2, 61.6%
+eco1b    6da8110       ECO, sign-off  40.1           0.0            9.1           0        7,850.9 um2, 61.6%
+eco1c    166ee49       ECO, timing    40.1           0.0            9.2           0        not read
+eco1     4076792       ECO, timing    40.1           0.0            9.3           0        not read
+rel1.1   4076792       sign-off PASS  40.1           0.0            9.3           0        7,848.7 um2, 61.6%
+rel1.1r  4076792       release PASS   40.1           0.0            9.3           0        7,848.7 um2, 61.6%
 ======== ============= ============== ============== ============== ============= ======== =====================
 
 ======== ===================== ======================= ============
@@ -81,6 +87,12 @@ base     0                     129.330 x 190.080       not read
 hold12   0                     129.330 x 190.080       not read
 release3 0                     129.330 x 190.080       1.0%
 rel1.0   0                     129.330 x 190.080       1.0%
+eco1a    not reported          129.330 x 190.080       not read
+eco1b    not reported          129.330 x 190.080       1.0%
+eco1c    not reported          129.330 x 190.080       not read
+eco1     not reported          129.330 x 190.080       not read
+rel1.1   not reported          129.330 x 190.080       1.0%
+rel1.1r  not reported          129.330 x 190.080       1.0%
 ======== ===================== ======================= ============
 
 ``signoff1``, ``signoff2`` and ``release1`` are whole runs of the sign-off command:
@@ -105,6 +117,19 @@ same block with ``--record``; ``release3`` records both.
 ``rel1.0`` (``release1.0``) is ``make signoff`` from a clean clone of commit
 2abda9a with an empty build folder, and ``rel1.0r`` (``release1.0r``) the
 sign-off of its block with ``--release``; their record is ``release1_0``.
+
+``eco1a`` to ``eco1`` are the release 1.1 ECO on the routed block of
+``release_eco`` (the 1.0 block), each published and judged by the sign-off
+command: ``eco1a`` and ``eco1b``
+by the whole command, ``eco1b`` with ``--record`` (``eco1r``), and ``eco1c``
+and ``eco1`` by its ``slack``, ``clocks`` and ``frozen`` checks. The ECO's
+incremental global route reports no overflow figure, and the detailed router
+left no marker. Their record is ``eco1``.
+``rel1.1`` (``release1.1``) is ``make signoff`` from a clean clone of commit
+4076792, which rebuilt 1.0 and then the ECO, and ``rel1.1r``
+(``release1.1r``) the sign-off of the 1.1 block with ``--release``; the
+figures in these two rows are those of the 1.1 block, and their record is
+``release1_1``.
 
 ``mix1`` rebuilt the frozen RTL with ``make flow-all FLOW_VARIANT=mix`` only to
 measure the power of the two full-load windows, and has no row above.
