@@ -73,7 +73,11 @@ placed cells                 50,330          50,490
 flip-flops in chains         8,233           8,264
 ============================ =============== ===============
 
-Power and IR drop are estimates, on the kit's typical-only SRAM views.
+Power and IR drop are estimates, on the kit's typical-only SRAM views. The
+full-load drop maps of the 1.1 hand-off and excerpts of its power reports
+and drop tables are in ``runs/release1_1/``; the hand-off maps read 1.54% on
+VDD at 1.25 times full-load power, as for 1.0 (``release3`` explains why they
+differ from the sign-off figure).
 
 Own checks
 ----------
