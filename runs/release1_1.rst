@@ -116,6 +116,8 @@ buffer, within its limit. Its cause was not traced.
 Not checked
 -----------
 
-``.ci/run`` was not run on this commit; see the README for the commit it ran
-on. The 1.1 hand-off views were written and listed in the manifest, but no
+``.ci/run`` ran in a fresh clone of commit eccefde (this record's commit
+less this note) with an empty ``HOME`` and passed in 7 minutes 53 seconds,
+the release 1.1 design and bench checks included; its lock check had nothing
+to compare there. The 1.1 hand-off views were written and listed in the manifest, but no
 top-level timing or IR was run with them.
