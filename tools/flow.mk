@@ -8,6 +8,7 @@ GATESYN ?= $(shell command -v gatesyn)
 LAYPNR ?= $(shell command -v laypnr)
 OPENROAD ?= $(shell command -v openroad)
 FLOW_PYTHON ?= python3
+FLOW_FUNC_SDC ?= $(PROJECT_ROOT)/constraints/gully_stag.func.sdc
 
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/gully_stag/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/gully_stag/$(FLOW_VARIANT)
@@ -17,6 +18,7 @@ FLOW_OBJECTS = $(FLOW_WORK)/objects/asap7/gully_stag/$(FLOW_VARIANT)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(LAYPNR) REPAIR_HOOK=$(PROJECT_ROOT)/tools/repair_hold.tcl \
+  FLOW_FUNC_SDC=$(FLOW_FUNC_SDC) \
   $(if $(FLOW_VERILOG),VERILOG_FILES="$(FLOW_VERILOG)")
 
 # synthesis is not the flow's yosys step, so make must not try to remake it
@@ -46,7 +48,7 @@ $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_OBJECTS)/outline.mk flow-place-image: .SHELLF
 
 # synthesis is redone when the content of its inputs changes, not their dates:
 # the digest file is rewritten only when the digest differs
-SYNTH_INPUTS = $(FLOW_SOURCES) $(PROJECT_ROOT)/constraints/gully_stag.func.sdc $(PROJECT_ROOT)/tools/synth.tcl
+SYNTH_INPUTS = $(FLOW_SOURCES) $(FLOW_FUNC_SDC) $(PROJECT_ROOT)/tools/synth.tcl
 SYNTH_DIGEST = $(FLOW_OBJECTS)/synth_inputs.sha256
 $(shell mkdir -p $(FLOW_OBJECTS) && cat $(SYNTH_INPUTS) | sha256sum > $(SYNTH_DIGEST).new && \
   (cmp -s $(SYNTH_DIGEST).new $(SYNTH_DIGEST) || mv $(SYNTH_DIGEST).new $(SYNTH_DIGEST)))
@@ -59,9 +61,9 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_DIGEST)
 	SYNTH_LIB_FILES="$$SLOW_LIB_FILES" SYNTH_LEF_FILES="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
 	SYNTH_CLOCK_GATE_MIN_BITS=$(SYNTH_CLOCK_GATE_MIN_BITS) \
-	VERILOG_FILES="$$VERILOG_FILES" SDC_FILE=$(PROJECT_ROOT)/constraints/gully_stag.func.sdc \
+	VERILOG_FILES="$$VERILOG_FILES" SDC_FILE=$(FLOW_FUNC_SDC) \
 	$(GATESYN) $(PROJECT_ROOT)/tools/synth.tcl 2>&1 | tee $(FLOW_LOGS)/1_2_yosys.log
-	cp $(PROJECT_ROOT)/constraints/gully_stag.func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 
 flow-outline: $(FLOW_OBJECTS)/outline.mk
 
@@ -87,7 +89,7 @@ flow-check-func flow-check-shift: flow-check-%: flow-place
 	rm -f $(FLOW_REPORTS)/check_$(FLOW_CHECK_STAGE)_$*.txt
 	$(ORFS_AFTER_SYNTHESIS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/check_place.tcl \
 	  RUN_LOG_NAME_STEM=check_$(FLOW_CHECK_STAGE)_$* CHECK_STAGE=$(FLOW_CHECK_STAGE) \
-	  CHECK_SDC=$(PROJECT_ROOT)/constraints/gully_stag.$*.sdc \
+	  CHECK_SDC=$(if $(filter func,$*),$(FLOW_FUNC_SDC),$(PROJECT_ROOT)/constraints/gully_stag.$*.sdc) \
 	  CHECK_REPORT=$(FLOW_REPORTS)/check_$(FLOW_CHECK_STAGE)_$*.txt
 	test -f $(FLOW_REPORTS)/check_$(FLOW_CHECK_STAGE)_$*.txt
 	! grep -q . $(FLOW_REPORTS)/check_$(FLOW_CHECK_STAGE)_$*.txt
@@ -98,7 +100,7 @@ flow-place-report: flow-place
 	$(ORFS_AFTER_SYNTHESIS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report_place.tcl \
 	  RUN_LOG_NAME_STEM=report_$(FLOW_CHECK_STAGE) REPORT_STAGE=$(FLOW_CHECK_STAGE) \
 	  REPORT_TREE=$(if $(filter 1_% 2_% 3_%,$(FLOW_CHECK_STAGE)),0,1) \
-	  REPORT_SDC=$(PROJECT_ROOT)/constraints/gully_stag.func.sdc \
+	  REPORT_SDC=$(FLOW_FUNC_SDC) \
 	  REPORT_HOOK=$(PROJECT_ROOT)/tools/report_failing.tcl
 
 # DEF and netlist of the placed design, for sign-off's early check, pictures
@@ -196,7 +198,7 @@ HANDOFF_DIR ?= $(BLOCK_DIR)/handoff
 handoff-views:
 	test -f $(FLOW_RESULTS)/6_final.odb
 	mkdir -p $(HANDOFF_DIR)
-	grep -v '^set_driving_cell' $(PROJECT_ROOT)/constraints/gully_stag.func.sdc \
+	grep -v '^set_driving_cell' $(FLOW_FUNC_SDC) \
 	  > $(FLOW_OBJECTS)/gully_stag.func.views.sdc
 	for corner in slow typical fast; do \
 	  $(ORFS_AFTER_SYNTHESIS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/write_views.tcl \
@@ -204,10 +206,11 @@ handoff-views:
 	    VIEW_SDC=$(FLOW_OBJECTS)/gully_stag.func.views.sdc VIEW_OUTPUTS=liberty || exit 1; \
 	done
 	for mode in func shift; do \
-	  outputs=sdc; test $$mode = func && outputs="sdc lef pins"; \
+	  outputs=sdc; sdc=$(PROJECT_ROOT)/constraints/gully_stag.$$mode.sdc; \
+	  test $$mode = func && outputs="sdc lef pins" && sdc=$(FLOW_FUNC_SDC); \
 	  $(ORFS_AFTER_SYNTHESIS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/write_views.tcl \
 	    RUN_LOG_NAME_STEM=handoff_$$mode VIEW_CORNER=flow VIEW_DIR=$(HANDOFF_DIR) VIEW_MODE=$$mode \
-	    VIEW_SDC=$(PROJECT_ROOT)/constraints/gully_stag.$$mode.sdc \
+	    VIEW_SDC=$$sdc \
 	    VIEW_OUTPUTS="$$outputs" || exit 1; \
 	done
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/gully_stag.v
