@@ -1,6 +1,7 @@
 PROJECT_ROOT := $(abspath .)
 CONFIG := signoff/gully_stag.toml
 ECO_CONFIG := signoff/gully_stag_eco1.toml
+GRADE_CONFIG := signoff/gully_stag_8533.toml
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 PYTHON ?= python3
@@ -12,11 +13,11 @@ include model/models.mk
 include tools/eco.mk
 
 .DEFAULT_GOAL := check
-.PHONY: check bench bench-eco mutants pytest early targets ci-flow signoff signoff-eco signoff-only handoff handoff-eco lint \
+.PHONY: check bench bench-eco bench-grade mutants pytest early targets ci-flow signoff signoff-eco signoff-only handoff handoff-eco lint \
   power-report ir-maps
 
 # continuous integration: function, the flow through global placement, and the checks on its result
-check: bench bench-eco pytest ci-flow
+check: bench bench-eco bench-grade pytest ci-flow
 	@echo "check: every step passed"
 
 bench:
@@ -25,6 +26,10 @@ bench:
 # the patched RTL and bench of release 1.1
 bench-eco: eco-src
 	$(SIGNOFF) run $(ECO_CONFIG) --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench_eco1
+
+# the release 1.1 copy at the grade's clock
+bench-grade: grade-src
+	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench_8533
 
 pytest:
 	$(PYTHON) -m pytest -q tests
@@ -46,7 +51,8 @@ RELEASE_RESULTS = $(FLOW_WORK)/results/asap7/gully_stag/$(SIGNOFF_VARIANT)
 
 signoff:
 	rm -rf $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT) $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_eco \
-	  $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_$(ECO_NAME)
+	  $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_$(ECO_NAME) \
+	  $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_$(GRADE_NAME) $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_$(GRADE_NAME)_eco
 	$(MAKE) flow-all FLOW_VARIANT=$(SIGNOFF_VARIANT) FLOW_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) signoff-bumps
 	$(MAKE) handoff FLOW_VARIANT=$(SIGNOFF_VARIANT)_eco FLOW_THREADS=$(SIGNOFF_THREADS)
@@ -54,6 +60,7 @@ signoff:
 	$(MAKE) signoff-own
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/gully_stag
 	$(MAKE) signoff-eco
+	$(MAKE) signoff-grade
 
 # release 1.1: the ECO on the routed 1.0 block, its hand-off, the project's
 # own checks and the sign-off of its configuration
@@ -86,14 +93,15 @@ OWN_CHAINS ?= $(RELEASE_RESULTS)/scan_chains.txt
 OWN_DESIGN ?= design.json
 OWN_RTL ?= rtl
 OWN_WORK ?=
+OWN_FLOORPLAN ?= $(RELEASE_RESULTS)/2_floorplan.odb.def
 signoff-own:
 	$(PYTHON) scripts/check_targets.py --def $(OWN_BLOCK)/final.def \
-	  --floorplan-def $(RELEASE_RESULTS)/2_floorplan.odb.def --chains $(OWN_CHAINS) --rtl $(OWN_RTL)
+	  --floorplan-def $(OWN_FLOORPLAN) --chains $(OWN_CHAINS) --rtl $(OWN_RTL)
 	$(PYTHON) scripts/scan_shift_sim.py --def $(OWN_BLOCK)/final.def --chains $(OWN_CHAINS) \
 	  $(if $(OWN_WORK),--work $(OWN_WORK)/shift_sim)
 	$(PYTHON) scripts/reset_xsim.py --def $(OWN_BLOCK)/final.def --design $(OWN_DESIGN) \
 	  $(if $(OWN_WORK),--work $(OWN_WORK)/reset_xsim)
-	$(PYTHON) scripts/power_ratios.py --def $(OWN_BLOCK)/final.def --design $(OWN_DESIGN) \
+	$(PYTHON) scripts/power_ratios.py --def $(OWN_BLOCK)/final.def --design $(OWN_DESIGN) --sdc $(FLOW_FUNC_SDC) \
 	  $(if $(OWN_WORK),--work $(OWN_WORK)/power)
 	$(PYTHON) scripts/slvt_share.py --def $(OWN_BLOCK)/final.def
 
@@ -116,7 +124,7 @@ power-report:
 	test -s $(BLOCK_DIR)/final.def
 	test -s $(BLOCK_DIR)/variant.txt
 	$(PYTHON) scripts/power_report.py --def $(BLOCK_DIR)/final.def --variant $$(cat $(BLOCK_DIR)/variant.txt) \
-	  --design $(OWN_DESIGN) --work $(POWER_WORK) --out $(REPORT_DIR)/power_report
+	  --design $(OWN_DESIGN) --sdc $(FLOW_FUNC_SDC) --work $(POWER_WORK) --out $(REPORT_DIR)/power_report
 
 # the power report must be made first, from the same block
 ir-maps:
@@ -150,3 +158,50 @@ eco-frozen:
 	  --output signoff/gully_stag_$(ECO_NAME).frozen.toml
 	git diff --quiet -- signoff/gully_stag_$(ECO_NAME).frozen.toml || \
 	  echo "eco-frozen: the table changed, commit signoff/gully_stag_$(ECO_NAME).frozen.toml"
+
+# release 1.2: the 8,533 MT/s grade, laid out afresh from the release 1.1 copy
+# at its own clock, in the place of release 1.0
+GRADE_NAME = 8533
+GRADE_PERIOD_NS = 0.9375
+GRADE_DIR = build/$(GRADE_NAME)
+GRADE_VARIANT ?= $(SIGNOFF_VARIANT)_$(GRADE_NAME)
+GRADE_RESULTS = $(FLOW_WORK)/results/asap7/gully_stag/$(GRADE_VARIANT)
+GRADE_BLOCK = $(PROJECT_ROOT)/build/gully_stag_$(GRADE_NAME)
+GRADE_SDC = $(PROJECT_ROOT)/constraints/gully_stag_$(GRADE_NAME).func.sdc
+GRADE_FLOW = FLOW_VARIANT=$(GRADE_VARIANT) FLOW_FUNC_SDC=$(GRADE_SDC) BLOCK_DIR=$(GRADE_BLOCK)
+
+.PHONY: grade-src grade-place grade-flow grade-early signoff-grade handoff-8533
+
+# a half period of 468.75 ps needs a precision finer than 1 ps: at 1 ps the two
+# clocks ran at 938 and 4,688 ps, out of their ratio of five, and the crossing's
+# latency moved between writes
+grade-src: eco-src
+	mkdir -p $(GRADE_DIR)
+	$(PYTHON) scripts/eco_design.py --design $(ECO_SRC)/design.json --prefix $(ECO_DIR)/src \
+	  --clock clk=$(GRADE_PERIOD_NS) --timescale 1ns/1fs --output $(GRADE_DIR)/design.json
+
+# through global placement, with the checks of each mode
+grade-place: grade-src
+	$(MAKE) flow-place-check flow-place-def $(GRADE_FLOW) FLOW_VERILOG="$(ECO_VERILOG)"
+
+grade-early: grade-place
+	$(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_RESULTS)/3_place.odb.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_early_8533
+
+# the routed block, published with its chains; its bump feed points must be those of release 1.0
+grade-flow: grade-src
+	$(MAKE) flow-all $(GRADE_FLOW) FLOW_VERILOG="$(ECO_VERILOG)"
+	cp $(GRADE_RESULTS)_eco/scan_chains.txt $(GRADE_BLOCK)/scan_chains.txt
+	cmp $(GRADE_BLOCK)/gully_stag.bumps.toml $(BLOCK)/gully_stag.bumps.toml
+
+handoff-8533:
+	$(MAKE) handoff FLOW_VARIANT=$(GRADE_VARIANT)_eco FLOW_FUNC_SDC=$(GRADE_SDC) BLOCK_DIR=$(GRADE_BLOCK) \
+	  OWN_DESIGN=$(GRADE_DIR)/design.json
+
+signoff-grade:
+	$(MAKE) grade-flow FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) flow-place-def $(GRADE_FLOW) FLOW_VERILOG="$(ECO_VERILOG)"
+	$(MAKE) handoff-8533 FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) signoff-own OWN_BLOCK=$(GRADE_BLOCK) OWN_CHAINS=$(GRADE_BLOCK)/scan_chains.txt \
+	  OWN_FLOORPLAN=$(GRADE_RESULTS)/2_floorplan.odb.def OWN_DESIGN=$(GRADE_DIR)/design.json \
+	  OWN_RTL=$(ECO_DIR)/src/rtl FLOW_FUNC_SDC=$(GRADE_SDC) OWN_WORK=build/ownchecks/$(GRADE_NAME)
+	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/gully_stag_$(GRADE_NAME)

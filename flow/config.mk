@@ -12,7 +12,7 @@ ifeq ($(origin VERILOG_FILES),undefined)
 VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json))
 endif
 export VERILOG_FILES
-export SDC_FILE = $(PROJECT_ROOT)/constraints/gully_stag.func.sdc
+export SDC_FILE = $(or $(FLOW_FUNC_SDC),$(PROJECT_ROOT)/constraints/gully_stag.func.sdc)
 
 # libraries: LVT gives the flip-flops, clock buffers, ties and fill
 export ASAP7_USE_VT = LVT SLVT
