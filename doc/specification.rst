@@ -12,9 +12,10 @@ whose fill has crossed a victim of the same line, so inclusion holds under
 concurrent fills.
 
 The block is one flat hard block in ASAP7 with one main clock at 1.0 GHz,
-about 48,000 placed cells and eleven SRAM macros. What is seen at its ports
-and registers is specified in *Gully-STAG interface*. This document describes
-how the block produces that behaviour.
+about 48,000 placed cells and eleven SRAM macros. The 8,533 MT/s grade runs
+the same function at 1,066.7 MHz (section The 8,533 MT/s grade). What is
+seen at its ports and registers is specified in *Gully-STAG interface*. This
+document describes how the block produces that behaviour.
 
 Units
 -----
@@ -759,12 +760,180 @@ release     commit    register map
                       TAG_ERR_LINE: 0x1C reads 0 and ignores writes
 1.1         4076792   *Gully-STAG interface*, section Registers, with
                       TAG_ERR_LINE at 0x1C
+1.2                   as 1.1, at level ``gully_stag_8533``
 =========== ========= =========================================================
 
 Release 1.1 is an ECO on the routed block of 1.0 (*Gully-STAG release 1.1
 ECO*). The frozen RTL in ``rtl/`` is that of 1.0, and the RTL of 1.1 is the
 frozen RTL with ``eco/rtl.patch`` applied. Nothing else in the block's
 behaviour differs between the two.
+
+Release 1.2 adds the 8,533 MT/s grade, level ``gully_stag_8533``. It is a
+new implementation of the 1.1 RTL at a 937.5 ps main clock, placed in the
+outline of 1.0 with the same pins, pin order and bumps. The blocks of 1.0
+and 1.1 are not changed by it.
+
+The 8,533 MT/s grade
+--------------------
+
+The chip is also built with LPDDR5X at 8,533 MT/s. The L2 and the fabric
+stay ratio-locked at one eighth of the memory data rate, as at 8,000 MT/s,
+where one eighth gives the 1.0 GHz of release 1.0. The data rate of this
+grade is 8,533.3 MT/s before rounding, so one eighth is 1,066.7 MHz and the
+main clock period is exactly 937.5 ps.
+
+The grade is level ``gully_stag_8533``. It implements the function of
+release 1.1, TAG_ERR_LINE included, from synthesis to GDS again, and is not
+an ECO. It must drop into the place of the 1.0 block in the chip, so the
+outline, the pins, the pin order and the bump feed points of 1.0 are kept.
+Its sign-off configuration, ``signoff/gully_stag_8533.toml``, includes the
+grade's locked limits (``signoff/gully_stag_8533.limits.toml``) and holds
+these with a ``[frozen]`` table against the routed DEF of 1.0. The power
+grid may be strengthened below M9, within the same bumps, since the M9
+straps and their feed points are frozen.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the period of ``clk`` in ``func`` changes. The modes, clock names, port
+prefixes, uncertainty and the bench figures are those of release 1.1. The
+port budgets stay in picoseconds and are not scaled with the period, because
+the clock-to-output and wire delays of the neighbouring blocks do not shrink
+with the clock.
+
+======================================== ================= =================
+item                                     1.0 and 1.1       8,533 MT/s grade
+======================================== ================= =================
+``clk`` in ``func``                      1.0 ns            0.9375 ns
+``clk_cfg`` in ``func``                  5.0 ns            5.0 ns
+both clocks in ``shift``                 10 ns             10 ns
+uncertainty, setup and hold              30 ps and 8 ps    30 ps and 8 ps
+``l1_`` in and out                       400 ps            400 ps
+``l2_`` in and out                       450 ps            450 ps
+``snp_`` in and out                      550 ps            550 ps
+``cfg_`` in and out, on ``clk_cfg``      2.0 ns            2.0 ns
+test ports and chains in ``func``        500 ps            500 ps
+every port in ``shift``                  2.0 ns            2.0 ns
+paths bounded to one ``clk`` period      1,000 ps          937.5 ps
+minimum ``rst_n`` and ``rst_cfg_n``      20 ns             20 ns
+======================================== ================= =================
+
+The paths bounded to one ``clk`` period are the assertion of ``rst_n`` and
+the register port crossing in both directions. The minimum reset length is
+set by ``clk_cfg`` (section Resets), so it stays 20 ns, which is 22 cycles
+of ``clk`` in this grade rather than 20.
+
+Every ``clk`` path loses 62.5 ps. At a port this comes entirely out of the
+budget inside the block, which is the period less the port budget and the
+30 ps of setup uncertainty.
+
+============================ ============= ============= =========
+interface                    1.0 and 1.1   grade         loss
+============================ ============= ============= =========
+``l1_``                      570 ps        507.5 ps      11%
+``l2_``                      520 ps        457.5 ps      12%
+``snp_``                     420 ps        357.5 ps      15%
+test ports, chains 0 to 14   470 ps        407.5 ps      13%
+``cfg_``                     2,970 ps      2,970 ps      0
+============================ ============= ============= =========
+
+The snoop ports lose the largest share of their budget. Inside the block the
+tag read path keeps its 720 ps of macro, compare and uncertainty (section
+Budgets), which leaves 217.5 ps in place of 280 ps for setup, wire and the
+macros' clock offset (estimate).
+
+Power and IR
+~~~~~~~~~~~~
+
+The requirements' macro powers for IR are at full rate at 1.0 GHz, so they
+scale with the clock by 1.0667. The kit's Liberty views charge per cycle, so
+their power scales the same way, and the addition for the 64x256 is worked
+out as in section Power.
+
+======================== ===== ============ ============ =============
+macro                    count Liberty (mW) required     added (mW)
+                               at 1,066.7   (mW)
+                               MHz
+======================== ===== ============ ============ =============
+``fakeram7_256x34``      8     2.87         1.6          0
+``fakeram7_64x256``      2     2.87         4.27         1.40
+``fakeregfile_64x64``    1     5.74 (two    2.13         0
+                               clock pins)
+======================== ===== ============ ============ =============
+
+The grade's sign-off configuration therefore adds 4.27 - 2.69 x 1.0667 =
+1.40 mW to each 64x256 (``power.macro_mw``). The macros' clock pins are then
+counted at about 37.2 mW, against the 23.5 mW that the requirements' figures
+give at this clock. With all power scaled by the clock, the full-load drop
+of 2.17% in run ``release1.0`` becomes about 2.3% (estimate), close to the
+2.4% limit.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Flip-flops, clock gates and clock buffers stay LVT. They are clocked in
+every load, and in the idle load little but the clock tree is left, so their
+leakage would count fully against the idle ratio. An SLVT clock tree would
+also move the macros' clock offset and the skew at the port registers.
+SLVT is given only to the cells of paths that a timing report names, up to
+35% of the standard cells. Release 1.0 used 1.0% (run ``release1.0``). The leakage
+that SLVT adds is bounded by the idle ratio, at most 15% of the grade's own
+full load, and by the IR drop limit.
+
+Order of closure
+~~~~~~~~~~~~~~~~
+
+Release 1.0 closed setup at SS with 40.1 ps of slack (run ``release1.0``),
+so with its paths unchanged the worst path would fail by about 22 ps at
+937.5 ps. The levers are used in this order:
+
+1. the Vt mix on the paths that the reports name,
+2. sizing and placement on the worst paths,
+3. the clock tree, and useful skew at the port registers within the skew
+   that sign-off allows there (50 ps from the mean arrival),
+4. an RTL change, only with a path report that shows the first three
+   falling short.
+
+An RTL change is a patch applied after that of release 1.1, and the
+testbench of release 1.1 (``tb/`` with ``eco/bench.patch``) must pass on it
+unchanged. That testbench is locked for the grade, so closure cannot come
+from a weaker bench. A register added for timing must keep the snoop answer
+within five cycles.
+
+The full load, the served mix and the idle and snoop-only loads are defined
+in cycles as in section Full load, and the power ratios are taken against
+the full load of this grade at its own clock.
+
+Targets
+~~~~~~~
+
+=================================== ====================================== ==========
+target                              limit                                  judged by
+=================================== ====================================== ==========
+setup and hold                      slack at least 0 in both modes, at     sign-off
+                                    the clocks and budgets above
+snoop answer                        at most 5 cycles                       bench
+snoop acceptance interval           at most 1.0 cycle                      bench
+recall line interval                at most 2.0 cycles                     bench
+die area                            at most 24,700 um2, the 1.0 outline    sign-off
+outline, pins, pin order, bumps     as routed in release 1.0               sign-off
+placed cells                        at most 96,000                         sign-off
+signal layers                       M1 to M7                               sign-off
+static IR drop                      at most 2.4% at full-load power        sign-off
+idle standard-cell power            at most 15% of the grade's full load   own check
+snoop-only power                    at most 35% of the grade's full load   own check
+SLVT share of standard cells        at most 35%                            own check
+scan shift                          every one of the 16 chains shifts      own check
+reset from unknown state            no unknown control output              own check
+SRAM enables                        only in a cycle with an access         own check
+equivalence                         placed netlist equal to the 1.1 RTL,   sign-off
+                                    with the grade's patch if one is made
+=================================== ====================================== ==========
+
+The timing, bench, die area, cell, layer and IR limits stand in the grade's
+locked limits, which differ from those of ``gully_stag`` only in the period
+of ``clk``. Figures from the grade's runs are recorded in runs/ and set
+against these targets in the README.
 
 Figures from runs
 -----------------
