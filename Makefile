@@ -17,7 +17,7 @@ include tools/eco.mk
   power-report ir-maps
 
 # continuous integration: function, the flow through global placement, and the checks on its result
-check: bench bench-eco bench-grade pytest ci-flow
+check: bench bench-eco bench-grade pytest ci-flow ci-flow-grade
 	@echo "check: every step passed"
 
 bench:
@@ -170,7 +170,7 @@ GRADE_BLOCK = $(PROJECT_ROOT)/build/gully_stag_$(GRADE_NAME)
 GRADE_SDC = $(PROJECT_ROOT)/constraints/gully_stag_$(GRADE_NAME).func.sdc
 GRADE_FLOW = FLOW_VARIANT=$(GRADE_VARIANT) FLOW_FUNC_SDC=$(GRADE_SDC) BLOCK_DIR=$(GRADE_BLOCK)
 
-.PHONY: grade-src grade-place grade-flow grade-early signoff-grade handoff-8533
+.PHONY: grade-src grade-place grade-flow grade-early ci-flow-grade signoff-grade handoff-8533
 
 # a half period of 468.75 ps needs a precision finer than 1 ps: at 1 ps the two
 # clocks ran at 938 and 4,688 ps, out of their ratio of five, and the crossing's
@@ -186,6 +186,13 @@ grade-place: grade-src
 
 grade-early: grade-place
 	$(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_RESULTS)/3_place.odb.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_early_8533
+
+# continuous integration of the grade: through global placement, equivalence of
+# the placed netlist with the release 1.1 RTL, the early check and the targets
+ci-flow-grade: grade-early
+	$(MAKE) equiv-place $(GRADE_FLOW) FLOW_VERILOG="$(ECO_VERILOG)"
+	$(PYTHON) scripts/check_targets.py --def $(GRADE_RESULTS)/3_place.odb.def \
+	  --floorplan-def $(GRADE_RESULTS)/2_floorplan.odb.def --chains $(GRADE_RESULTS)/scan_chains.txt
 
 # the routed block, published with its chains; its bump feed points must be those of release 1.0
 grade-flow: grade-src
