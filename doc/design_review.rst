@@ -391,3 +391,172 @@ requirements, the interface page, the plan and the RTL patch.
      - Measured instead of avoided: setup at SS is +40.1 ps after the ECO
        as before it.
      - sign-off ``slack``, run ``eco1``
+
+Release 1.2 grade review
+------------------------
+
+The plan for the 8,533 MT/s grade (``gully_stag_8533``, main clock 937.5 ps)
+was reviewed before implementation by a reviewer who had no part in it. The
+review read the requirements, the plan, the grade's locked limits against
+those of 1.0, the RTL with the 1.1 patch, the functional constraints, the
+specification, the floorplan page and the release records of 1.0 and 1.1.
+The routed 1.0 block (variant ``release_eco``) was then re-timed at SS in the
+router's timer with the flow's extracted parasitics and a copy of the
+functional constraints in which ``clk`` and the three one-period bounds were
+set to 937.5 ps. The same session at 1,000 ps read the worst register path at
++33.0 ps, where sign-off read +40.1 ps, so these slacks sit about 7 ps below
+sign-off's. Hold was timed at FF on the same block. No block was placed or
+routed at the grade, and no power, IR drop, bench or sign-off run was made.
+Power and IR figures below are scaled from the 1.0 records and are
+estimates.
+
+====================== ======== ======== ======================================== ========================================
+group                  937.5 ps 1,000 ps start                                    end
+====================== ======== ======== ======================================== ========================================
+register to register   -29.5    +33.0    ``u_binv_engine.new_line[23]``           ``u_replay_tracker.l2_replay_addr[36]``
+tag bypass, L1D        -14.9             ``u_tag_side_d.read_line[8]``            ``u_tag_side_d.check_pairs[7]``
+tag macro read         +311.5   +374.0   ``u_tag_side_d.u_way_2.u_ram``           ``u_tag_side_d.check_pairs[11]``
+fill check             +84.4    +146.9   ``u_replay_tracker.fill_in_line[1][19]`` ``u_replay_tracker.l1_d_fill_cancel``
+snoop answer           +75.5    +138.0   ``u_binv_engine.line_q[8][2]``           ``u_snoop_pipe.snp_rsp_status[0]``
+SEC-DED stage          +13.5    +76.0    ``u_recall_buffer.stage1_data[248]``     ``u_recall_buffer.stage2_uncorrectable``
+recall read            +630.5   +693.0   ``u_recall_buffer.u_data_high.u_ram``    ``u_recall_buffer.l2_rcl_data[373]``
+miss ready registers   -3.7              ``u_replay_tracker.verdict_valid[0]``    ``l1_d_miss_ready`` register
+``l1_`` inputs         +20.2    +82.7    ``l1_d_inv_ready``                       ``u_binv_engine.pending_q[14][1][2]``
+``l1_`` outputs        +127.7   +190.2   ``l1_i_miss_ready`` register             ``l1_i_miss_ready``
+``l2_`` inputs         +37.3    +99.8    ``l2_replay_ready``                      ``clockgate$_888`` enable
+``l2_`` outputs        +154.8   +217.3   ``u_binv_engine.l2_vic_done_valid``      ``l2_vic_done_valid``
+``snp_`` inputs        +3.6     +66.1    ``snp_req_valid``                        ``u_tag_side_i.sram_write[1]``
+``snp_`` outputs       +104.0   +166.5   ``u_snoop_pipe.snp_rsp_status[1]``       ``snp_rsp_status[1]``
+``cfg_`` ports         +2,577.4 +2,577.4 ``cfg_req``                              ``u_cfg_port.state[1]``
+``clk_cfg`` to ``clk`` +156.4   +218.9   ``u_cfg_port.held_addr[4]``              ``u_csr.rail_errors[15]``
+``clk`` to ``clk_cfg`` +831.8   +894.3   ``u_cfg_port.rdata_hold[10]``            ``u_cfg_port.cfg_rdata[10]``
+``rst_n``              +270.2   +332.7   ``rst_n``                                ``u_reset_sync/u_bypass``
+scan ports             +98.1    +160.6   ``u_replay_tracker.entry_line[19][26]``  ``scan_out[14]``
+hold at FF             +11.9             ``l1_d_rcl_data[11]``                    ``u_recall_buffer.stage1_data[11]``
+====================== ======== ======== ======================================== ========================================
+
+Slacks are in ps. Empty cells at 1,000 ps are paths that were not the worst
+of their group there. Hold was timed once, since it does not depend on the
+period. At 937.5 ps, 31 endpoints fail with a TNS of -382.6 ps, 83 are
+below +25 ps and 194 below +50 ps.
+
+Several cases held. The tag macro read has 311.5 ps left, with the macro's
+239.8 ps clock-to-output already derated by 10%, so it would still pass with a macro
+read more than twice as slow as the typical-only view gives. The fill check over 32 entries and
+16 victims, the snoop answer register, the 576-bit recall lane and the
+register-port bounds all pass at 937.5 ps. With 35% of the cells in SLVT,
+the typical-corner leakage of the standard cells rises from 0.09 mW to about
+0.37 mW (the kit's SLVT cells leak 9.7 times as much as LVT). Idle would
+then be about 0.80 of 18.2 mW (4.4%) and snoop-only about 2.96 of 18.2 mW
+(16.2%), against 15% and 35% (estimate). The cell count (50,330 of 96,000)
+and the SLVT share (1.0%) leave ample room.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - The victim hold-back on replays fails at 937.5 ps. A victim accepted
+       at the last edge is compared with all 32 tracker entries before the
+       replay pick loads ``l2_replay_addr``, ``l2_replay_id`` and
+       ``l2_replay_side``. That cone has 26 of the 31 failing endpoints,
+       down to -29.5 ps, through 17 cells (772 ps of cell and wire delay)
+       of which one is SLVT.
+     - serious
+     - Move this cone to SLVT first. In the kit an SLVT cell is about 17%
+       faster at SS than its LVT twin, which is worth about 130 ps on this
+       path for some 20 cells a path. ``REPLAY_ENTRIES`` stays at 32,
+       because the compare grows with it.
+     - sign-off ``slack`` (setup/func/SS), path report of run ``g8533-1``
+   * - G2
+     - The plan budgets the tag read cycle as macro, compare and merge, but
+       the critical path of that cycle is the bypass of a queued write. It
+       runs from the lookup register ``read_line`` through the queue's set
+       compare, the youngest-match select and the parity halves of the
+       selected word to ``check_pairs``. At 937.5 ps it fails by 14.9 ps on
+       L1D (four endpoints), while the macro path itself has 311.5 ps left.
+     - serious
+     - The bypass path is added to the grade's tag read budget. SLVT on the
+       set compare and the bypass parity cells gives about 130 ps. If that
+       is not enough, the queued word's checker pairs are formed when the
+       write is queued, so the bypass only selects them. That is an RTL
+       change, made only with the path report behind it.
+     - sign-off ``slack``, path report of ``u_tag_side_*.check_pairs`` in
+       run ``g8533-1``, bench ``+test=errors``
+   * - G3
+     - Each port budget is fixed in ps, so every interface loses exactly
+       62.5 ps inside the block. The internal budgets after the 30 ps
+       uncertainty are 507.5 ps (``l1_``), 457.5 ps (``l2_``) and 357.5 ps
+       (``snp_``), against 570, 520 and 420 ps at 1.0 GHz. The register
+       port keeps 2,970 ps. On the 1.0 block the snoop input keeps only
+       3.6 ps, because ``snp_req_valid`` passes eleven cells into the L1I tag
+       write select in its arrival cycle. The miss readies fail by 3.7 ps
+       from the fill verdict into their port registers. The plan's third
+       lever, useful skew at the port registers, is capped at about 15 ps.
+       A capture clock on an input port that is later by a given amount at
+       SS loses about 0.61 times that amount of FF hold (172.6 over
+       281.7 ps of insertion delay), against 9.2 ps of hold margin.
+       Sign-off also holds port registers near the mean clock arrival (in
+       ASAP7, 5% of the period or 30 ps), and 1.0 sits at 14.8 ps.
+     - minor
+     - SLVT on the snoop input cone and on the verdict path to the miss
+       readies. Skew at the port registers is not counted on. Any register
+       clocked apart is listed as ``[[timing.offset]]`` with its reason.
+     - sign-off ``slack`` and ``clocks`` (port skew), run ``g8533-1``
+   * - G4
+     - Hold at FF does not depend on the period, but SLVT and sizing do act
+       on it. At FF an SLVT cell is about 14% faster (HB1xp67 16.7 to
+       14.3 ps, INVx1 13.6 to 11.7 ps). On the 1.0 block, 806 endpoints
+       hold with less than 15 ps, 154 of them from ``l1_`` inputs. The
+       worst is ``l1_d_rcl_data[11]``, where an SLVT input buffer alone
+       would take 5 ps of its 11.9 ps (9.2 ps in sign-off). Each hold cell
+       added back then costs setup at SS on the same port cone (estimate).
+     - minor
+     - The Vt swap is kept off cells whose hold slack at FF is under 20 ps.
+       The flow's hold repair margin of 12 ps stays.
+     - sign-off ``slack`` (hold/func/FF), run ``g8533-1``
+   * - G5
+     - Full-load IR drop at the grade was estimated at about 2.3%, with the
+       grid to be strengthened if needed. Scaling the 1.0 sign-off (2.17%
+       at 54.26 mW) by the clock, with leakage held, gives about 57.8 mW and
+       2.31%. That leaves 0.09% (0.6 mV), about 2 mW of added current
+       before any upsizing or SLVT. The strong layers have no room. M8 and
+       M9 straps are already 2.0 um, the widest the deck allows, at one
+       pair every 10 um with 3.0 um spacing. The flow's estimate was
+       2.44% at 58.0 mW with 1.6 um straps (run ``route7``). The only lever left is M5 to M7, which also carry the
+       signals (estimate).
+     - serious
+     - IR is run on the first routed database of the grade, before timing
+       closure spends cells. Widening is planned on M7, then on the M5 and
+       M6 straps over the recall column and the register file, where the
+       worst drop sits (``u_recall_buffer.u_check_bits.u_regfile`` at
+       74.7, 16.1 um). Any widening is checked against routing overflow.
+     - sign-off ``ir``, runs ``g8533-1`` and ``g8533-2``
+   * - G6
+     - The plan scales the requirements' macro powers (1.6, 4.27 and
+       2.13 mW), but sign-off takes the Liberty power at the clock's rate.
+       That is 2.69 pJ a cycle on each clock pin, so 2.87 mW at
+       1,066.7 MHz. Only the 64x256 still falls short of its figure, by
+       4.27 - 2.87 = 1.40 mW. The 1.31 mW of the 1.0 configuration would
+       count each 64x256 at 4.18 mW.
+     - minor
+     - ``power.macro_mw`` for ``fakeram7_64x256`` is 1.40 in
+       ``signoff/gully_stag_8533.toml``, with the derivation in the
+       specification. The tag macros (2.87 against 1.6 mW) and the register
+       file (5.74 against 2.13 mW) need nothing.
+     - sign-off ``power`` and ``ir``
+   * - G7
+     - The functional constraints give the ``rst_n`` bound and both register
+       port crossings as a literal 1,000 ps, commented as one ``clk``
+       period. A grade constraint file that changes only the clock would
+       bound them to 1.07 periods. At 937.5 ps they hold on the 1.0 block
+       (+270.2, +156.4 and +831.8 ps).
+     - minor
+     - The grade's constraints set the three bounds to 937.5 ps, so the
+       recorded longest bound follows the period.
+     - sign-off ``sdc`` and ``record`` (``max_delays_ns``)
