@@ -378,9 +378,9 @@ Power reports
 
 The layout is written out as a netlist with parasitics extracted at the
 typical corner. The testbench runs ``idle``, ``snoop_only`` and ``full_load``
-are simulated on that netlist at 1 GHz, and each window that the run's
-FIGURE lines bound (``<window>_start_ns`` to ``<window>_end_ns``) is cut
-from the dump. Power is then read at TT with every pin's activity from the
+are simulated on that netlist at the ``clk`` period of the design file
+(1 ns in ``design.json``), and each window that the run's FIGURE lines bound
+(``<window>_start_ns`` to ``<window>_end_ns``) is cut from the dump. Power is then read at TT with every pin's activity from the
 window. A run may hold more than one window, as ``full_load`` can hold
 ``full_load`` and ``full_load_recall``. Each window is reported, and the one
 of higher total power is the load's point.
@@ -434,7 +434,10 @@ the bump feed points of the block's ``gully_stag.bumps.toml``, with the
 flow's layer resistances. Every cell takes the power of the load's window
 from the power report. For full load, the cells are taken at 1.25 times
 their power and the macros at 1.25 times the requirements' IR figures
-(*Gully-STAG specification*, section Power). For idle and snoop-only, the
+(*Gully-STAG specification*, section Power). Those figures hold at a 1 ns
+clock and are scaled by 1 ns over the ``clk`` period of the design file, so
+at 937.5 ps they read 1.6, 4.27 and 2.13 mW. The power report must have been
+made at the same period. For idle and snoop-only, the
 cells and the macros are taken at the power that the run's own activity
 gives, the macros from their Liberty views.
 

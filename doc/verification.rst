@@ -765,6 +765,14 @@ parasitics and the window's dump, read under the scope ``gully_stag_tb/dut``.
 Standard-cell power is the sum of the sequential, combinational and clock
 groups, so the macros are left out.
 
+The bench runs at the period of the ``clk`` entry in the design file
+(``--design``), passed as ``+period_ns``. The SDC (``--sdc``, by default the
+first flow SDC of the design file) must create ``clk`` with that period in
+ps. A design file without exactly one ``clk`` entry with a positive period,
+or an SDC that disagrees with it, ends the script with 2 before any run.
+The power report takes its period in the same way and the IR maps check it
+against their own design file.
+
 ``--window NAME`` measures a further window of the full-load run, bounded by
 its FIGURE lines ``NAME_start_ns`` and ``NAME_end_ns``, and prints its
 standard-cell, macro and total power beside the others. The ratios stay on

@@ -16,14 +16,16 @@ import numpy as np
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
 
-from power_ratios import FLOW_HOME, PLATFORM, PowerError, lef_files, liberty_files, run_tool  # noqa: E402
+from power_ratios import (  # noqa: E402
+    FLOW_HOME, PLATFORM, PowerError, lef_files, liberty_files, main_period, run_tool)
 
 LOADS = ("idle", "snoop_only", "full_load")
 VOLTS = 0.7
 LIMIT_PCT = 3.0
 FULL_LOAD_SCALE = 1.25
 
-# macro power at full rate that the requirements take for IR, in mW
+# macro power for IR in mW, which the requirements give at full rate and a 1 ns
+# clock, so it is scaled by 1 ns over the period of clk
 MACRO_IR_MW = {"fakeram7_256x34": 1.5, "fakeram7_64x256": 4.0, "fakeregfile_64x64": 2.0}
 
 PIXELS_PER_UM = 3
@@ -199,7 +201,21 @@ def read_voltages(path, net):
     return names, np.array(points), 1000.0 * drops
 
 
-def case_powers(load, entry, work):
+def macro_ir_powers(period_ns):
+    return {macro: power / period_ns for macro, power in MACRO_IR_MW.items()}
+
+
+def report_period(report, period_ns):
+    try:
+        given = float(report["period_ns"])
+    except (KeyError, TypeError, ValueError):
+        raise PowerError("the power report names no clk period")
+    if abs(given - period_ns) > 1e-9 * period_ns:
+        raise PowerError(f"the power report was made at a clk period of {given:g} ns, "
+                         f"the design file gives {period_ns:g} ns")
+
+
+def case_powers(load, entry, macro_mw, work):
     window = entry["window"]
     result = entry["windows"][window]
     source = Path(result["instances"])
@@ -212,10 +228,10 @@ def case_powers(load, entry, work):
     for line in source.read_text().splitlines():
         name, master, watts = line.split("\t")
         masters.add(master)
-        if load == "full_load" and master in MACRO_IR_MW:
-            watts = MACRO_IR_MW[master] / 1000.0 * scale
+        if load == "full_load" and master in macro_mw:
+            watts = macro_mw[master] / 1000.0 * scale
             macros_mw += 1000.0 * watts
-        elif master in MACRO_IR_MW:
+        elif master in macro_mw:
             watts = float(watts)
             macros_mw += 1000.0 * watts
         else:
@@ -269,16 +285,20 @@ def main():
             report = json.loads(Path(args.power).read_text())
         except (OSError, ValueError) as error:
             raise PowerError(f"the power report cannot be read: {error}")
-        macros = json.loads(Path(args.design).read_text())["macros"]
+        design = json.loads(Path(args.design).read_text())
+        macros = design["macros"]
         missing = [load for load in LOADS if load not in report.get("loads", {})]
         if missing:
             raise PowerError(f"the power report has no {', '.join(missing)}")
+        period_ns = main_period(design)
+        report_period(report, period_ns)
+        macro_mw = macro_ir_powers(period_ns)
 
         # instance power of each case and the feed points
         cases = {}
         masters = set()
         for load in LOADS:
-            cases[load], used = case_powers(load, report["loads"][load], work)
+            cases[load], used = case_powers(load, report["loads"][load], macro_mw, work)
             masters |= used
         feeds = write_sources(args.bumps, work)
 
@@ -334,7 +354,11 @@ def main():
 
     layout = f" of layout {report['variant']}" if report.get("variant") else ""
     lines = [f"static drop{layout} fed at the bump feed points of {args.bumps}, typical corner, "
-             f"supply {VOLTS} V, limit {LIMIT_PCT}% of the supply at {FULL_LOAD_SCALE} times full-load power", ""]
+             f"supply {VOLTS} V, limit {LIMIT_PCT}% of the supply at {FULL_LOAD_SCALE} times full-load power, "
+             f"clk period {period_ns:g} ns",
+             "full-load macro power for IR: " + ", ".join(f"{macro} {power:.3f} mW"
+                                                           for macro, power in macro_mw.items()),
+             ""]
     rows = []
     for load, case in figures.items():
         lines.append(f"{load}: window {case['window']}, cells {case['cells_mw']:.3f} mW at {case['scale']} times "
@@ -361,8 +385,8 @@ def main():
         writer = csv.writer(handle)
         writer.writerow(["load", "net", "kind", "where", "x_um", "y_um", "drop_mv", "drop_pct"])
         writer.writerows(rows)
-    (out / "ir_maps.json").write_text(json.dumps({"volts": VOLTS, "limit_pct": LIMIT_PCT, "loads": figures},
-                                                 indent=2) + "\n")
+    (out / "ir_maps.json").write_text(json.dumps({"volts": VOLTS, "limit_pct": LIMIT_PCT, "period_ns": period_ns,
+                                                  "macro_ir_mw": macro_mw, "loads": figures}, indent=2) + "\n")
     print("\n".join(lines))
     return 0
 

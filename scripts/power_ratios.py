@@ -112,6 +112,45 @@ def export_layout(args, macros, work):
     return netlist, spef
 
 
+def main_period(design):
+    clocks = [clock for clock in design.get("clocks", []) if clock.get("port") == "clk"]
+    if len(clocks) != 1:
+        raise PowerError(f"the design file names {len(clocks)} clocks on port clk, not one")
+    try:
+        period_ns = float(clocks[0]["period_ns"])
+    except (KeyError, TypeError, ValueError):
+        raise PowerError("the design file gives clk no period_ns")
+    if not period_ns > 0.0:
+        raise PowerError(f"the design file gives clk a period of {period_ns} ns")
+    return period_ns
+
+
+def sdc_file(args, design):
+    if args.sdc:
+        return Path(args.sdc).resolve()
+    try:
+        return (ROOT / design["flow"]["sdc"][0]).resolve()
+    except (KeyError, IndexError, TypeError):
+        raise PowerError("no --sdc and no flow SDC in the design file")
+
+
+def check_sdc(sdc, period_ns):
+    # the constraints count in ps, as the kit's libraries do
+    periods = []
+    for line in Path(sdc).read_text().splitlines():
+        if re.match(r"\s*create_clock\b", line) and re.search(r"\[get_ports\s+\{?clk\}?\s*\]", line):
+            found = re.search(r"-period\s+(\S+)", line)
+            periods.append(found.group(1) if found else None)
+    if len(periods) != 1:
+        raise PowerError(f"{sdc} creates {len(periods)} clocks on port clk, not one")
+    try:
+        period_ps = float(periods[0])
+    except (TypeError, ValueError):
+        raise PowerError(f"the period of clk in {sdc} is not a number: {periods[0]}")
+    if abs(period_ps - 1000.0 * period_ns) > 1e-6 * period_ps:
+        raise PowerError(f"{sdc} gives clk {period_ps:g} ps, the design file {period_ns:g} ns")
+
+
 def bench_files(design):
     return [ROOT / name for name in design["bench"]["files"]]
 
@@ -123,8 +162,8 @@ def figures(output):
     return found
 
 
-def simulate(args, file_list, test, work, window=None):
-    plusargs = [f"+test={test}", "+period_ns=1"]
+def simulate(args, file_list, test, period_ns, work, window=None):
+    plusargs = [f"+test={test}", f"+period_ns={period_ns:.10g}"]
     window = window or test
 
     # flops start at 0, because from an unknown start the register port's state
@@ -252,14 +291,14 @@ def check_parasitics(output, netlist, log):
             raise PowerError(f"net {net} has loads but no parasitics, log {log}")
 
 
-def standard_cell_power(args, test, netlist, spef, window, libraries, macros, work):
+def standard_cell_power(args, test, netlist, spef, sdc, window, libraries, macros, work):
     script = work / f"power_{test}.tcl"
     lines = [f"read_lef {lef}" for lef in lef_files(macros)]
     lines += [f"read_liberty {library}" for library in libraries]
     lines += [
         f"read_verilog {netlist}",
         "link_design gully_stag",
-        f"read_sdc {Path(args.sdc).resolve()}",
+        f"read_sdc {sdc}",
         f"read_spef {spef}",
         f"read_vcd -scope gully_stag_tb/dut {window}",
         "report_parasitic_annotation -report_unannotated",
@@ -300,7 +339,7 @@ def main():
                         help="routed DEF, written out as netlist and extracted parasitics")
     parser.add_argument("--netlist", help="final netlist, with --spef in place of the DEF")
     parser.add_argument("--spef", help="typical-corner parasitics of --netlist")
-    parser.add_argument("--sdc", default=str(ROOT / "constraints" / "gully_stag.func.sdc"))
+    parser.add_argument("--sdc", help="functional constraints, by default the first flow SDC of the design file")
     parser.add_argument("--design", default=str(ROOT / "design.json"))
     parser.add_argument("--work", default=str(ROOT / "build" / "ownchecks" / "power"))
     parser.add_argument("--simulator", default=str(ROOT / "tools" / "sim_run.sh"))
@@ -321,6 +360,12 @@ def main():
         work.mkdir(parents=True, exist_ok=True)
         design = json.loads(Path(args.design).read_text())
         macros = design["macros"]
+
+        # main clock, the same in the bench and the constraints
+        period_ns = main_period(design)
+        sdc = sdc_file(args, design)
+        check_sdc(sdc, period_ns)
+        print(f"power ratios: clk period {period_ns:g} ns, constraints {sdc}")
 
         # netlist and parasitics
         if args.netlist:
@@ -346,8 +391,8 @@ def main():
                              + "\n")
         runs = [(FULL_LOAD, FULL_LOAD), *((FULL_LOAD, name) for name in args.window), *((test, test) for test in TARGETS)]
         for test, name in runs:
-            cut, start_ns, end_ns = simulate(args, file_list, test, work, name)
-            power = standard_cell_power(args, name, netlist, spef, cut, libraries, macros, work)
+            cut, start_ns, end_ns = simulate(args, file_list, test, period_ns, work, name)
+            power = standard_cell_power(args, name, netlist, spef, sdc, cut, libraries, macros, work)
             if power["annotated"] < MIN_ANNOTATED:
                 raise PowerError(f"{name}: only {100 * power['annotated']:.1f}% of the pins have activity from the dump")
             power.update(start_ns=start_ns, end_ns=end_ns)

@@ -14,8 +14,8 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
 
 from power_ratios import (  # noqa: E402
-    MIN_ANNOTATED, PowerError, bench_files, check_parasitics, export_layout, figures, lef_files,
-    liberty_files, run_tcl, run_tool, trim_vcd)
+    MIN_ANNOTATED, PowerError, bench_files, check_parasitics, check_sdc, export_layout, figures, lef_files,
+    liberty_files, main_period, run_tcl, run_tool, sdc_file, trim_vcd)
 from scan_shift_sim import kit_models, read_top  # noqa: E402
 
 LOADS = {
@@ -162,8 +162,8 @@ def find_windows(found, test, log):
     return windows
 
 
-def window_runs(args, file_list, test, work):
-    plusargs = [f"+test={test}", "+period_ns=1"]
+def window_runs(args, file_list, test, period_ns, work):
+    plusargs = [f"+test={test}", f"+period_ns={period_ns:.10g}"]
     base = [str(args.simulator), "--cells", "--zero-start", "--threads", str(args.threads)]
 
     # whole run, for the verdict and the windows
@@ -203,7 +203,7 @@ def window_runs(args, file_list, test, work):
     return cuts
 
 
-def window_power(args, window, netlist, spef, dump, libraries, macros, work):
+def window_power(args, window, netlist, spef, sdc, dump, libraries, macros, work):
     script = work / f"power_{window}.tcl"
     groups_file = work / f"{window}.groups.json"
     instances_file = work / f"{window}.instances.json"
@@ -214,7 +214,7 @@ def window_power(args, window, netlist, spef, dump, libraries, macros, work):
     lines += [
         f"read_verilog {netlist}",
         "link_design gully_stag",
-        f"read_sdc {Path(args.sdc).resolve()}",
+        f"read_sdc {sdc}",
         f"read_spef {spef}",
         f"read_vcd -scope gully_stag_tb/dut {dump}",
         "report_parasitic_annotation -report_unannotated",
@@ -313,7 +313,7 @@ def report_rows(result):
     return rows
 
 
-def write_reports(load, entry, variant, out):
+def write_reports(load, entry, variant, period_ns, out):
     with open(out / f"{load}.csv", "w", newline="") as handle:
         writer = csv.writer(handle)
         writer.writerow(["window", "section", "item", "cells", "power_mw", "note"])
@@ -322,7 +322,7 @@ def write_reports(load, entry, variant, out):
                 writer.writerow([window, section, item, count, f"{value:.4f}", note])
 
     layout = f", layout {variant}" if variant else ""
-    lines = [f"{load}: {LOADS[load]}, typical corner, extracted parasitics{layout}", ""]
+    lines = [f"{load}: {LOADS[load]}, clk period {period_ns:g} ns, typical corner, extracted parasitics{layout}", ""]
     for window, result in entry["windows"].items():
         chosen = " (the load's point)" if window == entry["window"] else ""
         lines.append(f"window {window}{chosen}: {result['start_ns']:.1f} to {result['end_ns']:.1f} ns, "
@@ -347,7 +347,7 @@ def main():
                         help="routed DEF, written out as netlist and extracted parasitics")
     parser.add_argument("--netlist", help="final netlist, with --spef in place of the DEF")
     parser.add_argument("--spef", help="typical-corner parasitics of --netlist")
-    parser.add_argument("--sdc", default=str(ROOT / "constraints" / "gully_stag.func.sdc"))
+    parser.add_argument("--sdc", help="functional constraints, by default the first flow SDC of the design file")
     parser.add_argument("--design", default=str(ROOT / "design.json"))
     parser.add_argument("--work", default=str(ROOT / "build" / "ownchecks" / "power_report"))
     parser.add_argument("--out", help="folder of the reports; default the work folder")
@@ -371,6 +371,12 @@ def main():
         (out / "power_report.json").unlink(missing_ok=True)
         design = json.loads(Path(args.design).read_text())
         macros = design["macros"]
+
+        # main clock, the same in the bench and the constraints
+        period_ns = main_period(design)
+        sdc = sdc_file(args, design)
+        check_sdc(sdc, period_ns)
+        report["period_ns"] = period_ns
 
         # netlist, parasitics and the units of its cells
         if args.netlist:
@@ -402,8 +408,8 @@ def main():
         for load in args.loads:
             began = time.monotonic()
             entry = {"windows": {}}
-            for window, (dump, start, end) in window_runs(args, file_list, load, work).items():
-                share, groups, powers = window_power(args, window, netlist, spef, dump, libraries, macros, work)
+            for window, (dump, start, end) in window_runs(args, file_list, load, period_ns, work).items():
+                share, groups, powers = window_power(args, window, netlist, spef, sdc, dump, libraries, macros, work)
                 result = summarize(window, start, end, share, groups, powers, cells, owner, macros)
                 instances = work / f"{window}.instances.tsv"
                 instances.write_text("".join(f"{name}\t{cells[name]['master']}\t{powers[name]:.6e}\n"
@@ -416,13 +422,13 @@ def main():
             entry["window"] = max(entry["windows"], key=lambda name: entry["windows"][name]["groups_mw"]["total"])
             entry["seconds"] = round(time.monotonic() - began)
             report["loads"][load] = entry
-            write_reports(load, entry, args.variant, out)
+            write_reports(load, entry, args.variant, period_ns, out)
     except (PowerError, OSError, KeyError, ValueError) as error:
         print(f"power report: not made: {error}", file=sys.stderr)
         return 2
 
     (out / "power_report.json").write_text(json.dumps(report, indent=2) + "\n")
-    print(f"power report: {', '.join(report['loads'])} in {out}")
+    print(f"power report: {', '.join(report['loads'])} at a clk period of {period_ns:g} ns in {out}")
     return 0
 
 
