@@ -388,7 +388,16 @@ def main():
     (out / "ir_maps.json").write_text(json.dumps({"volts": VOLTS, "limit_pct": LIMIT_PCT, "period_ns": period_ns,
                                                   "macro_ir_mw": macro_mw, "loads": figures}, indent=2) + "\n")
     print("\n".join(lines))
+    over = rails_over_limit(figures)
+    if over:
+        print(f"ir maps: full-load drop over {LIMIT_PCT}% on {', '.join(over)}")
+        return 1
     return 0
+
+
+def rails_over_limit(figures):
+    nets = figures["full_load"]["nets"]
+    return [net for net, figure in nets.items() if not figure["within_limit"]]
 
 
 if __name__ == "__main__":
