@@ -48,6 +48,13 @@ def def_to_netlist(def_path, work, args):
     return netlist
 
 
+def main_period(design):
+    clocks = [clock for clock in design.get("clocks", []) if clock.get("port") == "clk"]
+    if len(clocks) != 1 or not float(clocks[0].get("period_ns", 0)) > 0.0:
+        raise SimError("the design file gives no single clk with a period")
+    return float(clocks[0]["period_ns"])
+
+
 def write_list(path, files):
     path.write_text("\n".join(str(file) for file in files) + "\n")
     return path
@@ -110,6 +117,7 @@ def main():
 
     runs = []
     try:
+        period = main_period(json.loads(Path(args.design).read_text()))
         work = Path(args.work).resolve()
         work.mkdir(parents=True, exist_ok=True)
         if args.skip_rtl and not (args.netlist or args.def_file):
@@ -146,7 +154,7 @@ def main():
             models = kit_models(masters, gate_work)
             file_list = write_list(work / "netlist.f", [*models, *macro_models(), netlist_path, TESTBENCH])
             runs.append(("netlist", file_list, True))
-    except (SimError, OSError, KeyError, ValueError, subprocess.TimeoutExpired) as error:
+    except (SimError, OSError, KeyError, TypeError, ValueError, subprocess.TimeoutExpired) as error:
         print(f"reset xsim: not simulated: {error}", file=sys.stderr)
         return 2
 
@@ -154,7 +162,8 @@ def main():
     for design, file_list, gate_level in runs:
         for case, plusargs in CASES:
             label = f"{design}_{case.replace(' ', '_')}"
-            reasons, details, errors, log = simulate(label, file_list, work, gate_level, plusargs, args)
+            reasons, details, errors, log = simulate(label, file_list, work, gate_level,
+                                                     [*plusargs, f"+clk_period_ns={period:.10g}"], args)
             verdict = "FAIL" if reasons else "PASS"
             print(f"reset xsim: {design}, {case}: {verdict}")
             for line in details:
@@ -166,7 +175,7 @@ def main():
             failures += bool(reasons)
 
     total = len(runs) * len(CASES)
-    print(f"reset xsim: {total - failures} of {total} runs pass")
+    print(f"reset xsim: {total - failures} of {total} runs pass, clk period {period:g} ns")
     return 1 if failures else 0
 
 

@@ -2,7 +2,6 @@
 
 module reset_xsim_tb;
 
-  localparam realtime CLK_PERIOD = 1.0;
   localparam realtime CFG_PERIOD = 5.0;
   localparam realtime CFG_OFFSET = 1.85;
   localparam realtime RESET_LENGTH = 20.0;
@@ -134,8 +133,14 @@ module reset_xsim_tb;
     end
   end
 
-  // clocks
-  always #(CLK_PERIOD / 2.0) clk = ~clk;
+  // clocks; the main clock's period comes from the design file
+  realtime clk_period;
+  initial begin
+    if (!$value$plusargs("clk_period_ns=%f", clk_period) || clk_period <= 0.0) begin
+      $fatal(1, "XSIM no +clk_period_ns");
+    end
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
 
   initial begin
     #(CFG_OFFSET);
