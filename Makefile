@@ -170,7 +170,7 @@ GRADE_BLOCK = $(PROJECT_ROOT)/build/gully_stag_$(GRADE_NAME)
 GRADE_SDC = $(PROJECT_ROOT)/constraints/gully_stag_$(GRADE_NAME).func.sdc
 GRADE_FLOW = FLOW_VARIANT=$(GRADE_VARIANT) FLOW_FUNC_SDC=$(GRADE_SDC) BLOCK_DIR=$(GRADE_BLOCK)
 
-.PHONY: grade-src grade-place grade-flow grade-early ci-flow-grade signoff-grade handoff-8533
+.PHONY: grade-src grade-place grade-flow grade-early ci-flow-grade grade-power-estimate signoff-grade handoff-8533
 
 # a half period of 468.75 ps needs a precision finer than 1 ps: at 1 ps the two
 # clocks ran at 938 and 4,688 ps, out of their ratio of five, and the crossing's
@@ -178,7 +178,8 @@ GRADE_FLOW = FLOW_VARIANT=$(GRADE_VARIANT) FLOW_FUNC_SDC=$(GRADE_SDC) BLOCK_DIR=
 grade-src: eco-src
 	mkdir -p $(GRADE_DIR)
 	$(PYTHON) scripts/eco_design.py --design $(ECO_SRC)/design.json --prefix $(ECO_DIR)/src \
-	  --clock clk=$(GRADE_PERIOD_NS) --timescale 1ns/1fs --output $(GRADE_DIR)/design.json
+	  --clock clk=$(GRADE_PERIOD_NS) --timescale 1ns/1fs \
+	  --sdc constraints/gully_stag_$(GRADE_NAME).func.sdc constraints/gully_stag.shift.sdc --output $(GRADE_DIR)/design.json
 
 # through global placement, with the checks of each mode
 grade-place: grade-src
@@ -212,3 +213,19 @@ signoff-grade:
 	  OWN_FLOORPLAN=$(GRADE_RESULTS)/2_floorplan.odb.def OWN_DESIGN=$(GRADE_DIR)/design.json \
 	  OWN_RTL=$(ECO_DIR)/src/rtl FLOW_FUNC_SDC=$(GRADE_SDC) OWN_WORK=build/ownchecks/$(GRADE_NAME)
 	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/gully_stag_$(GRADE_NAME)
+
+# an estimate, not a sign-off: sign-off's power and drop on the published grade
+# block with clk_cfg at the 4.6875 ns that the locked bench drives, where the
+# grade's own configuration takes no power (signoff/pending)
+GRADE_ESTIMATE = build/$(GRADE_NAME)_estimate
+grade-power-estimate: grade-src
+	mkdir -p $(GRADE_ESTIMATE)
+	sed 's/^create_clock -name clk_cfg -period 5000 /create_clock -name clk_cfg -period 4687.5 /' \
+	  $(GRADE_SDC) > $(GRADE_ESTIMATE)/func.sdc
+	grep -q 'clk_cfg -period 4687.5 ' $(GRADE_ESTIMATE)/func.sdc
+	$(PYTHON) scripts/eco_design.py --design $(ECO_SRC)/design.json --prefix $(ECO_DIR)/src \
+	  --clock clk=$(GRADE_PERIOD_NS) --clock clk_cfg=4.6875 --timescale 1ns/1fs \
+	  --sdc $(GRADE_ESTIMATE)/func.sdc constraints/gully_stag.shift.sdc --output $(GRADE_ESTIMATE)/design.json
+	sed -e 's|^design = .*|design = "$(GRADE_ESTIMATE)/design.json"|' \
+	  -e 's|"constraints/gully_stag_8533.func.sdc"|"$(GRADE_ESTIMATE)/func.sdc"|' $(GRADE_CONFIG) > $(GRADE_ESTIMATE)/estimate.toml
+	$(SIGNOFF) run $(GRADE_ESTIMATE)/estimate.toml --only power,ir -j $(SIGNOFF_JOBS) --out build/signoff/estimate_$(GRADE_NAME)

@@ -472,7 +472,7 @@ and the SLVT share (1.0%) leave ample room.
        faster at SS than its LVT twin, which is worth about 130 ps on this
        path for some 20 cells a path. ``REPLAY_ENTRIES`` stays at 32,
        because the compare grows with it.
-     - sign-off ``slack`` (setup/func/SS), path report of run ``g8533-1``
+     - sign-off ``slack`` (setup/func/SS), path report of run ``g1``
    * - G2
      - The plan budgets the tag read cycle as macro, compare and merge, but
        the critical path of that cycle is the bypass of a queued write. It
@@ -487,7 +487,7 @@ and the SLVT share (1.0%) leave ample room.
        write is queued, so the bypass only selects them. That is an RTL
        change, made only with the path report behind it.
      - sign-off ``slack``, path report of ``u_tag_side_*.check_pairs`` in
-       run ``g8533-1``, bench ``+test=errors``
+       run ``g1``, bench ``+test=errors``
    * - G3
      - Each port budget is fixed in ps, so every interface loses exactly
        62.5 ps inside the block. The internal budgets after the 30 ps
@@ -507,7 +507,7 @@ and the SLVT share (1.0%) leave ample room.
      - SLVT on the snoop input cone and on the verdict path to the miss
        readies. Skew at the port registers is not counted on. Any register
        clocked apart is listed as ``[[timing.offset]]`` with its reason.
-     - sign-off ``slack`` and ``clocks`` (port skew), run ``g8533-1``
+     - sign-off ``slack`` and ``clocks`` (port skew), run ``g1``
    * - G4
      - Hold at FF does not depend on the period, but SLVT and sizing do act
        on it. At FF an SLVT cell is about 14% faster (HB1xp67 16.7 to
@@ -519,7 +519,7 @@ and the SLVT share (1.0%) leave ample room.
      - minor
      - The Vt swap is kept off cells whose hold slack at FF is under 20 ps.
        The flow's hold repair margin of 12 ps stays.
-     - sign-off ``slack`` (hold/func/FF), run ``g8533-1``
+     - sign-off ``slack`` (hold/func/FF), run ``g1``
    * - G5
      - Full-load IR drop at the grade was estimated at about 2.3%, with the
        grid to be strengthened if needed. Scaling the 1.0 sign-off (2.17%
@@ -536,7 +536,7 @@ and the SLVT share (1.0%) leave ample room.
        M6 straps over the recall column and the register file, where the
        worst drop sits (``u_recall_buffer.u_check_bits.u_regfile`` at
        74.7, 16.1 um). Any widening is checked against routing overflow.
-     - sign-off ``ir``, runs ``g8533-1`` and ``g8533-2``
+     - sign-off ``ir``, run ``g1``, with sign-off's figure from ``make grade-power-estimate``
    * - G6
      - The plan scales the requirements' macro powers (1.6, 4.27 and
        2.13 mW), but sign-off takes the Liberty power at the clock's rate.
@@ -560,3 +560,16 @@ and the SLVT share (1.0%) leave ample room.
      - The grade's constraints set the three bounds to 937.5 ps, so the
        recorded longest bound follows the period.
      - sign-off ``sdc`` and ``record`` (``max_delays_ns``)
+
+The grade was then synthesized and laid out afresh at 937.5 ps (run ``g1``).
+Synthesis and repair at the tighter clock rebuilt the cones of G1 to G3, and
+the same timer read the replay pick at +54.9 ps (six SLVT cells of 23 on its
+worst path), the L1D tag bypass at +46.0 ps, the miss readies at +91.6 ps
+and the snoop inputs at +75.6 ps. Sign-off read setup at +47.2 ps and hold
+at FF at +10.8 ps, with 0.8% of the cells in SLVT, so G4 did not arise. The
+locked bench keeps sign-off from judging power and drop at the grade (run
+``g1``), so G5 was measured by ``make grade-power-estimate``, which runs
+sign-off's power and drop checks with ``clk_cfg`` at the 4.6875 ns that the
+bench drives: 57.76 mW and 2.26% on VDD at the recall buffer's check-bit
+macro, which is an estimate and not a sign-off. No strap was widened.
+

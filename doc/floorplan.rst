@@ -258,3 +258,21 @@ takes for power sources, and ``make flow-publish`` copies it to
 
 Each point is the layer, then x and y in um, at the centre of a strap. The
 floorplan stops if any pad covers fewer than two straps of its net.
+
+The 8,533 MT/s grade
+--------------------
+
+The grade (``gully_stag_8533``) is laid out by the same scripts in the same
+outline. ``flow/floorplan.py`` writes the frozen die and core for its
+netlist (41,269 cells after synthesis, 54.2% starting utilization), and the
+pins, macro places, grid and bump feed points come out as in release 1.0.
+``make grade-flow`` compares the grade's ``gully_stag.bumps.toml`` with that
+of the 1.0 block and stops if they differ, and sign-off's ``[frozen]`` table
+holds ports, pins, pin order and outline against the 1.0 routed DEF.
+
+Placement and the clock tree are the grade's own. None of the freedoms that
+the grade allows (macro places, the grid below M9) was taken, because the
+first layout (run ``g1``) met timing with the 1.0 floorplan and its drop, by
+the estimate of ``make grade-power-estimate``, stayed at 2.26% of the 2.4%
+allowed. In run ``g1`` the register clock arrived at a mean of 283 ps at SS,
+with 21.0 ps of skew and the port registers within 13.9 ps of the mean.

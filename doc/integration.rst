@@ -28,6 +28,48 @@ section Registers), made as an ECO on the routed block of release 1.0
 from the published 1.1 block. The rest of these notes hold for both releases,
 with the figures of 1.0 unless a 1.1 figure is given.
 
+The 8,533 MT/s grade
+--------------------
+
+Release 1.2 adds the grade ``gully_stag_8533`` for chips paired with
+LPDDR5X at 8,533 MT/s, where ``clk`` runs at 1,066.7 MHz (937.5 ps). It has
+the function and register map of release 1.1 and drops into the same place:
+the outline, pins, pin order and bump feed points are those of release 1.0,
+so the top's floorplan, bump map and pin connections do not change between
+the grades. What differs:
+
+* The block is laid out afresh (*Gully-STAG specification*, section The
+  8,533 MT/s grade), so every view is the grade's own: GDS, LEF, netlist,
+  SPEF, Liberty, chains and power reports. ``make handoff-8533`` writes them
+  into ``build/gully_stag_8533/handoff`` with the same file names as the
+  other releases, and ``gully_stag.func.sdc`` there has ``clk`` at 937.5 ps.
+* ``clk_cfg``, the shift clocks, the uncertainty and the port budgets in ps
+  are those of release 1.0. The port figures of section Port timing hold
+  unchanged, so the block keeps 62.5 ps less for itself on each ``clk``
+  port path.
+* The release of ``rst_n`` and the register port crossing are bounded to
+  937.5 ps, one ``clk`` period. A minimum ``rst_n`` low time of 20 ns is 22
+  cycles of the grade's clock.
+* The clock trees are the grade's own, so the top must balance against the
+  grade's arrivals (table below, run ``g1``). The chains hold 546 or 547
+  flops as in 1.1.
+* Power at full load is higher with the clock. The drop figure of the
+  sign-off command is not available for the grade, because the locked
+  testbench drives ``clk_cfg`` at five main-clock periods (4.6875 ns), which
+  sign-off refuses as the workload of a 5 ns clock. Run with ``clk_cfg`` at
+  that period, sign-off read 57.76 mW and 2.26% on VDD, an estimate
+  (``make grade-power-estimate``).
+
+=========== ========== ========== ========== =====================
+clock       SS         TT         FF         skew at the registers
+=========== ========== ========== ========== =====================
+``clk``     283.0 ps   214.4 ps   175.6 ps   21.0 ps (SS)
+``clk_cfg`` 109.5 ps   80.8 ps    64.4 ps
+=========== ========== ========== ========== =====================
+
+These are mean arrivals at the port registers in run ``g1``. The port
+registers of ``clk`` lie within 13.9 ps of its mean arrival.
+
 Deliverables
 ------------
 

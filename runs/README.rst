@@ -55,6 +55,8 @@ eco1c    166ee49       ECO, timing    40.1           0.0            9.2         
 eco1     4076792       ECO, timing    40.1           0.0            9.3           0        not read
 rel1.1   4076792       sign-off PASS  40.1           0.0            9.3           0        7,848.7 um2, 61.6%
 rel1.1r  4076792       release PASS   40.1           0.0            9.3           0        7,848.7 um2, 61.6%
+g1       1623279       sign-off, FAIL 47.2           0.0            10.8          0        7,886.6 um2, 61.8%
+g1r      1623279       sign-off OPEN  47.2           0.0            10.8          0        7,886.6 um2, 61.8%
 ======== ============= ============== ============== ============== ============= ======== =====================
 
 ======== ===================== ======================= ============
@@ -93,6 +95,8 @@ eco1c    not reported          129.330 x 190.080       not read
 eco1     not reported          129.330 x 190.080       not read
 rel1.1   not reported          129.330 x 190.080       1.0%
 rel1.1r  not reported          129.330 x 190.080       1.0%
+g1       1 edge                129.330 x 190.080       0.8%
+g1r      1 edge                129.330 x 190.080       0.8%
 ======== ===================== ======================= ============
 
 ``signoff1``, ``signoff2`` and ``release1`` are whole runs of the sign-off command:
@@ -130,6 +134,17 @@ left no marker. Their record is ``eco1``.
 (``release1.1r``) the sign-off of the 1.1 block with ``--release``; the
 figures in these two rows are those of the 1.1 block, and their record is
 ``release1_1``.
+
+``g1`` is the 8,533 MT/s grade, the release 1.1 copy synthesized and laid
+out at 937.5 ps by ``make grade-flow`` (variant ``g1``, published from
+``g1_eco``) and judged by the whole sign-off command of
+``signoff/gully_stag_8533.toml``; it failed ``record``, which had no row for
+the level, and power, bench and drop, on one fault of the locked bench.
+``g1r`` is the sign-off of the same block with ``--record``, open on that
+fault alone. ``make grade-power-estimate`` on the same block gave sign-off's
+power and drop with ``clk_cfg`` at the bench's period, as an estimate. Their
+record is ``g1``. Figures of the grade rows are those of the
+``gully_stag_8533`` block.
 
 ``mix1`` rebuilt the frozen RTL with ``make flow-all FLOW_VARIANT=mix`` only to
 measure the power of the two full-load windows, and has no row above.

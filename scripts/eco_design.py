@@ -14,6 +14,7 @@ def main():
     parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
                         help="period and target of a clock port, in ns")
     parser.add_argument("--timescale", help="the bench's time unit and precision, such as 1ns/1fs")
+    parser.add_argument("--sdc", nargs="+", help="the flow's constraints, in place of the copy's")
     args = parser.parse_args()
 
     design = json.loads(Path(args.design).read_text())
@@ -31,7 +32,9 @@ def main():
         clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
     if args.timescale:
         bench["timescale"] = args.timescale
-    for name in design["files"] + bench["files"]:
+    if args.sdc:
+        design["flow"]["sdc"] = args.sdc
+    for name in design["files"] + bench["files"] + design.get("flow", {}).get("sdc", []):
         if not Path(name).is_file():
             raise SystemExit(f"eco_design: {name} is missing")
     Path(args.output).write_text(json.dumps(design, indent=2) + "\n")

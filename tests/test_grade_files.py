@@ -40,7 +40,9 @@ def test_a_changed_port_budget_is_caught():
 
 def write_copy(folder, clocks):
     design = {"top": "top", "files": ["a.sv"], "inc": [], "clocks": clocks,
-              "bench": {"top": "tb", "files": ["tb.sv"], "inc": []}}
+              "bench": {"top": "tb", "files": ["tb.sv"], "inc": []},
+              "flow": {"sdc": ["base.sdc"]}}
+    (folder / "grade.sdc").write_text("")
     (folder / "src").mkdir()
     for name in ("a.sv", "tb.sv"):
         (folder / "src" / name).write_text("")
@@ -56,13 +58,21 @@ def run_design(folder, *options):
 def test_grade_design_file_sets_the_main_clock(tmp_path):
     write_copy(tmp_path, [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
                           {"port": "clk_cfg", "period_ns": 5.0, "target_ns": 5.0}])
-    result = run_design(tmp_path, "--clock", "clk=0.9375", "--timescale", "1ns/1fs")
+    result = run_design(tmp_path, "--clock", "clk=0.9375", "--timescale", "1ns/1fs", "--sdc", "grade.sdc")
     assert result.returncode == 0, result.stderr
     design = json.loads((tmp_path / "out.json").read_text())
     assert design["clocks"][0] == {"port": "clk", "period_ns": 0.9375, "target_ns": 0.9375}
     assert design["clocks"][1]["period_ns"] == 5.0
     assert design["bench"]["timescale"] == "1ns/1fs"
     assert design["files"] == ["src/a.sv"]
+    assert design["flow"]["sdc"] == ["grade.sdc"]
+
+
+def test_grade_design_file_refuses_missing_constraints(tmp_path):
+    write_copy(tmp_path, [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}])
+    result = run_design(tmp_path, "--sdc", "no_such.sdc")
+    assert result.returncode != 0
+    assert "no_such.sdc is missing" in result.stdout + result.stderr
 
 
 def test_grade_design_file_refuses_an_unknown_clock(tmp_path):
