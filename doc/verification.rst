@@ -328,6 +328,36 @@ Not checked for TAG_ERR_LINE:
   a victim's lookup when the victim completes, so the tests read only after
   every victim has completed.
 
+The 8,533 MT/s grade
+--------------------
+
+The grade runs the bench of release 1.1 unchanged, on the same patched copy
+of the RTL, with the design file that ``make grade-src`` writes. That file
+gives ``clk`` 0.9375 ns, and sign-off passes it to every run as
+``+period_ns``. The bench is locked for the grade, so a fault of the bench at
+the new clock is listed in ``signoff/pending`` and not edited.
+
+The bench derives the register clock from the main clock
+(``cfg_period_ns = 5.0 * period_ns``), so at the grade it drives ``clk_cfg``
+at 4.6875 ns where the specification keeps 5 ns. Sign-off's bench check
+fails ``clock/clk_cfg`` on it, and its power and drop checks refuse the
+full-load run as the workload of a 5 ns clock. These three items are open.
+Every run passes otherwise.
+
+The design file also sets the bench's precision to 1 fs. At the default
+1 ps, the half periods of 468.75 and 2,343.75 ps were rounded to 469 and
+2,344 ps, the two clocks fell out of their ratio of five, and the register
+port's crossing took 2 cycles for one write and 3 for the next. The errors
+run then stopped on its own check::
+
+    bench error: two writes met the stream 2 and 3 cycles after their requests
+
+On the grade's configuration the mutant check caught 28 of 30 (all) and
+20 of 20 (control), with survivors 3 and 22 as before, and coverage reached
+99.49% of lines and 99.13% of branches (run ``g1r``). The stuck-rail fault
+is caught by the full-load run, and the gate-level runs pass on the grade's
+netlist.
+
 Figures
 -------
 
@@ -626,7 +656,9 @@ in the simulator in four states, on the RTL of ``design.json`` and, with
 ``--netlist`` or ``--def``, on a netlist with the kit's cell models. Every
 register, latch and memory starts unknown. Both resets are asserted at time 0
 and released at 20 ns, their minimum length of *Gully-STAG interface*,
-section Resets (20 ``clk`` cycles and four ``clk_cfg`` cycles). Every input
+section Resets (20 ``clk`` cycles and four ``clk_cfg`` cycles). ``clk`` runs
+at the period of the design file's ``clk`` entry (``+clk_period_ns``), so
+the grade is simulated at 937.5 ps, and ``clk_cfg`` at 5 ns. Every input
 is driven to a constant. Valid inputs are low, and so are the readies of the
 invalidation, ``l2_rcl`` and ``l2_replay`` channels, so that a valid output
 without a reset cannot be drained. After the 256-cycle sweep and 20 more
