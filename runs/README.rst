@@ -57,6 +57,8 @@ rel1.1   4076792       sign-off PASS  40.1           0.0            9.3         
 rel1.1r  4076792       release PASS   40.1           0.0            9.3           0        7,848.7 um2, 61.6%
 g1       1623279       sign-off, FAIL 47.2           0.0            10.8          0        7,886.6 um2, 61.8%
 g1r      1623279       sign-off OPEN  47.2           0.0            10.8          0        7,886.6 um2, 61.8%
+rel1.2   7b4ef3d       sign-off OPEN  47.2           0.0            10.8          0        7,886.6 um2, 61.8%
+rel1.2r  7b4ef3d       release FAIL   47.2           0.0            10.8          0        7,886.6 um2, 61.8%
 ======== ============= ============== ============== ============== ============= ======== =====================
 
 ======== ===================== ======================= ============
@@ -97,6 +99,8 @@ rel1.1   not reported          129.330 x 190.080       1.0%
 rel1.1r  not reported          129.330 x 190.080       1.0%
 g1       1 edge                129.330 x 190.080       0.8%
 g1r      1 edge                129.330 x 190.080       0.8%
+rel1.2   1 edge                129.330 x 190.080       0.8%
+rel1.2r  1 edge                129.330 x 190.080       0.8%
 ======== ===================== ======================= ============
 
 ``signoff1``, ``signoff2`` and ``release1`` are whole runs of the sign-off command:
@@ -145,6 +149,12 @@ fault alone. ``make grade-power-estimate`` on the same block gave sign-off's
 power and drop with ``clk_cfg`` at the bench's period, as an estimate. Their
 record is ``g1``. Figures of the grade rows are those of the
 ``gully_stag_8533`` block.
+
+``rel1.2`` (``release1.2``) is ``make signoff`` from a clean clone of
+commit 7b4ef3d, which rebuilt and signed off 1.0 and 1.1 (both PASS) and
+built the grade, and ``rel1.2r`` (``release1.2r``) the sign-off of the grade
+with ``--release``, where the open items fail. The figures in these two rows
+are those of the grade, and their record is ``release1_2``.
 
 ``mix1`` rebuilt the frozen RTL with ``make flow-all FLOW_VARIANT=mix`` only to
 measure the power of the two full-load windows, and has no row above.
