@@ -214,6 +214,17 @@ signoff-grade:
 	  OWN_RTL=$(ECO_DIR)/src/rtl FLOW_FUNC_SDC=$(GRADE_SDC) OWN_WORK=build/ownchecks/$(GRADE_NAME)
 	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/gully_stag_$(GRADE_NAME)
 
+# the SRAM-enable test on the RTL of each level, at the level's own clk period
+# and bench precision, running every level even when an earlier one fails
+SRAM_ENABLE_JOBS ?= 4
+.PHONY: sram-enable
+sram-enable: eco-src grade-src
+	status=0; \
+	for design in design.json $(ECO_DIR)/design.json $(GRADE_DIR)/design.json; do \
+	  $(PYTHON) tests/sram_enable/run.py --jobs $(SRAM_ENABLE_JOBS) $$design || status=1; \
+	done; \
+	exit $$status
+
 # an estimate, not a sign-off: sign-off's power and drop on the published grade
 # block with clk_cfg at the 4.6875 ns that the locked bench drives, where the
 # grade's own configuration takes no power (signoff/pending)

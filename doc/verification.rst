@@ -466,26 +466,39 @@ The write counts are matched as sorted lists because the ports do not tell
 which instance holds which way. The last case adds one read enable to the
 first tag macro at an idle clock edge, as a forced pin would, and must fail.
 
-========================================================= ========== ==========
-run                                                       expected   result
-========================================================= ========== ==========
-``+test=full_load``                                       pass       pass
-``+test=errors``                                          pass       pass
-``+test=recall_stream``                                   pass       pass
-``+test=snoop_stream``                                    pass       pass
-``+test=random +seed=1``                                  pass       pass
-``+test=idle +scan_from=1500``                            pass       pass
-``+test=random +seed=2 +scan_from=3000 +scan_only``       pass       pass
-``+test=recall_stream +extra_enable=1200``                fail       fail
-========================================================= ========== ==========
+The bench runs at the period of the first clock of the design file
+(``clk``), passed as ``+period_ns``, and is built at the design file's bench
+timescale, which is 1ns/1ps unless the file names another. The grade thus
+runs at 0.9375 ns with a precision of 1 fs, as its sign-off bench does. A
+timescale whose unit is not 1 ns fails the test, because the bench takes its
+delays in ns. Each design file is built in its own folder under
+``build/sram_enable``, named after the folder that holds the file (``base``
+for the project's own ``design.json``), so that the levels can be run in turn
+without rebuilding. ``make sram-enable`` runs the three levels' design files.
 
-The failing case reports::
+========================================================= ========= ========= ========= ============
+run                                                       expected  1.0       1.1       grade 8533
+                                                                    1 ns      1 ns      0.9375 ns
+========================================================= ========= ========= ========= ============
+``+test=full_load``                                       pass      pass      pass      pass
+``+test=errors``                                          pass      pass      pass      pass
+``+test=recall_stream``                                   pass      pass      pass      pass
+``+test=snoop_stream``                                    pass      pass      pass      pass
+``+test=random +seed=1``                                  pass      pass      pass      pass
+``+test=idle +scan_from=1500``                            pass      pass      pass      pass
+``+test=random +seed=2 +scan_from=3000 +scan_only``       pass      pass      pass      pass
+``+test=recall_stream +extra_enable=1200``                fail      fail      fail      fail
+========================================================= ========= ========= ========= ============
+
+At every level the failing case reports::
 
    SRAM ENABLE error: sram_enable_tb.bench.dut.u_tag_side_i.u_way_0.u_ram.enable_probe has 166 read enables for 165 reads
 
 In the ``scan_only`` case ``scan_en`` is held at 1 for 400 cycles in mid-traffic,
 where the bench itself fails because lookups are lost, so only the enables
-are judged there. The test takes about a minute, most of it the build.
+are judged there. Nearly all of the test's time is the build, which on four
+jobs takes about 50 s for release 1.0 and 165 s each for release 1.1 and the
+grade. The eight runs of a level take about 2 s.
 
 Results on the current RTL
 --------------------------

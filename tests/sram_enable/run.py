@@ -1,14 +1,16 @@
 #!/usr/bin/env python3
-"""Usage: tests/sram_enable/run.py [DESIGN_JSON]"""
+"""Usage: tests/sram_enable/run.py [--jobs N] [DESIGN_JSON]"""
 
+import argparse
 import json
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
-BUILD = ROOT / "build" / "sram_enable"
+BUILD_ROOT = ROOT / "build" / "sram_enable"
 
 # plusargs and the verdict each run must give
 CASES = [
@@ -23,8 +25,19 @@ CASES = [
 ]
 
 
-def file_list(design_path):
-    design = json.loads(design_path.read_text())
+def build_folder(design_path):
+    parent = design_path.resolve().parent
+    return BUILD_ROOT / ("base" if parent == ROOT else parent.name)
+
+
+def main_period(design):
+    period = float(design["clocks"][0]["period_ns"])
+    if not period > 0.0:
+        raise ValueError(f"clock {design['clocks'][0]['port']} has no period")
+    return period
+
+
+def file_list(design):
     files = sorted(str(path) for path in (ROOT / "models").glob("*.sv"))
     files.append(str(HERE / "clock_gate_cell.sv"))
     files.append(str(HERE / "reset_bypass_cells.sv"))
@@ -35,19 +48,23 @@ def file_list(design_path):
     return files
 
 
-def build(files):
-    BUILD.mkdir(parents=True, exist_ok=True)
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
-               "-Wno-style", "--top-module", "sram_enable_tb", "-Mdir", str(BUILD / "obj"), "-j", "8"] + files
-    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+def build(files, timescale, folder, jobs):
+    folder.mkdir(parents=True, exist_ok=True)
+    command = ["verilator", "--binary", "--timing", "--timescale", timescale, "-Wno-fatal", "-Wno-lint",
+               "-Wno-style", "--top-module", "sram_enable_tb", "-Mdir", str(folder / "obj"), "-j", str(jobs)] + files
+    try:
+        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    except OSError as error:
+        sys.stderr.write(f"{error}\n")
+        return False
     if result.returncode != 0:
         sys.stderr.write(result.stdout[-4000:] + result.stderr[-4000:])
         return False
     return True
 
 
-def run(plusargs):
-    command = [str(BUILD / "obj" / "Vsram_enable_tb")] + plusargs.split() + ["+period_ns=1"]
+def run(plusargs, period, folder):
+    command = [str(folder / "obj" / "Vsram_enable_tb")] + plusargs.split() + [f"+period_ns={period:.10g}"]
     try:
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=300)
     except subprocess.TimeoutExpired:
@@ -57,14 +74,38 @@ def run(plusargs):
 
 
 def main():
-    design_path = Path(sys.argv[1]) if len(sys.argv) > 1 else ROOT / "design.json"
-    if not build(file_list(design_path)):
+    parser = argparse.ArgumentParser()
+    parser.add_argument("design", nargs="?", default=str(ROOT / "design.json"))
+    parser.add_argument("--jobs", type=int, default=4, help="compile jobs")
+    args = parser.parse_args()
+
+    design_path = Path(args.design)
+    try:
+        design = json.loads(design_path.read_text())
+        port = design["clocks"][0]["port"]
+        period = main_period(design)
+        files = file_list(design)
+        timescale = str(design["bench"].get("timescale", "1ns/1ps"))
+    except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
+        print(f"sram enable: no clock period or file list in {design_path}: {error}")
         print("0 passed, 1 failed")
         return 1
+    if timescale.replace(" ", "").split("/")[0] != "1ns":
+        print(f"sram enable: timescale {timescale} in {design_path}, but the bench takes its delays in ns")
+        print("0 passed, 1 failed")
+        return 1
+    folder = build_folder(design_path)
+    print(f"sram enable: {design_path}, {port} period {period:g} ns, timescale {timescale}, build {folder}")
+
+    start = time.monotonic()
+    if not build(files, timescale, folder, args.jobs):
+        print("0 passed, 1 failed")
+        return 1
+    built = time.monotonic()
     passed = 0
     failed = 0
     for plusargs, expected in CASES:
-        verdict, output = run(plusargs)
+        verdict, output = run(plusargs, period, folder)
         ok = verdict == expected
         print(f"{'ok  ' if ok else 'FAIL'} {plusargs}: SRAM ENABLE {verdict}, expected {expected}")
         if not ok or expected == "FAIL":
@@ -73,7 +114,8 @@ def main():
                     print("     " + line)
         passed += ok
         failed += not ok
-    print(f"{passed} passed, {failed} failed")
+    print(f"{passed} passed, {failed} failed at {port} period {period:g} ns, timescale {timescale} "
+          f"(build {built - start:.0f} s, runs {time.monotonic() - built:.0f} s)")
     return 0 if failed == 0 else 1
 
 
