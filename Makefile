@@ -87,7 +87,8 @@ signoff-bumps:
 	git diff --quiet -- signoff/gully_stag.bumps.toml || echo "signoff-bumps: the feed points changed, commit signoff/gully_stag.bumps.toml"
 
 # the project's own checks: floorplan and scan targets, scan shift through every chain,
-# the four-state reset simulation, the idle and snoop-only power ratios and the SLVT share
+# the four-state reset simulation, the idle and snoop-only power ratios, the SLVT share
+# and the SRAM-enable test at the level's own clock
 OWN_BLOCK ?= $(BLOCK)
 OWN_CHAINS ?= $(RELEASE_RESULTS)/scan_chains.txt
 OWN_DESIGN ?= design.json
@@ -104,6 +105,7 @@ signoff-own:
 	$(PYTHON) scripts/power_ratios.py --def $(OWN_BLOCK)/final.def --design $(OWN_DESIGN) --sdc $(FLOW_FUNC_SDC) \
 	  $(if $(OWN_WORK),--work $(OWN_WORK)/power)
 	$(PYTHON) scripts/slvt_share.py --def $(OWN_BLOCK)/final.def
+	$(PYTHON) tests/sram_enable/run.py --jobs $(SRAM_ENABLE_JOBS) $(OWN_DESIGN)
 
 # hand-off: the views of the published block, its power reports and drop maps, and the manifest
 handoff:
@@ -170,7 +172,7 @@ GRADE_BLOCK = $(PROJECT_ROOT)/build/gully_stag_$(GRADE_NAME)
 GRADE_SDC = $(PROJECT_ROOT)/constraints/gully_stag_$(GRADE_NAME).func.sdc
 GRADE_FLOW = FLOW_VARIANT=$(GRADE_VARIANT) FLOW_FUNC_SDC=$(GRADE_SDC) BLOCK_DIR=$(GRADE_BLOCK)
 
-.PHONY: grade-src grade-place grade-flow grade-early ci-flow-grade grade-power-estimate signoff-grade handoff-8533
+.PHONY: grade-src grade-place grade-flow grade-early ci-flow-grade signoff-grade handoff-8533
 
 # a half period of 468.75 ps needs a precision finer than 1 ps: at 1 ps the two
 # clocks ran at 938 and 4,688 ps, out of their ratio of five, and the crossing's
@@ -224,19 +226,3 @@ sram-enable: eco-src grade-src
 	  $(PYTHON) tests/sram_enable/run.py --jobs $(SRAM_ENABLE_JOBS) $$design || status=1; \
 	done; \
 	exit $$status
-
-# an estimate, not a sign-off: sign-off's power and drop on the published grade
-# block with clk_cfg at the 4.6875 ns that the locked bench drives, where the
-# grade's own configuration takes no power (signoff/pending)
-GRADE_ESTIMATE = build/$(GRADE_NAME)_estimate
-grade-power-estimate: grade-src
-	mkdir -p $(GRADE_ESTIMATE)
-	sed 's/^create_clock -name clk_cfg -period 5000 /create_clock -name clk_cfg -period 4687.5 /' \
-	  $(GRADE_SDC) > $(GRADE_ESTIMATE)/func.sdc
-	grep -q 'clk_cfg -period 4687.5 ' $(GRADE_ESTIMATE)/func.sdc
-	$(PYTHON) scripts/eco_design.py --design $(ECO_SRC)/design.json --prefix $(ECO_DIR)/src \
-	  --clock clk=$(GRADE_PERIOD_NS) --clock clk_cfg=4.6875 --timescale 1ns/1fs \
-	  --sdc $(GRADE_ESTIMATE)/func.sdc constraints/gully_stag.shift.sdc --output $(GRADE_ESTIMATE)/design.json
-	sed -e 's|^design = .*|design = "$(GRADE_ESTIMATE)/design.json"|' \
-	  -e 's|"constraints/gully_stag_8533.func.sdc"|"$(GRADE_ESTIMATE)/func.sdc"|' $(GRADE_CONFIG) > $(GRADE_ESTIMATE)/estimate.toml
-	$(SIGNOFF) run $(GRADE_ESTIMATE)/estimate.toml --only power,ir -j $(SIGNOFF_JOBS) --out build/signoff/estimate_$(GRADE_NAME)

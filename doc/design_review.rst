@@ -536,7 +536,7 @@ and the SLVT share (1.0%) leave ample room.
        M6 straps over the recall column and the register file, where the
        worst drop sits (``u_recall_buffer.u_check_bits.u_regfile`` at
        74.7, 16.1 um). Any widening is checked against routing overflow.
-     - sign-off ``ir``, run ``g1``, with sign-off's figure from ``make grade-power-estimate``
+     - sign-off ``ir``, run ``bench1`` (2.26% on VDD, no widening)
    * - G6
      - The plan scales the requirements' macro powers (1.6, 4.27 and
        2.13 mW), but sign-off takes the Liberty power at the clock's rate.
@@ -560,16 +560,35 @@ and the SLVT share (1.0%) leave ample room.
      - The grade's constraints set the three bounds to 937.5 ps, so the
        recorded longest bound follows the period.
      - sign-off ``sdc`` and ``record`` (``max_delays_ns``)
+   * - G8
+     - Found after the review, in sign-off run ``g1``: ``bench`` failed
+       ``clock/clk_cfg`` ("period_ns is 5.0; the runs applied 4.688 ns"),
+       and ``power`` failed ``period/clk_cfg`` and took no workload, so
+       ``ir`` had no power to spread. The release 1.1 testbench set the
+       register clock to five ``clk`` periods in a fixed phase, where the
+       register port is asynchronous at 200 MHz at every grade. Three
+       checks rested on that fixed phase (the TAG_ERR_LINE write amid
+       lookup errors, the first read after ``rst_cfg_n`` and the reset in
+       each cycle of a write), and its resets of 20 ``clk`` cycles last
+       18.75 ns at the grade, under the 20 ns minimum.
+     - serious
+     - The testbench runs ``clk_cfg`` at 5.0 ns at every level, asynchronous,
+       with a first edge drawn from the seed and the test, and holds each
+       reset for 20 ns in whole ``clk`` cycles. A check that needs the
+       ``clk`` cycle of a crossing raises its request for a ``clk_cfg`` edge
+       at a known phase of ``clk``. The bench fails where edges of the two
+       clocks meet (*Gully-STAG verification*, section Register clock).
+     - sign-off ``bench``, ``power`` and ``ir``, run ``bench1``;
+       ``make bench-faults`` at 1.0 ns and 937.5 ps
 
 The grade was then synthesized and laid out afresh at 937.5 ps (run ``g1``).
 Synthesis and repair at the tighter clock rebuilt the cones of G1 to G3, and
 the same timer read the replay pick at +54.9 ps (six SLVT cells of 23 on its
 worst path), the L1D tag bypass at +46.0 ps, the miss readies at +91.6 ps
 and the snoop inputs at +75.6 ps. Sign-off read setup at +47.2 ps and hold
-at FF at +10.8 ps, with 0.8% of the cells in SLVT, so G4 did not arise. The
-locked bench keeps sign-off from judging power and drop at the grade (run
-``g1``), so G5 was measured by ``make grade-power-estimate``, which runs
-sign-off's power and drop checks with ``clk_cfg`` at the 4.6875 ns that the
-bench drives: 57.76 mW and 2.26% on VDD at the recall buffer's check-bit
-macro, which is an estimate and not a sign-off. No strap was widened.
+at FF at +10.8 ps, with 0.8% of the cells in SLVT, so G4 did not arise.
+Sign-off could judge power and drop at the grade only after G8 was fixed.
+On the same routed block it then read 57.76 mW and 2.26% on VDD at the
+recall buffer's check-bit register file (run ``bench1``), so G5 needed no
+strap to be widened.
 

@@ -272,7 +272,8 @@ holds ports, pins, pin order and outline against the 1.0 routed DEF.
 
 Placement and the clock tree are the grade's own. None of the freedoms that
 the grade allows (macro places, the grid below M9) was taken, because the
-first layout (run ``g1``) met timing with the 1.0 floorplan and its drop, by
-the estimate of ``make grade-power-estimate``, stayed at 2.26% of the 2.4%
-allowed. In run ``g1`` the register clock arrived at a mean of 283 ps at SS,
+first layout (run ``g1``) met timing with the 1.0 floorplan and its drop
+stayed at 2.26% of the 2.4% allowed. Sign-off read that drop on the same
+block once the testbench ran ``clk_cfg`` at 5 ns (run ``bench1``), so no
+strap was widened. In run ``g1`` the register clock arrived at a mean of 283 ps at SS,
 with 21.0 ps of skew and the port registers within 13.9 ps of the mean.

@@ -895,10 +895,10 @@ so with its paths unchanged the worst path would fail by about 22 ps at
    falling short.
 
 An RTL change is a patch applied after that of release 1.1, and the
-testbench of release 1.1 (``tb/`` with ``eco/bench.patch``) must pass on it
-unchanged. That testbench is locked for the grade, so closure cannot come
-from a weaker bench. A register added for timing must keep the snoop answer
-within five cycles.
+testbench (``tb/`` with ``eco/bench.patch``) must pass on it unchanged, so
+closure never comes from a weaker bench. The testbench runs ``clk_cfg`` at
+5 ns at every grade, asynchronous to ``clk`` (release 1.2.1). A register
+added for timing must keep the snoop answer within five cycles.
 
 The full load, the served mix and the idle and snoop-only loads are defined
 in cycles as in section Full load, and the power ratios are taken against

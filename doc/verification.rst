@@ -22,9 +22,16 @@ tb/gully_stag_tb.sv      clocks and resets, the port agents, the reference
 ======================== =====================================================
 
 The top is ``gully_stag_tb`` and the instance under test is ``dut``. The
-plusarg ``+period_ns`` sets the ``clk`` period (1.0 for 1 GHz), and
-``clk_cfg`` runs at five times that period, offset by 0.37 periods so that
-the two clocks never share an edge. Inputs change and outputs are sampled at
+plusarg ``+period_ns`` sets the ``clk`` period (1.0 for 1 GHz, 0.9375 for the
+8,533 MT/s grade). ``clk_cfg`` runs at its own 5.0 ns at every period and is
+asynchronous to ``clk`` (``+cfg_period_ns`` overrides it for experiments).
+Its first edge is drawn from the seed and the test's name, so that the runs
+meet the crossing at many phases. It falls between a tenth and nine tenths
+of the way along the grid that the edges of both clocks fall on (500 ps at
+1.0 ns, 156.25 ps at 0.9375 ns), so that no two edges meet, and the bench
+fails if they ever do. Both resets are held for the 20 ns minimum of
+*Gully-STAG interface*, section Resets, in whole ``clk`` cycles (20 at
+1.0 ns, 22 at 0.9375 ns). Inputs change and outputs are sampled at
 the falling edge of ``clk``, so a transfer is known to be accepted at the
 next rising edge when its valid and ready are both high at the sampling
 point. ``+seed=N`` seeds the traffic and ``+trace`` prints every transfer.
@@ -91,13 +98,62 @@ input readies               low in a parked block, from 32 cycles after the last
                             ``cfg_ack`` is high, every register against the model. A
                             read raised right after the release of ``rst_cfg_n`` is
                             not acknowledged before the sixth ``clk_cfg`` edge plus
-                            the edges that a read of an idle port takes
+                            the edges that a read of an idle port takes when raised
+                            for an edge at the same phase of ``clk``
 =========================== ===========================================================
 
 Every run drains its traffic at the end, fails on any transfer that stays
 offered for 2,000 cycles, and reads all registers against the model. A
 watchdog ends a run after 400,000 cycles. A run stops after twelve
 failures. Its last line is ``BENCH PASS`` only when no check failed.
+
+Register clock
+--------------
+
+Until release 1.2 the bench derived ``clk_cfg`` from ``clk`` as five
+``clk`` periods with a fixed offset, so the clocks kept one phase relation
+and a register access crossed in the same number of ``clk`` cycles every
+time. At the grade's 937.5 ps that gave a register clock of 4.6875 ns, which
+sign-off rejected (*Gully-STAG design review*, finding G8). With ``clk_cfg``
+at 5.0 ns the ratio is 5.33 at the grade, and the relation moves from one
+``clk_cfg`` edge to the next through three phases, so that an access
+crosses in a number of cycles that changes between accesses. The checks
+that rested on the fixed relation were changed as follows. Every other
+check and every outcome rule is that of release 1.1.
+
+================================= ================================ ================================================
+check                             release 1.1 bench                now
+================================= ================================ ================================================
+register clock                    five ``clk`` periods, first edge 5.0 ns, first edge drawn from the seed and the
+                                  at 0.37 periods                  test, off the shared edge grid
+reset length                      20 ``clk`` cycles                20 ns rounded up to whole ``clk`` cycles, since
+                                                                   20 cycles at 937.5 ps are 18.75 ns, under the
+                                                                   minimum of four ``clk_cfg`` cycles
+first read after ``rst_cfg_n``    idle read latency measured       idle read raised for a ``clk_cfg`` edge at the
+                                  before the reset, at any phase   phase of the sixth edge after the release, after
+                                                                   the first read, since the edges a read takes
+                                                                   depend on that phase
+a reset in each cycle of a write  each write of the sweep raised   each write raised for an edge at the phase of the
+                                  at the next free edge            measured write, so that an offset names the same
+                                                                   cycle of the same transfer at every step
+TAG_ERR_LINE write amid lookup    calibration and writes at any    the later writes raised for an edge at the phase
+errors (release 1.1)              edge, relying on fixed phases    of the calibration write
+edges of both clocks              not checked                      a run fails where an edge of one meets an edge
+                                                                   of the other, or where no edge at a wanted phase
+                                                                   comes within 64 ``clk_cfg`` cycles
+================================= ================================ ================================================
+
+A request is held for an edge at a given phase by the requester itself,
+which raises ``cfg_req`` at a falling ``clk_cfg`` edge only when the next
+rising edge lies at that distance after a rising ``clk`` edge (within
+0.5 ps). The bench computes the edge times from its own clock generators.
+The two self-checks of the last row were seen to fail on the patched RTL at
+1.0 ns: ``+cfg_period_ns=5.0003`` at 1 ps precision, whose half period is
+rounded onto the ``clk`` grid, fails with ``bench error: edges of clk and
+clk_cfg met at 2.501 ns``, and ``+cfg_period_ns=4.99913`` at 1 fs and
+937.5 ps, whose phases do not repeat, fails the errors run with ``bench
+error: no register clock edge at 0.0076 ns after a main clock edge in 64
+cycles``.
 
 Runs
 ----
@@ -281,12 +337,13 @@ that snoop is kept. A write to TAG_ERR_LINE is then raised in the same way,
 with the register valid and holding an entry outside the stream, and it must
 read back the entry of the snoop at the same distance from its request. A
 second TAG_ERRORS write after it must give the same distance, or the run
-fails. The clocks keep fixed phases, so the distance is repeatable. This
-rests on a reading that *Gully-STAG interface* does not state, namely that
-the cycle in which a write takes effect depends only on the phase of its
-request and not on its address or data. On the patched RTL the write met the
-24th snoop of the stream, which was accepted three edges after the request
-was raised.
+fails. Both later writes are raised for a ``clk_cfg`` edge at the phase of
+``clk`` that the first one met, so the distance is repeatable although the
+clocks are asynchronous. This rests on a reading that *Gully-STAG interface*
+does not state, namely that the cycle in which a write takes effect depends
+only on the phase of its request and not on its address or data. On the
+patched RTL the write met the snoop accepted three edges after the request
+was raised, the 24th of the stream at 1.0 ns and the 33rd at 937.5 ps.
 
 The check was seen to fail on scratch copies of the patched RTL:
 
@@ -309,9 +366,10 @@ because the model applies a register write first at its edge.
 
 On the patched RTL all twelve runs pass, and together take 2.7 s. The
 errors, register and resets runs take 13,576, 132,731 and 15,636 cycles.
-The register run measured a write of 35 cycles there, because the
-measurement starts before the wait for a ``clk_cfg`` edge, so each reset is
-asserted in each of 38 cycles of the transfer. The sign-off mutant check of
+The register run measured a write of 35 cycles there at 1.0 ns and 48 at
+937.5 ps, because the measurement starts before the wait for a ``clk_cfg``
+edge and includes the requester's random hold, so each reset is asserted in
+each of 38 and 51 cycles of the transfer. The sign-off mutant check of
 the ECO configuration draws the mutants of release 1.0, except that 1.0's
 mutant 13 (``u_csr.write`` stuck at 0) gives way to mutant 11
 (``err_line_capture`` stuck at 0), which the errors run catches. The score is
@@ -331,32 +389,37 @@ Not checked for TAG_ERR_LINE:
 The 8,533 MT/s grade
 --------------------
 
-The grade runs the bench of release 1.1 unchanged, on the same patched copy
-of the RTL, with the design file that ``make grade-src`` writes. That file
-gives ``clk`` 0.9375 ns, and sign-off passes it to every run as
-``+period_ns``. The bench is locked for the grade, so a fault of the bench at
-the new clock is listed in ``signoff/pending`` and not edited.
-
-The bench derives the register clock from the main clock
-(``cfg_period_ns = 5.0 * period_ns``), so at the grade it drives ``clk_cfg``
-at 4.6875 ns where the specification keeps 5 ns. Sign-off's bench check
-fails ``clock/clk_cfg`` on it, and its power and drop checks refuse the
-full-load run as the workload of a 5 ns clock. These three items are open.
-Every run passes otherwise.
-
-The design file also sets the bench's precision to 1 fs. At the default
-1 ps, the half periods of 468.75 and 2,343.75 ps were rounded to 469 and
-2,344 ps, the two clocks fell out of their ratio of five, and the register
-port's crossing took 2 cycles for one write and 3 for the next. The errors
-run then stopped on its own check::
+The grade runs the testbench of release 1.1 on the same patched copy of the
+RTL, with the design file that ``make grade-src`` writes. That file gives
+``clk`` 0.9375 ns, which sign-off passes to every run as ``+period_ns``, and
+``clk_cfg`` runs at its own 5.0 ns (section Register clock). The design file
+also sets the bench's precision to 1 fs, because a half period of 468.75 ps
+is not a whole number of ps. At 1 ps the half periods were rounded to
+469 ps, and the errors run of the release 1.2 bench, which then still kept
+the clocks in a fixed ratio, stopped on its own check::
 
     bench error: two writes met the stream 2 and 3 cycles after their requests
 
-On the grade's configuration the mutant check caught 28 of 30 (all) and
-20 of 20 (control), with survivors 3 and 22 as before, and coverage reached
-99.49% of lines and 99.13% of branches (run ``g1r``). The stuck-rail fault
-is caught by the full-load run, and the gate-level runs pass on the grade's
-netlist.
+Release 1.2 ran the bench with ``clk_cfg`` at five ``clk`` periods
+(4.6875 ns), and sign-off failed ``bench`` (``clock/clk_cfg``), ``power`` and
+``ir`` on it. With the bench of release 1.2.1 all three pass on the same
+routed block (run ``bench1``), and sign-off reads 57.76 mW at full load and
+2.26% of drop on VDD.
+
+============================== ============ ============ ============
+sign-off, bench of 1.2.1       1.0          1.1          grade
+============================== ============ ============ ============
+bench runs                     12 of 12     12 of 12     12 of 12
+mutants, all modules           28 of 30     28 of 30     28 of 30
+mutants, control logic         20 of 20     20 of 20     20 of 20
+line coverage                  99.48%       99.49%       99.49%
+branch coverage                99.11%       99.13%       99.13%
+============================== ============ ============ ============
+
+Survivors 3 and 22 are those of release 1.0 at every level. The stuck-rail
+fault is caught by the full-load run at every level. The six faulty copies
+of section Tag error line (release 1.1) are caught at both clock periods
+(``make bench-faults``).
 
 Figures
 -------
@@ -569,8 +632,10 @@ The failing lines on each caught mutant are these (the first of each run):
   same in snoop_latency (edge 695) and resets (edge 10989).
 * 92, idle: ``l1_i_miss_ready high in a parked block`` at edge 993, and the
   same in snoop_latency (edge 708) and resets (edge 11954).
-* 16, resets: ``read raised at clk_cfg edge 2 after the release of rst_cfg_n
-  acknowledged at edge 8, expected 9 at the earliest``.
+* 16, resets: ``read raised at clk_cfg edge 1 after the release of rst_cfg_n
+  acknowledged at edge 8, expected 9 at the earliest``, on the patched RTL
+  with the bench of release 1.2.1 at 1.0 ns and at 937.5 ps alike (edge 2
+  with the bench of release 1.0).
 
 The parked-ready rule and the first edges after each reset are stated in
 *Gully-STAG interface* (sections Idle and wake-up, and Resets), from the
