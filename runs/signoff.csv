@@ -34,28 +34,28 @@ gully_stag,setup_slack_ns,0.04012
 gully_stag,synth_cells,40795
 gully_stag,timed_endpoints,38732
 gully_stag,wire_length_um,469486
-gully_stag_8533,bench_cycles,8341
-gully_stag_8533,bench_full_load_end_ns,5182.5
+gully_stag_8533,bench_cycles,8347
+gully_stag_8533,bench_full_load_end_ns,5184.4
 gully_stag_8533,bench_full_load_evictions_per_cycle,0.298
 gully_stag_8533,bench_full_load_fills_per_cycle,0.983
-gully_stag_8533,bench_full_load_recall_end_ns,7432.5
+gully_stag_8533,bench_full_load_recall_end_ns,7434.4
 gully_stag_8533,bench_full_load_recall_evictions_per_cycle,0.187
 gully_stag_8533,bench_full_load_recall_fills_per_cycle,0.486
 gully_stag_8533,bench_full_load_recall_lines_per_cycle,0.247
 gully_stag_8533,bench_full_load_recall_recall_lines_per_cycle,0.5
 gully_stag_8533,bench_full_load_recall_snoops_per_cycle,0
-gully_stag_8533,bench_full_load_recall_start_ns,6307.5
+gully_stag_8533,bench_full_load_recall_start_ns,6309.4
 gully_stag_8533,bench_full_load_recall_victims_per_cycle,0.5
 gully_stag_8533,bench_full_load_snoops_per_cycle,0.25
-gully_stag_8533,bench_full_load_start_ns,1432.5
+gully_stag_8533,bench_full_load_start_ns,1434.4
 gully_stag_8533,bench_full_load_victims_per_cycle,0.25
-gully_stag_8533,bench_idle_end_ns,3146.3
-gully_stag_8533,bench_idle_start_ns,896.3
+gully_stag_8533,bench_idle_end_ns,3148.1
+gully_stag_8533,bench_idle_start_ns,898.1
 gully_stag_8533,bench_recall_interval_cycles,2
 gully_stag_8533,bench_snoop_interval_cycles,1
 gully_stag_8533,bench_snoop_latency_cycles,3
-gully_stag_8533,bench_snoop_only_end_ns,3146.3
-gully_stag_8533,bench_snoop_only_start_ns,896.3
+gully_stag_8533,bench_snoop_only_end_ns,3148.1
+gully_stag_8533,bench_snoop_only_start_ns,898.1
 gully_stag_8533,cell_area_um2,7886.57
 gully_stag_8533,core_area_um2,23221.9
 gully_stag_8533,die_area_um2,24583
@@ -64,6 +64,7 @@ gully_stag_8533,exceptions,20
 gully_stag_8533,hold_slack_ns,0.010838
 gully_stag_8533,max_delays_ns,6.9375
 gully_stag_8533,period_ns,0.9375
+gully_stag_8533,power_mw,57.7632
 gully_stag_8533,setup_slack_ns,0.047197
 gully_stag_8533,synth_cells,41269
 gully_stag_8533,timed_endpoints,38858
