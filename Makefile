@@ -13,7 +13,7 @@ include model/models.mk
 include tools/eco.mk
 
 .DEFAULT_GOAL := check
-.PHONY: check bench bench-eco bench-grade mutants pytest early targets ci-flow signoff signoff-eco signoff-only handoff handoff-eco lint \
+.PHONY: check bench bench-eco bench-grade bench-faults mutants pytest early targets ci-flow signoff signoff-eco signoff-only handoff handoff-eco lint \
   power-report ir-maps
 
 # continuous integration: function, the flow through global placement, and the checks on its result
@@ -30,6 +30,11 @@ bench-eco: eco-src
 # the release 1.1 copy at the grade's clock
 bench-grade: grade-src
 	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench_8533
+
+# planted faults of release 1.1, each of which the bench must fail at 1.0 and
+# 0.9375 ns; outside CI
+bench-faults: grade-src
+	$(PYTHON) scripts/bench_faults.py $(ECO_DIR)/design.json $(GRADE_DIR)/design.json
 
 pytest:
 	$(PYTHON) -m pytest -q tests

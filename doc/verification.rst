@@ -359,6 +359,18 @@ a write to any address clears the register             errors, register
 ``rst_n`` leaves ``valid`` set                         resets, register
 ====================================================== ======================
 
+The six copies are kept as patches of the patched RTL in
+``tests/faults/eco1``, one for each row. ``make bench-faults`` applies each to
+a scratch copy of ``build/eco1/src``, builds the bench with sign-off's options,
+and runs all twelve runs at the main clock of the release 1.1 design file
+(1.0 ns) and of the grade's (0.9375 ns, at 1 fs). The unmodified copy must
+pass every run at both periods first, because a bench that fails the correct
+RTL shows nothing. A copy counts as caught when one of its runs fails. On this
+bench every copy was caught at both periods, and the failing runs were exactly
+those of the table. The simulator named in ``tools/`` runs these copies. Its
+runs are not those of Verilator cycle for cycle, so its cycle counts differ
+from those below, but the same runs failed under both.
+
 The directed sequence ``tests/cases/model_tag_err_line.seq`` is the twin of
 these cases for the Python reference model, with the wrong values as
 rejected lines. There an error counted at the edge of a write is captured,
