@@ -365,9 +365,14 @@ a scratch copy of ``build/eco1/src``, builds the bench with sign-off's options,
 and runs all twelve runs at the main clock of the release 1.1 design file
 (1.0 ns) and of the grade's (0.9375 ns, at 1 fs). The unmodified copy must
 pass every run at both periods first, because a bench that fails the correct
-RTL shows nothing. A copy counts as caught when one of its runs fails. On this
-bench every copy was caught at both periods, and the failing runs were exactly
-those of the table. The simulator named in ``tools/`` runs these copies. Its
+RTL shows nothing. A copy counts as caught when one of its runs fails. With
+the bench of release 1.1 and again with that of release 1.2.1, whose
+register clock runs at 5 ns at both periods, every copy was caught at both
+periods, and the failing runs were exactly those of the table. The first
+copy, whose failure rests on the phase-locked writes of section Register
+clock, fails the errors run at 1.0 ns with ``TAG_ERR_LINE reads 8000005b
+after a write that met a lookup error in its own cycle`` and at 937.5 ps
+with ``TAG_ERR_LINE reads 800101ca`` in the same check. The simulator named in ``tools/`` runs these copies. Its
 runs are not those of Verilator cycle for cycle, so its cycle counts differ
 from those below, but the same runs failed under both.
 
@@ -376,8 +381,8 @@ these cases for the Python reference model, with the wrong values as
 rejected lines. There an error counted at the edge of a write is captured,
 because the model applies a register write first at its edge.
 
-On the patched RTL all twelve runs pass, and together take 2.7 s. The
-errors, register and resets runs take 13,576, 132,731 and 15,636 cycles.
+On the patched RTL all twelve runs pass at both periods, in about 3 s
+together.
 The register run measured a write of 35 cycles there at 1.0 ns and 48 at
 937.5 ps, because the measurement starts before the wait for a ``clk_cfg``
 edge and includes the requester's random hold, so each reset is asserted in
