@@ -292,6 +292,11 @@ def main():
             raise PowerError(f"the power report has no {', '.join(missing)}")
         period_ns = main_period(design)
         report_period(report, period_ns)
+        # reports made before the timescale was recorded ran at 1 ps
+        made_at = report.get("timescale", "1ns/1ps")
+        if made_at != design["bench"].get("timescale", "1ns/1ps"):
+            raise PowerError(f"the power report was simulated at {made_at}, the design file's bench runs at "
+                             f"{design['bench'].get('timescale', '1ns/1ps')}")
         macro_mw = macro_ir_powers(period_ns)
 
         # instance power of each case and the feed points

@@ -20,6 +20,7 @@ CELL_GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
 FULL_LOAD = "full_load"
 TARGETS = {"idle": 0.15, "snoop_only": 0.35}
 MIN_ANNOTATED = 0.99
+FS_PER_UNIT = {"s": 10**15, "ms": 10**12, "us": 10**9, "ns": 10**6, "ps": 10**3, "fs": 1}
 
 
 class PowerError(Exception):
@@ -151,6 +152,21 @@ def check_sdc(sdc, period_ns):
         raise PowerError(f"{sdc} gives clk {period_ps:g} ps, the design file {period_ns:g} ns")
 
 
+def time_fs(text):
+    found = re.fullmatch(r"\s*(1|10|100)\s*(s|ms|us|ns|ps|fs)\s*", text)
+    return int(found.group(1)) * FS_PER_UNIT[found.group(2)] if found else None
+
+
+def bench_timescale(design):
+    # stops and windows are whole ps, so the precision must divide 1 ps
+    timescale = design["bench"].get("timescale", "1ns/1ps")
+    unit, _, precision = timescale.partition("/")
+    tick = time_fs(precision)
+    if time_fs(unit) != FS_PER_UNIT["ns"] or tick is None or FS_PER_UNIT["ps"] % tick:
+        raise PowerError(f"the bench timescale {timescale} is not 1 ns with a precision of 1 ps or finer")
+    return timescale, FS_PER_UNIT["ps"] // tick
+
+
 def bench_files(design):
     return [ROOT / name for name in design["bench"]["files"]]
 
@@ -162,13 +178,14 @@ def figures(output):
     return found
 
 
-def simulate(args, file_list, test, period_ns, work, window=None):
+def simulate(args, file_list, test, period_ns, bench_time, work, window=None):
     plusargs = [f"+test={test}", f"+period_ns={period_ns:.10g}"]
     window = window or test
+    timescale, ticks_per_ps = bench_time
 
     # flops start at 0, because from an unknown start the register port's state
     # machine stays unknown in the netlist and the bench stops on cfg_ack
-    base = [str(args.simulator), "--cells", "--zero-start", "--threads", str(args.threads)]
+    base = [str(args.simulator), "--cells", "--zero-start", "--timescale", timescale, "--threads", str(args.threads)]
 
     # whole run for the bench's verdict and the window
     status = work / f"{window}.status"
@@ -194,9 +211,11 @@ def simulate(args, file_list, test, period_ns, work, window=None):
     result = run_tool([*base, "--status", str(status), "--vcd", str(dump), "--stop-ps", str(end_ps),
                        str(file_list), "gully_stag_tb", *plusargs], log, work, args.timeout)
     output = result.stdout + result.stderr
-    # the status gives the last event before the stop, so nothing moves between it and the window's end
+    # the status gives the last event before the stop, in ticks of the precision,
+    # so nothing moves between it and the window's end
     ended = status.read_text().split() if status.exists() else []
-    stopped = len(ended) == 4 and ended[2] == "timeout" and start_ps < int(ended[3]) <= end_ps
+    stopped = (len(ended) == 4 and ended[2] == "timeout"
+               and start_ps * ticks_per_ps < int(ended[3]) <= end_ps * ticks_per_ps)
     if not stopped or "BENCH FAIL" in output or "ERROR" in output:
         raise PowerError(f"the dumped run of {test} did not stop cleanly at {end_ps} ps, log {log}")
     if not dump.exists():
@@ -209,7 +228,7 @@ def simulate(args, file_list, test, period_ns, work, window=None):
     return cut, start_ns, end_ns
 
 
-def trim_vcd(source, target, start, end):
+def trim_vcd(source, target, start_ps, end_ps):
     with open(source, "rb") as reader, open(target, "wb") as writer:
         header = []
         for line in reader:
@@ -219,8 +238,12 @@ def trim_vcd(source, target, start, end):
                 break
         else:
             raise PowerError(f"{source} has no header")
-        if not re.search(rb"\$timescale\s+1\s*ps\s+\$end", b"".join(header)):
-            raise PowerError(f"{source} does not count in ps")
+        found = re.search(rb"\$timescale\s+(1|10|100)\s*(ps|fs)\s+\$end", b"".join(header))
+        tick = int(found.group(1)) * FS_PER_UNIT[found.group(2).decode()] if found else None
+        if tick is None or FS_PER_UNIT["ps"] % tick:
+            raise PowerError(f"{source} does not count in ps or fs")
+        start = start_ps * (FS_PER_UNIT["ps"] // tick)
+        end = end_ps * (FS_PER_UNIT["ps"] // tick)
 
         # values at the window's start
         values = {}
@@ -240,7 +263,7 @@ def trim_vcd(source, target, start, end):
                 if len(words) == 2:
                     values[words[1]] = line
         if pending is None:
-            raise PowerError(f"{source} ends before {start} ps")
+            raise PowerError(f"{source} ends before {start_ps} ps")
         writer.write(b"#%d\n$dumpvars\n" % start)
         writer.writelines(values.values())
         writer.write(b"$end\n")
@@ -365,7 +388,8 @@ def main():
         period_ns = main_period(design)
         sdc = sdc_file(args, design)
         check_sdc(sdc, period_ns)
-        print(f"power ratios: clk period {period_ns:g} ns, constraints {sdc}")
+        timescale = bench_timescale(design)
+        print(f"power ratios: clk period {period_ns:g} ns, bench timescale {timescale[0]}, constraints {sdc}")
 
         # netlist and parasitics
         if args.netlist:
@@ -391,7 +415,7 @@ def main():
                              + "\n")
         runs = [(FULL_LOAD, FULL_LOAD), *((FULL_LOAD, name) for name in args.window), *((test, test) for test in TARGETS)]
         for test, name in runs:
-            cut, start_ns, end_ns = simulate(args, file_list, test, period_ns, work, name)
+            cut, start_ns, end_ns = simulate(args, file_list, test, period_ns, timescale, work, name)
             power = standard_cell_power(args, name, netlist, spef, sdc, cut, libraries, macros, work)
             if power["annotated"] < MIN_ANNOTATED:
                 raise PowerError(f"{name}: only {100 * power['annotated']:.1f}% of the pins have activity from the dump")

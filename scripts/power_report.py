@@ -14,8 +14,8 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
 
 from power_ratios import (  # noqa: E402
-    MIN_ANNOTATED, PowerError, bench_files, check_parasitics, check_sdc, export_layout, figures, lef_files,
-    liberty_files, main_period, run_tcl, run_tool, sdc_file, trim_vcd)
+    MIN_ANNOTATED, PowerError, bench_files, bench_timescale, check_parasitics, check_sdc, export_layout, figures,
+    lef_files, liberty_files, main_period, run_tcl, run_tool, sdc_file, trim_vcd)
 from scan_shift_sim import kit_models, read_top  # noqa: E402
 
 LOADS = {
@@ -162,9 +162,10 @@ def find_windows(found, test, log):
     return windows
 
 
-def window_runs(args, file_list, test, period_ns, work):
+def window_runs(args, file_list, test, period_ns, bench_time, work):
     plusargs = [f"+test={test}", f"+period_ns={period_ns:.10g}"]
-    base = [str(args.simulator), "--cells", "--zero-start", "--threads", str(args.threads)]
+    timescale, ticks_per_ps = bench_time
+    base = [str(args.simulator), "--cells", "--zero-start", "--timescale", timescale, "--threads", str(args.threads)]
 
     # whole run, for the verdict and the windows
     status = work / f"{test}.status"
@@ -186,8 +187,10 @@ def window_runs(args, file_list, test, period_ns, work):
     result = run_tool([*base, "--status", str(status), "--vcd", str(dump), "--stop-ps", str(last_ps),
                        str(file_list), "gully_stag_tb", *plusargs], log, work, args.timeout)
     output = result.stdout + result.stderr
+    # the status counts in ticks of the precision
     ended = status.read_text().split() if status.exists() else []
-    stopped = len(ended) == 4 and ended[2] == "timeout" and first_ps < int(ended[3]) <= last_ps
+    stopped = (len(ended) == 4 and ended[2] == "timeout"
+               and first_ps * ticks_per_ps < int(ended[3]) <= last_ps * ticks_per_ps)
     if not stopped or "BENCH FAIL" in output or "ERROR" in output:
         raise PowerError(f"the dumped run of {test} did not stop cleanly at {last_ps} ps, log {log}")
     if not dump.exists():
@@ -376,7 +379,9 @@ def main():
         period_ns = main_period(design)
         sdc = sdc_file(args, design)
         check_sdc(sdc, period_ns)
+        timescale = bench_timescale(design)
         report["period_ns"] = period_ns
+        report["timescale"] = timescale[0]
 
         # netlist, parasitics and the units of its cells
         if args.netlist:
@@ -408,7 +413,7 @@ def main():
         for load in args.loads:
             began = time.monotonic()
             entry = {"windows": {}}
-            for window, (dump, start, end) in window_runs(args, file_list, load, period_ns, work).items():
+            for window, (dump, start, end) in window_runs(args, file_list, load, period_ns, timescale, work).items():
                 share, groups, powers = window_power(args, window, netlist, spef, sdc, dump, libraries, macros, work)
                 result = summarize(window, start, end, share, groups, powers, cells, owner, macros)
                 instances = work / f"{window}.instances.tsv"

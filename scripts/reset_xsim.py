@@ -48,6 +48,13 @@ def def_to_netlist(def_path, work, args):
     return netlist
 
 
+def bench_timescale(design):
+    timescale = design["bench"].get("timescale", "1ns/1ps")
+    if not re.fullmatch(r"1\s*ns\s*/\s*(1\s*ps|(1|10|100)\s*fs)", timescale):
+        raise SimError(f"the bench timescale {timescale} is not 1 ns with a precision of 1 ps or finer")
+    return timescale
+
+
 def main_period(design):
     clocks = [clock for clock in design.get("clocks", []) if clock.get("port") == "clk"]
     if len(clocks) != 1 or not float(clocks[0].get("period_ns", 0)) > 0.0:
@@ -60,11 +67,11 @@ def write_list(path, files):
     return path
 
 
-def simulate(label, file_list, work, gate_level, plusargs, args):
+def simulate(label, file_list, work, gate_level, plusargs, timescale, args):
     status = work / f"{label}.status"
     log = work / f"{label}.log"
     status.unlink(missing_ok=True)
-    command = [str(args.simulator), "--status", str(status), "--threads", str(args.threads)]
+    command = [str(args.simulator), "--status", str(status), "--timescale", timescale, "--threads", str(args.threads)]
     if gate_level:
         command += ["--cells", "--define", "GATE_LEVEL"]
     command += [str(file_list), TOP, *plusargs]
@@ -117,7 +124,9 @@ def main():
 
     runs = []
     try:
-        period = main_period(json.loads(Path(args.design).read_text()))
+        design_data = json.loads(Path(args.design).read_text())
+        period = main_period(design_data)
+        timescale = bench_timescale(design_data)
         work = Path(args.work).resolve()
         work.mkdir(parents=True, exist_ok=True)
         if args.skip_rtl and not (args.netlist or args.def_file):
@@ -163,7 +172,7 @@ def main():
         for case, plusargs in CASES:
             label = f"{design}_{case.replace(' ', '_')}"
             reasons, details, errors, log = simulate(label, file_list, work, gate_level,
-                                                     [*plusargs, f"+clk_period_ns={period:.10g}"], args)
+                                                     [*plusargs, f"+clk_period_ns={period:.10g}"], timescale, args)
             verdict = "FAIL" if reasons else "PASS"
             print(f"reset xsim: {design}, {case}: {verdict}")
             for line in details:
@@ -175,7 +184,7 @@ def main():
             failures += bool(reasons)
 
     total = len(runs) * len(CASES)
-    print(f"reset xsim: {total - failures} of {total} runs pass, clk period {period:g} ns")
+    print(f"reset xsim: {total - failures} of {total} runs pass, clk period {period:g} ns, timescale {timescale}")
     return 1 if failures else 0
 
 

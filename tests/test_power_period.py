@@ -10,9 +10,10 @@ CASES = ROOT / "tests" / "cases" / "power_report"
 sys.path.insert(0, str(ROOT / "scripts"))
 
 from ir_maps import MACRO_IR_MW, case_powers, macro_ir_powers  # noqa: E402
-from power_ratios import PowerError, check_sdc, main_period  # noqa: E402
+from power_ratios import PowerError, bench_timescale, check_sdc, main_period, trim_vcd  # noqa: E402
 
-DESIGN = json.loads((ROOT / "design.json").read_text())
+DESIGN_TEXT = (ROOT / "design.json").read_text()
+DESIGN = json.loads(DESIGN_TEXT)
 GRADE_SDC = ("create_clock -name clk -period 937.5 [get_ports clk]\n"
              "create_clock -name clk_cfg -period 5000 [get_ports clk_cfg]\n")
 
@@ -26,7 +27,11 @@ def design_file(tmp_path, clocks):
 def grade_files(tmp_path):
     sdc = tmp_path / "grade.func.sdc"
     sdc.write_text(GRADE_SDC)
-    return design_file(tmp_path, [{"port": "clk", "period_ns": 0.9375}, {"port": "clk_cfg", "period_ns": 5.0}]), sdc
+    design = design_file(tmp_path, [{"port": "clk", "period_ns": 0.9375}, {"port": "clk_cfg", "period_ns": 5.0}])
+    grade = json.loads(design.read_text())
+    grade["bench"]["timescale"] = "1ns/1fs"
+    design.write_text(json.dumps(grade))
+    return design, sdc
 
 
 def bench_run(script, work, *options):
@@ -75,6 +80,7 @@ def test_bench_runs_at_one_ns_for_the_first_release(tmp_path, script):
     result, recorded = bench_run(script, tmp_path / "work")
     assert result.returncode == 2, result.stdout + result.stderr
     assert "+period_ns=1" in recorded
+    assert recorded[recorded.index("--timescale") + 1] == "1ns/1ps"
 
 
 @pytest.mark.parametrize("script", ["power_ratios.py", "power_report.py"])
@@ -85,6 +91,7 @@ def test_bench_runs_at_the_grade_period(tmp_path, script):
     assert "no window" in result.stderr
     assert "+period_ns=0.9375" in recorded
     assert "+period_ns=1" not in recorded
+    assert recorded[recorded.index("--timescale") + 1] == "1ns/1fs"
 
 
 @pytest.mark.parametrize("script", ["power_ratios.py", "power_report.py"])
@@ -103,6 +110,65 @@ def test_grade_with_the_first_release_constraints_stops(tmp_path, script):
     assert result.returncode == 2, result.stdout + result.stderr
     assert "gives clk 1000 ps, the design file 0.9375 ns" in result.stderr
     assert not recorded
+
+
+# bench timescale and dumps
+
+def test_timescale_is_that_of_the_bench():
+    assert bench_timescale(DESIGN) == ("1ns/1ps", 1)
+    assert bench_timescale({"bench": {"timescale": "1ns/1fs"}}) == ("1ns/1fs", 1000)
+    assert bench_timescale({"bench": {"timescale": "1 ns / 100 fs"}})[1] == 10
+
+
+@pytest.mark.parametrize("timescale", ["1ns/10ps", "1ps/1fs", "10ns/1ps", "1ns", "fast"])
+def test_timescale_without_whole_ps_ticks_is_an_error(timescale):
+    with pytest.raises(PowerError):
+        bench_timescale({"bench": {"timescale": timescale}})
+
+
+@pytest.mark.parametrize("script", ["power_ratios.py", "power_report.py"])
+def test_coarse_timescale_stops_before_the_bench(tmp_path, script):
+    design = json.loads(DESIGN_TEXT)
+    design["bench"]["timescale"] = "1ns/10ps"
+    path = tmp_path / "design.json"
+    path.write_text(json.dumps(design))
+    result, recorded = bench_run(script, tmp_path / "work", "--design", str(path))
+    assert result.returncode == 2, result.stdout + result.stderr
+    assert "not 1 ns with a precision of 1 ps or finer" in result.stderr
+    assert not recorded
+
+
+def dump(path, unit, scale):
+    changes = [(0, "0!"), (2000, "1!"), (3000, "0!"), (5000, "1!"), (9000, "0!")]
+    lines = [f"$timescale {unit} $end", "$scope module tb $end", "$var wire 1 ! clk $end", "$upscope $end",
+             "$enddefinitions $end"]
+    for time, value in changes:
+        lines += [f"#{time * scale}", value]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def test_dumps_in_ps_and_fs_give_the_same_window(tmp_path):
+    windows = {}
+    for unit, scale in (("1 ps", 1), ("1 fs", 1000), ("100 fs", 10)):
+        dump(tmp_path / "full.vcd", unit, scale)
+        trim_vcd(tmp_path / "full.vcd", tmp_path / "cut.vcd", 2500, 6000)
+        body = (tmp_path / "cut.vcd").read_text().split("$enddefinitions $end\n")[1].split()
+        windows[unit] = [f"#{int(word[1:]) // scale}" if word.startswith("#") else word for word in body]
+    assert windows["1 ps"] == ["#2500", "$dumpvars", "1!", "$end", "#3000", "0!", "#5000", "1!", "#6000"]
+    assert windows["1 fs"] == windows["1 ps"] == windows["100 fs"]
+
+
+@pytest.mark.parametrize("unit", ["1 ns", "10 ps"])
+def test_dump_in_another_unit_is_refused(tmp_path, unit):
+    dump(tmp_path / "full.vcd", unit, 1)
+    with pytest.raises(PowerError, match="does not count in ps or fs"):
+        trim_vcd(tmp_path / "full.vcd", tmp_path / "cut.vcd", 2500, 6000)
+
+
+def test_dump_that_ends_early_is_refused(tmp_path):
+    dump(tmp_path / "full.vcd", "1 fs", 1000)
+    with pytest.raises(PowerError, match="ends before 9500 ps"):
+        trim_vcd(tmp_path / "full.vcd", tmp_path / "cut.vcd", 9500, 9900)
 
 
 # macro power for IR
@@ -132,7 +198,10 @@ def test_maps_need_a_report_at_the_design_period(tmp_path):
     design, _ = grade_files(tmp_path)
     loads = {load: {} for load in ("idle", "snoop_only", "full_load")}
     for name, report, message in (("first.json", {"loads": loads, "period_ns": 1.0}, "made at a clk period of 1 ns"),
-                                  ("bare.json", {"loads": loads}, "names no clk period")):
+                                  ("bare.json", {"loads": loads}, "names no clk period"),
+                                  ("coarse.json", {"loads": loads, "period_ns": 0.9375}, "simulated at 1ns/1ps"),
+                                  ("fine.json", {"loads": loads, "period_ns": 0.9375, "timescale": "1ns/1ps"},
+                                   "simulated at 1ns/1ps")):
         (tmp_path / name).write_text(json.dumps(report))
         command = [sys.executable, str(ROOT / "scripts" / "ir_maps.py"), "--def", str(CASES / "small.v"),
                    "--power", str(tmp_path / name), "--design", str(design), "--work", str(tmp_path / "work")]
