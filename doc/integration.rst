@@ -479,7 +479,9 @@ their power and the macros at 1.25 times the requirements' IR figures
 (*Gully-STAG specification*, section Power). Those figures hold at a 1 ns
 clock and are scaled by 1 ns over the ``clk`` period of the design file, so
 at 937.5 ps they read 1.6, 4.27 and 2.13 mW. The power report must have been
-made at the same period. For idle and snoop-only, the
+made at the same period and simulated at the bench timescale of the same
+design file (1 fs at the grade). A report that names no timescale is taken
+as simulated at 1 ps. For idle and snoop-only, the
 cells and the macros are taken at the power that the run's own activity
 gives, the macros from their Liberty views.
 

@@ -753,7 +753,11 @@ register, latch and memory starts unknown. Both resets are asserted at time 0
 and released at 20 ns, their minimum length of *Gully-STAG interface*,
 section Resets (20 ``clk`` cycles and four ``clk_cfg`` cycles). ``clk`` runs
 at the period of the design file's ``clk`` entry (``+clk_period_ns``), so
-the grade is simulated at 937.5 ps, and ``clk_cfg`` at 5 ns. Every input
+the grade is simulated at 937.5 ps, and ``clk_cfg`` at 5 ns. Every file is
+simulated at the bench timescale of the design file (1ns/1ps unless it names
+another), so the grade runs at 1 fs and its half periods of 468.75 ps are
+exact. A timescale whose unit is not 1 ns or whose precision is coarser than
+1 ps ends the script with 2. Every input
 is driven to a constant. Valid inputs are low, and so are the readies of the
 invalidation, ``l2_rcl`` and ``l2_replay`` channels, so that a valid output
 without a reset cannot be drained. After the 256-cycle sweep and 20 more
@@ -866,6 +870,10 @@ because, with a ready high, synthesis simplifies
 itself, which the RTL does not.
 
 The RTL runs take under a second and the netlist runs a few seconds each.
+On the published blocks of release 1.0 and 1.1 at 1 ps and of the grade at
+1 fs all four runs pass, in about 3 s per level including the netlist's
+export. The grade's netlist is judged from 22.031 ns, the 24th ``clk`` edge
+at 468.75 ps half periods.
 
 Power ratios
 ~~~~~~~~~~~~
@@ -899,6 +907,18 @@ ps. A design file without exactly one ``clk`` entry with a positive period,
 or an SDC that disagrees with it, ends the script with 2 before any run.
 The power report takes its period in the same way and the IR maps check it
 against their own design file.
+
+Both scripts also simulate at the bench timescale of the design file
+(1ns/1ps unless it names another), so the grade runs at 1 fs. At 1 ps the
+grade's half period of 468.75 ps was rounded to 469 ps, and ``clk_cfg`` edges
+then met ``clk`` edges within about a microsecond, which the bench fails::
+
+    BENCH FAIL at 1087.612 ns (edge 1159): bench error: edges of clk and clk_cfg met at 1087.612 ns
+
+The stop, the dump and the status of a run count in the precision, so at
+1 fs the window is cut in fs. A dump that counts in neither ps nor fs, or a
+timescale whose unit is not 1 ns or whose precision is coarser than 1 ps,
+ends the script with 2.
 
 ``--window NAME`` measures a further window of the full-load run, bounded by
 its FIGURE lines ``NAME_start_ns`` and ``NAME_end_ns``, and prints its
@@ -966,6 +986,35 @@ ns from those of the Figures table, which come from runs in another
 simulator. The same script with OpenROAD in place of the router, for the
 netlist, the extraction and the power report, gave 15.956, 0.448 and
 2.222 mW, and ratios of 2.81% and 13.92%.
+
+With the bench of release 1.2.1 and each design file's timescale, on the
+published blocks:
+
+======= ========= ============ ============ ============ =========== ==========
+level   timescale full load    idle         snoop-only   recall      time
+                  (mW)         (mW)         (mW)         window (mW)
+======= ========= ============ ============ ============ =========== ==========
+1.0     1ns/1ps   16.847       0.492        2.518        17.797      8 min 51 s
+                               (2.92%)      (14.95%)
+1.0     1ns/1fs   16.847       0.492        2.518        17.797      8 min 36 s
+                               (2.92%)      (14.95%)
+grade   1ns/1fs   17.753       0.507        2.505                    3 min 12 s
+                               (2.85%)      (14.11%)
+======= ========= ============ ============ ============ =========== ==========
+
+The figures are standard-cell power, every pin annotated. The grade ran on
+4 threads. The two runs of release 1.0 also measured the recall window
+(``--window full_load_recall``) and ran side by side on 4 and 2 threads.
+Release 1.0 gives the figures of
+``release1.0`` above to the last digit, and at 1 fs, set in a copy of its
+design file, the same figures again, so the power step reads a dump in fs as
+it reads one in ps. The grade's windows are 1452.2 to 5202.2 ns at full load
+and 900.0 to 3150.0 ns for idle and snoop-only. Release 1.1 was not run
+again. The power report of the grade, made in the same way at 1 fs, gives
+the same three figures and 18.952 mW of standard cells over the recall
+window (6327.2 to 7452.2 ns), in 6 min 58 s. The drop maps read it and give
+1.54% of the supply on VDD at 1.25 times full-load power and 1.23% at
+full-load power.
 
 To show a miss, the test enables of the six unit gates were tied to 1 in a
 copy of the netlist, which keeps every unit clock running, and the script was
