@@ -59,6 +59,8 @@ g1       1623279       sign-off, FAIL 47.2           0.0            10.8        
 g1r      1623279       sign-off OPEN  47.2           0.0            10.8          0        7,886.6 um2, 61.8%
 rel1.2   7b4ef3d       sign-off OPEN  47.2           0.0            10.8          0        7,886.6 um2, 61.8%
 rel1.2r  7b4ef3d       release FAIL   47.2           0.0            10.8          0        7,886.6 um2, 61.8%
+bench1   b6f5b01       sign-off, FAIL 47.2           0.0            10.8          0        7,886.6 um2, 61.8%
+bench1r  b6f5b01       sign-off PASS  47.2           0.0            10.8          0        7,886.6 um2, 61.8%
 ======== ============= ============== ============== ============== ============= ======== =====================
 
 ======== ===================== ======================= ============
@@ -101,6 +103,8 @@ g1       1 edge                129.330 x 190.080       0.8%
 g1r      1 edge                129.330 x 190.080       0.8%
 rel1.2   1 edge                129.330 x 190.080       0.8%
 rel1.2r  1 edge                129.330 x 190.080       0.8%
+bench1   1 edge                129.330 x 190.080       0.8%
+bench1r  1 edge                129.330 x 190.080       0.8%
 ======== ===================== ======================= ============
 
 ``signoff1``, ``signoff2`` and ``release1`` are whole runs of the sign-off command:
@@ -155,6 +159,14 @@ commit 7b4ef3d, which rebuilt and signed off 1.0 and 1.1 (both PASS) and
 built the grade, and ``rel1.2r`` (``release1.2r``) the sign-off of the grade
 with ``--release``, where the open items fail. The figures in these two rows
 are those of the grade, and their record is ``release1_2``.
+
+``bench1`` is the sign-off of the grade's block of ``make signoff`` at
+357d079 after the testbench was changed to run ``clk_cfg`` at 5 ns (commit
+b6f5b01), which passed bench, power and drop and failed only ``record``,
+which had no power figure for the grade. ``bench1r`` is the same with
+``--record``. ``bench1a`` and ``bench1b`` ran the function, power, drop and
+fault checks of 1.0 and 1.1 on their blocks with the same bench, all passing,
+and have no row because they timed nothing. Their record is ``bench1``.
 
 ``mix1`` rebuilt the frozen RTL with ``make flow-all FLOW_VARIANT=mix`` only to
 measure the power of the two full-load windows, and has no row above.
