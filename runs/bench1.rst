@@ -57,10 +57,10 @@ figure                                1.0           1.1           grade
 ===================================== ============= ============= =============
 full-load power, before               54.26 mW      54.33 mW      none (57.76
                                                                   mW estimate)
-full-load power, ``bench1``           54.26 mW      see below     57.76 mW
+full-load power, ``bench1``           54.26 mW      54.33 mW      57.76 mW
 drop on VDD, before                   2.17%         2.17%         none (2.26%
                                                                   estimate)
-drop on VDD, ``bench1``               2.17%         see below     2.26%
+drop on VDD, ``bench1``               2.17%         2.17%         2.26%
 mutants, all and control              28/30, 20/20  28/30, 20/20  28/30, 20/20
 lines and branches covered            99.48, 99.11% 99.49, 99.13% 99.49, 99.13%
 ===================================== ============= ============= =============
