@@ -13,99 +13,103 @@ detailed router's count of markers left. Area is the standard-cell area
 without taps, fill and decaps, with the utilization of cells, taps and macros
 over the core.
 
-======== ============= ============== ============== ============== ============= ======== =====================
-run      commit        stage reached  WNS (ps)       TNS (ps)       hold (ps)     DRC      area
-======== ============= ============== ============== ============== ============= ======== =====================
-place1   7f07f76       placement      -21.6          -260.1         -5.5          not run  6,964.9 um2, 58.1%
-place2   5834f84       placement      -3.1           -3.1           -6.1          not run  6,903.7 um2, 58.1%
-place3   31cd375       placement      15.4           0.0            -6.7          not run  6,902.5 um2, 58.2%
-cts3     78e92ec       clock tree     41.8           0.0            14.8          not run  7,368.5 um2, 60.3%
-place4   be1d8f7       placement      3.8            0.0            -10.2         not run  6,806.1 um2, 58.5%
-cts4     be1d8f7       clock tree     26.6           0.0            15.0          not run  7,421.5 um2, 61.2%
-route1   728d4e8       GDS            68.9           0.0            7.5           5        7,827.5 um2, 61.6%
-route2   728d4e8       GDS            96.4           0.0            -4.9          0        7,697.1 um2, 61.0%
-route3   9329bb4       GDS            93.7           0.0            -2.5          0        7,709.5 um2, 61.0%
-eco3     9329bb4       ECO, GDS       93.7           0.0            5.1           0        7,712.7 um2, 61.1%
-route4   0f0b15e       GDS            74.2           0.0            -3.0          0        7,720.6 um2, 61.1%
-eco4     0f0b15e       ECO, GDS       74.2           0.0            5.1           0        7,722.4 um2, 61.1%
-route5   0f0b15e       GDS            74.2           0.0            -3.0          0        7,720.6 um2, 61.1%
-route6   3b4e6cd       GDS            78.4           0.0            2.5           0        7,720.4 um2, 61.1%
-route7   3b4e6cd       GDS            60.4           0.0            1.5           0        7,717.9 um2, 61.1%
-route7e  3b4e6cd       ECO, GDS       60.4           0.0            4.2           0        7,719.0 um2, 61.1%
-route8   a98f9ff       GDS            72.5           0.0            1.6           0        7,725.5 um2, 61.1%
-route9   0ec029d       GDS            72.5           0.0            1.6           0        7,725.5 um2, 61.1%
-route9e  0ec029d       ECO, GDS       72.5           0.0            5.1           0        7,726.2 um2, 61.1%
-route10  0ec029d       GDS            45.5           0.0            -2.1          0        7,757.3 um2, 61.1%
-route10e a06308b       ECO, GDS       45.5           0.0            5.1           0        7,766.7 um2, 61.2%
-signoff2 e6b3457       sign-off PASS  51.6           0.0            4.1           0        7,766.7 um2, 61.2%
-release1 f751e7e       sign-off PASS  51.6           0.0            4.1           0        7,766.7 um2, 61.2%
-release2 8a9aee3       sign-off, FAIL 20.7           0.0            4.5           0        7,740.2 um2, 61.1%
-record2  8a9aee3       sign-off PASS  20.7           0.0            4.5           0        7,740.2 um2, 61.1%
-rtl0     bb237e7       ECO, GDS       21.5           0.0            5.1           0        7,740.2 um2, 61.1%
-rtl2     11fddc8       ECO, GDS       34.3           0.0            5.2           0        7,746.4 um2, 61.2%
-base     a0f6615       ECO, GDS       20.7           0.0            4.5           0        7,740.2 um2, 61.1%
-hold12   9a42ea5       ECO, GDS       35.3           0.0            9.6           0        7,836.4 um2, 61.5%
-release3 a678422       sign-off, FAIL 40.1           0.0            9.2           0        7,826.5 um2, 61.5%
-record3  a678422       sign-off PASS  40.1           0.0            9.2           0        7,826.5 um2, 61.5%
-rel1.0   2abda9a       sign-off PASS  40.1           0.0            9.2           0        7,826.5 um2, 61.5%
-rel1.0r  2abda9a       release PASS   40.1           0.0            9.2           0        7,826.5 um2, 61.5%
-eco1a    023829d       ECO, sign-off  40.1           0.0            6.4           0        7,850.2 um2, 61.6%
-eco1b    6da8110       ECO, sign-off  40.1           0.0            9.1           0        7,850.9 um2, 61.6%
-eco1c    166ee49       ECO, timing    40.1           0.0            9.2           0        not read
-eco1     4076792       ECO, timing    40.1           0.0            9.3           0        not read
-rel1.1   4076792       sign-off PASS  40.1           0.0            9.3           0        7,848.7 um2, 61.6%
-rel1.1r  4076792       release PASS   40.1           0.0            9.3           0        7,848.7 um2, 61.6%
-g1       1623279       sign-off, FAIL 47.2           0.0            10.8          0        7,886.6 um2, 61.8%
-g1r      1623279       sign-off OPEN  47.2           0.0            10.8          0        7,886.6 um2, 61.8%
-rel1.2   7b4ef3d       sign-off OPEN  47.2           0.0            10.8          0        7,886.6 um2, 61.8%
-rel1.2r  7b4ef3d       release FAIL   47.2           0.0            10.8          0        7,886.6 um2, 61.8%
-bench1   b6f5b01       sign-off, FAIL 47.2           0.0            10.8          0        7,886.6 um2, 61.8%
-bench1r  b6f5b01       sign-off PASS  47.2           0.0            10.8          0        7,886.6 um2, 61.8%
-======== ============= ============== ============== ============== ============= ======== =====================
+========= ============= ============== ============== ============== ============= ======== =====================
+run       commit        stage reached  WNS (ps)       TNS (ps)       hold (ps)     DRC      area
+========= ============= ============== ============== ============== ============= ======== =====================
+place1    7f07f76       placement      -21.6          -260.1         -5.5          not run  6,964.9 um2, 58.1%
+place2    5834f84       placement      -3.1           -3.1           -6.1          not run  6,903.7 um2, 58.1%
+place3    31cd375       placement      15.4           0.0            -6.7          not run  6,902.5 um2, 58.2%
+cts3      78e92ec       clock tree     41.8           0.0            14.8          not run  7,368.5 um2, 60.3%
+place4    be1d8f7       placement      3.8            0.0            -10.2         not run  6,806.1 um2, 58.5%
+cts4      be1d8f7       clock tree     26.6           0.0            15.0          not run  7,421.5 um2, 61.2%
+route1    728d4e8       GDS            68.9           0.0            7.5           5        7,827.5 um2, 61.6%
+route2    728d4e8       GDS            96.4           0.0            -4.9          0        7,697.1 um2, 61.0%
+route3    9329bb4       GDS            93.7           0.0            -2.5          0        7,709.5 um2, 61.0%
+eco3      9329bb4       ECO, GDS       93.7           0.0            5.1           0        7,712.7 um2, 61.1%
+route4    0f0b15e       GDS            74.2           0.0            -3.0          0        7,720.6 um2, 61.1%
+eco4      0f0b15e       ECO, GDS       74.2           0.0            5.1           0        7,722.4 um2, 61.1%
+route5    0f0b15e       GDS            74.2           0.0            -3.0          0        7,720.6 um2, 61.1%
+route6    3b4e6cd       GDS            78.4           0.0            2.5           0        7,720.4 um2, 61.1%
+route7    3b4e6cd       GDS            60.4           0.0            1.5           0        7,717.9 um2, 61.1%
+route7e   3b4e6cd       ECO, GDS       60.4           0.0            4.2           0        7,719.0 um2, 61.1%
+route8    a98f9ff       GDS            72.5           0.0            1.6           0        7,725.5 um2, 61.1%
+route9    0ec029d       GDS            72.5           0.0            1.6           0        7,725.5 um2, 61.1%
+route9e   0ec029d       ECO, GDS       72.5           0.0            5.1           0        7,726.2 um2, 61.1%
+route10   0ec029d       GDS            45.5           0.0            -2.1          0        7,757.3 um2, 61.1%
+route10e  a06308b       ECO, GDS       45.5           0.0            5.1           0        7,766.7 um2, 61.2%
+signoff2  e6b3457       sign-off PASS  51.6           0.0            4.1           0        7,766.7 um2, 61.2%
+release1  f751e7e       sign-off PASS  51.6           0.0            4.1           0        7,766.7 um2, 61.2%
+release2  8a9aee3       sign-off, FAIL 20.7           0.0            4.5           0        7,740.2 um2, 61.1%
+record2   8a9aee3       sign-off PASS  20.7           0.0            4.5           0        7,740.2 um2, 61.1%
+rtl0      bb237e7       ECO, GDS       21.5           0.0            5.1           0        7,740.2 um2, 61.1%
+rtl2      11fddc8       ECO, GDS       34.3           0.0            5.2           0        7,746.4 um2, 61.2%
+base      a0f6615       ECO, GDS       20.7           0.0            4.5           0        7,740.2 um2, 61.1%
+hold12    9a42ea5       ECO, GDS       35.3           0.0            9.6           0        7,836.4 um2, 61.5%
+release3  a678422       sign-off, FAIL 40.1           0.0            9.2           0        7,826.5 um2, 61.5%
+record3   a678422       sign-off PASS  40.1           0.0            9.2           0        7,826.5 um2, 61.5%
+rel1.0    2abda9a       sign-off PASS  40.1           0.0            9.2           0        7,826.5 um2, 61.5%
+rel1.0r   2abda9a       release PASS   40.1           0.0            9.2           0        7,826.5 um2, 61.5%
+eco1a     023829d       ECO, sign-off  40.1           0.0            6.4           0        7,850.2 um2, 61.6%
+eco1b     6da8110       ECO, sign-off  40.1           0.0            9.1           0        7,850.9 um2, 61.6%
+eco1c     166ee49       ECO, timing    40.1           0.0            9.2           0        not read
+eco1      4076792       ECO, timing    40.1           0.0            9.3           0        not read
+rel1.1    4076792       sign-off PASS  40.1           0.0            9.3           0        7,848.7 um2, 61.6%
+rel1.1r   4076792       release PASS   40.1           0.0            9.3           0        7,848.7 um2, 61.6%
+g1        1623279       sign-off, FAIL 47.2           0.0            10.8          0        7,886.6 um2, 61.8%
+g1r       1623279       sign-off OPEN  47.2           0.0            10.8          0        7,886.6 um2, 61.8%
+rel1.2    7b4ef3d       sign-off OPEN  47.2           0.0            10.8          0        7,886.6 um2, 61.8%
+rel1.2r   7b4ef3d       release FAIL   47.2           0.0            10.8          0        7,886.6 um2, 61.8%
+bench1    b6f5b01       sign-off, FAIL 47.2           0.0            10.8          0        7,886.6 um2, 61.8%
+bench1r   b6f5b01       sign-off PASS  47.2           0.0            10.8          0        7,886.6 um2, 61.8%
+rel1.2.1  1badf2c       sign-off PASS  47.2           0.0            10.8          0        7,886.6 um2, 61.8%
+rel1.2.1r 1badf2c       release PASS   47.2           0.0            10.8          0        7,886.6 um2, 61.8%
+========= ============= ============== ============== ============== ============= ======== =====================
 
-======== ===================== ======================= ============
-run      overflow              outline (die, um)       SLVT share
-======== ===================== ======================= ============
-place1   17 edges (0.0999)     128.574 x 190.080       5.6%
-place2   30 edges (0.0991)     128.142 x 190.080       4.5%
-place3   49 edges (0.0989)     127.764 x 190.080       5.1%
-cts3     46 edges              127.764 x 190.080       1.3%
-place4   29 edges (0.0985)     127.872 x 187.920       6.0%
-cts4     35 edges              127.872 x 187.920       5.3%
-route1   11 edges              129.222 x 190.080       1.2%
-route2   7 edges               129.222 x 190.080       2.0%
-route3   0                     129.222 x 190.080       1.8%
-eco3     0                     129.222 x 190.080       1.8%
-route4   0                     129.222 x 190.080       1.0%
-eco4     0                     129.222 x 190.080       1.0%
-route5   0                     129.222 x 190.080       1.0%
-route6   1 edge                129.222 x 190.080       1.6%
-route7   0                     129.222 x 190.080       1.6%
-route7e  0                     129.222 x 190.080       1.6%
-route8   0                     129.222 x 190.080       1.3%
-route9   0                     129.222 x 190.080       1.3%
-route9e  0                     129.222 x 190.080       1.3%
-route10  1 edge                129.438 x 190.080       1.1%
-route10e 1 edge                129.438 x 190.080       1.1%
-rtl0     0                     129.330 x 190.080       0.8%
-rtl2     0                     129.330 x 190.080       1.0%
-base     0                     129.330 x 190.080       not read
-hold12   0                     129.330 x 190.080       not read
-release3 0                     129.330 x 190.080       1.0%
-rel1.0   0                     129.330 x 190.080       1.0%
-eco1a    not reported          129.330 x 190.080       not read
-eco1b    not reported          129.330 x 190.080       1.0%
-eco1c    not reported          129.330 x 190.080       not read
-eco1     not reported          129.330 x 190.080       not read
-rel1.1   not reported          129.330 x 190.080       1.0%
-rel1.1r  not reported          129.330 x 190.080       1.0%
-g1       1 edge                129.330 x 190.080       0.8%
-g1r      1 edge                129.330 x 190.080       0.8%
-rel1.2   1 edge                129.330 x 190.080       0.8%
-rel1.2r  1 edge                129.330 x 190.080       0.8%
-bench1   1 edge                129.330 x 190.080       0.8%
-bench1r  1 edge                129.330 x 190.080       0.8%
-======== ===================== ======================= ============
+========= ===================== ======================= ============
+run       overflow              outline (die, um)       SLVT share
+========= ===================== ======================= ============
+place1    17 edges (0.0999)     128.574 x 190.080       5.6%
+place2    30 edges (0.0991)     128.142 x 190.080       4.5%
+place3    49 edges (0.0989)     127.764 x 190.080       5.1%
+cts3      46 edges              127.764 x 190.080       1.3%
+place4    29 edges (0.0985)     127.872 x 187.920       6.0%
+cts4      35 edges              127.872 x 187.920       5.3%
+route1    11 edges              129.222 x 190.080       1.2%
+route2    7 edges               129.222 x 190.080       2.0%
+route3    0                     129.222 x 190.080       1.8%
+eco3      0                     129.222 x 190.080       1.8%
+route4    0                     129.222 x 190.080       1.0%
+eco4      0                     129.222 x 190.080       1.0%
+route5    0                     129.222 x 190.080       1.0%
+route6    1 edge                129.222 x 190.080       1.6%
+route7    0                     129.222 x 190.080       1.6%
+route7e   0                     129.222 x 190.080       1.6%
+route8    0                     129.222 x 190.080       1.3%
+route9    0                     129.222 x 190.080       1.3%
+route9e   0                     129.222 x 190.080       1.3%
+route10   1 edge                129.438 x 190.080       1.1%
+route10e  1 edge                129.438 x 190.080       1.1%
+rtl0      0                     129.330 x 190.080       0.8%
+rtl2      0                     129.330 x 190.080       1.0%
+base      0                     129.330 x 190.080       not read
+hold12    0                     129.330 x 190.080       not read
+release3  0                     129.330 x 190.080       1.0%
+rel1.0    0                     129.330 x 190.080       1.0%
+eco1a     not reported          129.330 x 190.080       not read
+eco1b     not reported          129.330 x 190.080       1.0%
+eco1c     not reported          129.330 x 190.080       not read
+eco1      not reported          129.330 x 190.080       not read
+rel1.1    not reported          129.330 x 190.080       1.0%
+rel1.1r   not reported          129.330 x 190.080       1.0%
+g1        1 edge                129.330 x 190.080       0.8%
+g1r       1 edge                129.330 x 190.080       0.8%
+rel1.2    1 edge                129.330 x 190.080       0.8%
+rel1.2r   1 edge                129.330 x 190.080       0.8%
+bench1    1 edge                129.330 x 190.080       0.8%
+bench1r   1 edge                129.330 x 190.080       0.8%
+rel1.2.1  1 edge                129.330 x 190.080       0.8%
+rel1.2.1r 1 edge                129.330 x 190.080       0.8%
+========= ===================== ======================= ============
 
 ``signoff1``, ``signoff2`` and ``release1`` are whole runs of the sign-off command:
 ``signoff1`` on the placed design of variant ``lead1``, with no routed layout
@@ -167,6 +171,12 @@ which had no power figure for the grade. ``bench1r`` is the same with
 ``--record``. ``bench1a`` and ``bench1b`` ran the function, power, drop and
 fault checks of 1.0 and 1.1 on their blocks with the same bench, all passing,
 and have no row because they timed nothing. Their record is ``bench1``.
+
+``rel1.2.1`` (``release1.2.1``) is ``make signoff`` from a clean clone of
+commit 1badf2c, the first with the register clock at 5 ns, which rebuilt and
+signed off all three levels, and ``rel1.2.1r`` (``release1.2.1r``) the
+sign-off of the grade with ``--release``. The figures in these two rows are
+those of the grade, and their record is ``release1_2_1``.
 
 ``mix1`` rebuilt the frozen RTL with ``make flow-all FLOW_VARIANT=mix`` only to
 measure the power of the two full-load windows, and has no row above.

@@ -1,5 +1,5 @@
 bench1: the three levels with the register clock at 5 ns
-=======================================================
+========================================================
 
 The sign-off command judged the routed blocks of all three levels again
 after the testbench was changed to run ``clk_cfg`` at its own 5.0 ns,
