@@ -200,7 +200,7 @@ plusargs                     what it checks                                  cov
                              writes, ignored addresses and low address bits,
                              ``filter_off``, STATUS under load, and each
                              reset kind in each cycle of a write
-``+test=resets``             register reads raised in the sweep, the first   R6, R7, R9, 13,456  0.22
+``+test=resets``             register reads raised in the sweep, the first   R6, R7, R9, 13,661  0.22
                              read after ``rst_cfg_n``, each reset alone and  S6
                              both together in mid-traffic at the minimum
                              length, transfers offered from the release on
