@@ -9,6 +9,8 @@ LAYPNR ?= $(shell command -v laypnr)
 OPENROAD ?= $(shell command -v openroad)
 FLOW_PYTHON ?= python3
 FLOW_FUNC_SDC ?= $(PROJECT_ROOT)/constraints/gully_stag.func.sdc
+# a level laid out in a slot of the chip passes --slot WIDTH HEIGHT
+FLOORPLAN_ARGS ?=
 
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/gully_stag/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/gully_stag/$(FLOW_VARIANT)
@@ -71,7 +73,7 @@ $(FLOW_OBJECTS)/outline.mk: $(FLOW_RESULTS)/1_2_yosys.v $(PROJECT_ROOT)/flow/flo
 	mkdir -p $(FLOW_OBJECTS)
 	eval "$$($(call orfs_values,SC_LEF ADDITIONAL_LEFS))" && \
 	$(FLOW_PYTHON) $(PROJECT_ROOT)/flow/floorplan.py --netlist $< --lef $$SC_LEF $$ADDITIONAL_LEFS \
-	  --output $@ --record $(FLOW_REPORTS)/outline.json
+	  $(FLOORPLAN_ARGS) --output $@ --record $(FLOW_REPORTS)/outline.json
 
 flow-floorplan: flow-outline
 	$(ORFS_AFTER_SYNTHESIS) floorplan
