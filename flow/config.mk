@@ -81,3 +81,10 @@ export ECO_PORT_HOLD_MARGIN = 12
 export ECO_PORT_HOLD_CELL = HB1xp67_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS ?= 0
+
+# the compact outline: the die is the chip's slot of 120 x 175 um, and the
+# bumps stand where the slot's map puts them
+ifeq ($(FLOW_LEVEL),compact)
+export BUMP_COLUMNS = 10 60 110
+export BUMP_ROWS = 12.5 62.5 112.5 162.5
+endif

@@ -128,6 +128,15 @@ def derive(cell_area, macro_area, tap_size):
     return width, height
 
 
+def slot_outline(slot_width, slot_height):
+    # the die is the slot; the core keeps the margin at the lower left and
+    # takes whole sites and whole 2.16 um steps, so the upper and right margins
+    # grow by what the grid leaves over
+    width = math.floor(round((slot_width - 2 * MARGIN) / SITE_WIDTH, 6)) * SITE_WIDTH
+    height = math.floor(round((slot_height - 2 * MARGIN) / HEIGHT_STEP, 6)) * HEIGHT_STEP
+    return round(width, 4), round(height, 4), slot_width, slot_height
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--netlist", required=True)
@@ -138,6 +147,8 @@ def main():
     parser.add_argument("--record", required=True, help="JSON record to write")
     parser.add_argument("--derive", action="store_true",
                         help="size the core for this netlist at the starting utilization instead of the frozen outline")
+    parser.add_argument("--slot", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="take the die from a slot in the chip, in um, instead of the frozen outline")
     arguments = parser.parse_args()
 
     sizes, classes = read_sizes(arguments.lef)
@@ -159,18 +170,28 @@ def main():
             cell_area += area
             cells += count
 
+    if arguments.derive and arguments.slot:
+        sys.exit("floorplan.py: --derive and --slot exclude each other")
     if arguments.derive:
         width, height = derive(cell_area, macro_area, sizes[arguments.tap])
+        kind = "derived"
+    elif arguments.slot:
+        width, height, die_width, die_height = slot_outline(*arguments.slot)
+        kind = "slot"
     else:
         width, height = FROZEN_CORE_WIDTH, FROZEN_CORE_HEIGHT
+        kind = "frozen"
     taps = tap_area(width, height, macro_area, sizes[arguments.tap])
     utilization = (cell_area + macro_area + taps) / (width * height)
     problems = arrangement_fits(width, height)
     if problems:
         sys.exit("floorplan.py: the macro arrangement does not fit the outline: " + "; ".join(problems))
 
-    die_width = round(width + 2 * MARGIN, 4)
-    die_height = round(height + 2 * MARGIN, 4)
+    if kind != "slot":
+        die_width = round(width + 2 * MARGIN, 4)
+        die_height = round(height + 2 * MARGIN, 4)
+    if die_height <= die_width:
+        sys.exit(f"floorplan.py: the die of {die_width} x {die_height} um is not taller than wide")
     with open(arguments.output, "w") as include:
         include.write(f"export DIE_AREA = 0 0 {die_width:.3f} {die_height:.3f}\n")
         include.write(f"export CORE_AREA = {MARGIN:.3f} {MARGIN:.3f} "
@@ -187,12 +208,12 @@ def main():
         "die_width_um": die_width,
         "die_height_um": die_height,
         "utilization": round(utilization, 4),
-        "outline": "derived" if arguments.derive else "frozen",
+        "outline": kind,
     }
     with open(arguments.record, "w") as output:
         json.dump(record, output, indent=2)
         output.write("\n")
-    print(f"{'derived' if arguments.derive else 'frozen'} core {width:.3f} x {height:.3f} um, die {die_width:.3f} x {die_height:.3f} um, "
+    print(f"{kind} core {width:.3f} x {height:.3f} um, die {die_width:.3f} x {die_height:.3f} um, "
           f"{cells} cells of {cell_area:.0f} um2, {macros} macros of {macro_area:.0f} um2, "
           f"starting utilization {100 * utilization:.1f}%")
 

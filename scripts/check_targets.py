@@ -12,13 +12,15 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "flow"))
 
-from floorplan import FROZEN_CORE_HEIGHT, FROZEN_CORE_WIDTH, MARGIN  # noqa: E402
+from floorplan import FROZEN_CORE_HEIGHT, FROZEN_CORE_WIDTH, MARGIN, slot_outline  # noqa: E402
 
 OUTLINE_TOLERANCE_UM = 0.001
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 LEF_DIR = FLOW_HOME / "platforms" / "asap7" / "lef"
 
 UTILIZATION = 0.54
+# in a slot the outline is given, and the plan expects this starting utilization
+SLOT_UTILIZATION = 0.635
 UTILIZATION_TOLERANCE = 0.015
 ASPECT = 2.0 / 3.0
 ASPECT_TOLERANCE = 0.02
@@ -225,7 +227,7 @@ def twin_area(name, masters):
 
 # checks
 
-def check_utilization(floorplan, masters):
+def check_utilization(floorplan, masters, target=UTILIZATION):
     if floorplan is None:
         return False, ["no floorplan DEF given, so utilization at the floorplan was not measured"]
     core = floorplan["core"]
@@ -242,9 +244,9 @@ def check_utilization(floorplan, masters):
             area = twin_area(component["master"], masters)
             cells += area if area is not None else master["width"] * master["height"]
     utilization = (cells + macros) / core_area
-    ok = abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE
-    return ok, [f"{utilization * 100:.1f}% of the frozen outline's core (cells {cells:.0f} um2, macros {macros:.0f} um2, core {core_area:.0f} um2), "
-                f"target {UTILIZATION * 100:.0f} +- {UTILIZATION_TOLERANCE * 100:.1f}%"]
+    ok = abs(utilization - target) <= UTILIZATION_TOLERANCE
+    return ok, [f"{utilization * 100:.1f}% of the outline's core (cells {cells:.0f} um2, macros {macros:.0f} um2, core {core_area:.0f} um2), "
+                f"target {target * 100:.1f} +- {UTILIZATION_TOLERANCE * 100:.1f}%"]
 
 
 def frozen_outline(path):
@@ -265,20 +267,34 @@ def frozen_outline(path):
     return boxes["DIE_AREA"], boxes["CORE_AREA"]
 
 
+def slot_frozen_outline(slot):
+    width, height, die_width, die_height = slot_outline(*slot)
+    return (0.0, 0.0, die_width, die_height), (MARGIN, MARGIN, MARGIN + width, MARGIN + height)
+
+
+def check_slot(design, slot):
+    x0, y0, x1, y1 = design["die"]
+    ok = x0 >= -OUTLINE_TOLERANCE_UM and y0 >= -OUTLINE_TOLERANCE_UM and \
+        x1 <= slot[0] + OUTLINE_TOLERANCE_UM and y1 <= slot[1] + OUTLINE_TOLERANCE_UM
+    return ok, [f"die {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} in a slot of {slot[0]:.3f} x {slot[1]:.3f} um"]
+
+
 def check_outline(design, outline):
     die, core = outline
     found = list(design["die"]) + list(design["core"])
     ok = all(abs(a - b) <= OUTLINE_TOLERANCE_UM for a, b in zip(found, list(die) + list(core)))
     width, height = found[2] - found[0], found[3] - found[1]
     return ok, [f"die {width:.3f} x {height:.3f} um ({width * height:.0f} um2), core {found[4]:.3f} {found[5]:.3f} "
-                f"{found[6]:.3f} {found[7]:.3f}; frozen die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, "
+                f"{found[6]:.3f} {found[7]:.3f}; wanted die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, "
                 f"core {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f}"]
 
 
-def check_aspect(design):
+def check_aspect(design, slot=None):
     x0, y0, x1, y1 = design["die"]
     width, height = x1 - x0, y1 - y0
     ratio = width / height
+    if slot:
+        return height > width, [f"die {width:.2f} x {height:.2f} um, width to height {ratio:.3f}, taller than wide"]
     ok = height > width and abs(ratio - ASPECT) <= ASPECT_TOLERANCE
     return ok, [f"die {width:.2f} x {height:.2f} um, width to height {ratio:.3f}, target {ASPECT:.3f} +- {ASPECT_TOLERANCE}"]
 
@@ -802,6 +818,8 @@ def main():
                         help="RTL folders or files, for the synchronizer instances")
     parser.add_argument("--chains", help="chain list of the stitch step, compared with the DEF")
     parser.add_argument("--outline", help="make include with the frozen DIE_AREA and CORE_AREA; default the outline in flow/floorplan.py")
+    parser.add_argument("--slot", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="a level laid out in a slot of the chip: the die within it, the outline that floorplan.py derives from it")
     args = parser.parse_args()
 
     results = []
@@ -817,9 +835,15 @@ def main():
         if not Path(args.config).is_file():
             raise ReadError(f"no settings file {args.config}")
 
-        results.append(("outline", *check_outline(design, frozen_outline(args.outline))))
-        results.append(("starting utilization", *check_utilization(floorplan, masters)))
-        results.append(("aspect", *check_aspect(design)))
+        if args.slot:
+            results.append(("slot", *check_slot(design, args.slot)))
+            outline = frozen_outline(args.outline) if args.outline else slot_frozen_outline(args.slot)
+        else:
+            outline = frozen_outline(args.outline)
+        results.append(("outline", *check_outline(design, outline)))
+        results.append(("starting utilization", *check_utilization(
+            floorplan, masters, SLOT_UTILIZATION if args.slot else UTILIZATION)))
+        results.append(("aspect", *check_aspect(design, args.slot)))
         results.append(("macro orientation", *check_orientation(design, masters)))
         results.append(("macro channels", *check_channels(design, masters)))
         results.append(("macro keep-outs", *check_keepouts(design, masters)))

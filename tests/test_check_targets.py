@@ -10,13 +10,14 @@ SCRIPT = ROOT / "scripts" / "check_targets.py"
 
 
 def run(placed="good.def", floorplan="good.def", config="config_good.mk", chains="chains_good.txt",
-        rtl="sync_instances.sv", outline="outline_good.mk"):
+        rtl="sync_instances.sv", outline="outline_good.mk", extra=()):
     command = [sys.executable, str(SCRIPT), "--def", str(CASES / placed), "--config", str(CASES / config),
                "--lef", str(CASES / "test_macro.lef"), "--rtl", str(CASES / rtl), "--outline", str(CASES / outline)]
     if floorplan:
         command += ["--floorplan-def", str(CASES / floorplan)]
     if chains:
         command += ["--chains", str(CASES / chains)]
+    command += list(extra)
     result = subprocess.run(command, capture_output=True, text=True, timeout=120)
     failed = {line.split(":")[0][6:] for line in result.stdout.splitlines() if line.startswith("FAIL  ")}
     return result, failed
@@ -61,6 +62,20 @@ def test_outline_must_stay_frozen():
     result, failed = run(outline="outline_moved.mk")
     assert result.returncode == 1
     assert failed == {"outline"}, result.stdout
+
+
+def test_die_must_lie_in_its_slot():
+    result, failed = run(extra=["--slot", "30.024", "45.090"])
+    assert "slot" not in failed and "aspect" not in failed, result.stdout
+    result, failed = run(extra=["--slot", "30.000", "45.090"])
+    assert result.returncode == 1
+    assert "slot" in failed, result.stdout
+
+
+def test_slot_outline_takes_whole_sites_and_steps():
+    sys.path.insert(0, str(ROOT / "flow"))
+    from floorplan import slot_outline
+    assert slot_outline(120.0, 175.0) == (115.668, 170.64, 120.0, 175.0)
 
 
 def test_utilization_without_a_floorplan_fails():
