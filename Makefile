@@ -2,6 +2,7 @@ PROJECT_ROOT := $(abspath .)
 CONFIG := signoff/gully_stag.toml
 ECO_CONFIG := signoff/gully_stag_eco1.toml
 GRADE_CONFIG := signoff/gully_stag_8533.toml
+COMPACT_CONFIG := signoff/gully_stag_compact.toml
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 PYTHON ?= python3
@@ -17,7 +18,7 @@ include tools/eco.mk
   power-report ir-maps
 
 # continuous integration: function, the flow through global placement, and the checks on its result
-check: bench bench-eco bench-grade pytest ci-flow ci-flow-grade
+check: bench bench-eco bench-grade bench-compact pytest ci-flow ci-flow-grade ci-flow-compact
 	@echo "check: every step passed"
 
 bench:
@@ -57,7 +58,8 @@ RELEASE_RESULTS = $(FLOW_WORK)/results/asap7/gully_stag/$(SIGNOFF_VARIANT)
 signoff:
 	rm -rf $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT) $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_eco \
 	  $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_$(ECO_NAME) \
-	  $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_$(GRADE_NAME) $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_$(GRADE_NAME)_eco
+	  $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_$(GRADE_NAME) $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_$(GRADE_NAME)_eco \
+	  $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_$(COMPACT_NAME) $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_$(COMPACT_NAME)_eco
 	$(MAKE) flow-all FLOW_VARIANT=$(SIGNOFF_VARIANT) FLOW_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) signoff-bumps
 	$(MAKE) handoff FLOW_VARIANT=$(SIGNOFF_VARIANT)_eco FLOW_THREADS=$(SIGNOFF_THREADS)
@@ -66,6 +68,7 @@ signoff:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/gully_stag
 	$(MAKE) signoff-eco
 	$(MAKE) signoff-grade
+	$(MAKE) signoff-compact
 
 # release 1.1: the ECO on the routed 1.0 block, its hand-off, the project's
 # own checks and the sign-off of its configuration
@@ -100,9 +103,10 @@ OWN_DESIGN ?= design.json
 OWN_RTL ?= rtl
 OWN_WORK ?=
 OWN_FLOORPLAN ?= $(RELEASE_RESULTS)/2_floorplan.odb.def
+OWN_TARGETS ?= --rtl $(OWN_RTL)
 signoff-own:
 	$(PYTHON) scripts/check_targets.py --def $(OWN_BLOCK)/final.def \
-	  --floorplan-def $(OWN_FLOORPLAN) --chains $(OWN_CHAINS) --rtl $(OWN_RTL)
+	  --floorplan-def $(OWN_FLOORPLAN) --chains $(OWN_CHAINS) $(OWN_TARGETS)
 	$(PYTHON) scripts/scan_shift_sim.py --def $(OWN_BLOCK)/final.def --chains $(OWN_CHAINS) \
 	  $(if $(OWN_WORK),--work $(OWN_WORK)/shift_sim)
 	$(PYTHON) scripts/reset_xsim.py --def $(OWN_BLOCK)/final.def --design $(OWN_DESIGN) \
@@ -231,3 +235,59 @@ sram-enable: eco-src grade-src
 	  $(PYTHON) tests/sram_enable/run.py --jobs $(SRAM_ENABLE_JOBS) $$design || status=1; \
 	done; \
 	exit $$status
+
+# release 1.3: the compact derivative, the release 1.1 copy laid out afresh at
+# 1.0 GHz in the chip's slot of 120 x 175 um
+COMPACT_NAME = compact
+COMPACT_VARIANT ?= $(SIGNOFF_VARIANT)_$(COMPACT_NAME)
+COMPACT_RESULTS = $(FLOW_WORK)/results/asap7/gully_stag/$(COMPACT_VARIANT)
+COMPACT_BLOCK = $(PROJECT_ROOT)/build/gully_stag_$(COMPACT_NAME)
+COMPACT_FLOW = FLOW_VARIANT=$(COMPACT_VARIANT) BLOCK_DIR=$(COMPACT_BLOCK) FLOW_LEVEL=$(COMPACT_NAME) \
+  FLOORPLAN_ARGS="--slot 120.0 175.0"
+COMPACT_TARGETS = --slot 120.0 175.0 --rtl $(ECO_DIR)/src/rtl
+
+.PHONY: bench-compact compact-place compact-early ci-flow-compact compact-flow signoff-compact handoff-compact \
+  signoff-compact-bumps
+
+bench-compact: eco-src
+	$(SIGNOFF) run $(COMPACT_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench_$(COMPACT_NAME)
+
+# through global placement, with the checks of each mode
+compact-place: eco-src
+	$(MAKE) flow-place-check flow-place-def $(COMPACT_FLOW) FLOW_VERILOG="$(ECO_VERILOG)"
+
+compact-early: compact-place
+	$(SIGNOFF) run $(COMPACT_CONFIG) --early $(COMPACT_RESULTS)/3_place.odb.def -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/ci_early_$(COMPACT_NAME)
+
+# continuous integration of the compact level: through global placement,
+# equivalence of the placed netlist with the release 1.1 RTL, the early check
+# and the targets
+ci-flow-compact: compact-early
+	$(MAKE) equiv-place $(COMPACT_FLOW) FLOW_VERILOG="$(ECO_VERILOG)"
+	$(PYTHON) scripts/check_targets.py --def $(COMPACT_RESULTS)/3_place.odb.def $(COMPACT_TARGETS) \
+	  --floorplan-def $(COMPACT_RESULTS)/2_floorplan.odb.def --chains $(COMPACT_RESULTS)/scan_chains.txt
+
+# the routed block, published with its chains and its own bump feed points
+compact-flow: eco-src
+	$(MAKE) flow-all $(COMPACT_FLOW) FLOW_VERILOG="$(ECO_VERILOG)"
+	cp $(COMPACT_RESULTS)_eco/scan_chains.txt $(COMPACT_BLOCK)/scan_chains.txt
+	$(MAKE) signoff-compact-bumps
+
+signoff-compact-bumps:
+	{ echo "# generated: make signoff-compact-bumps copies the bump feed points that the flow's flow/bumps.tcl wrote for the compact block"; \
+	  cat $(COMPACT_BLOCK)/gully_stag.bumps.toml; } > signoff/gully_stag_compact.bumps.toml
+	git diff --quiet -- signoff/gully_stag_compact.bumps.toml || \
+	  echo "signoff-compact-bumps: the feed points changed, commit signoff/gully_stag_compact.bumps.toml"
+
+handoff-compact:
+	$(MAKE) handoff FLOW_VARIANT=$(COMPACT_VARIANT)_eco BLOCK_DIR=$(COMPACT_BLOCK) OWN_DESIGN=$(ECO_DIR)/design.json
+
+signoff-compact:
+	$(MAKE) compact-flow FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) flow-place-def $(COMPACT_FLOW) FLOW_VERILOG="$(ECO_VERILOG)"
+	$(MAKE) handoff-compact FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) signoff-own OWN_BLOCK=$(COMPACT_BLOCK) OWN_CHAINS=$(COMPACT_BLOCK)/scan_chains.txt \
+	  OWN_FLOORPLAN=$(COMPACT_RESULTS)/2_floorplan.odb.def OWN_DESIGN=$(ECO_DIR)/design.json \
+	  OWN_RTL=$(ECO_DIR)/src/rtl OWN_TARGETS="$(COMPACT_TARGETS)" OWN_WORK=build/ownchecks/$(COMPACT_NAME)
+	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/gully_stag_$(COMPACT_NAME)
