@@ -282,16 +282,18 @@ def net_loads(netlist):
     text = Path(netlist).read_text()
     connections = {}
     loads = {}
+    instances = set()
     for cell, instance, body in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
         if cell in ("module", "input", "output", "inout", "wire"):
             continue
         instance = instance.lstrip("\\")
+        instances.add(instance)
         for pin, net in re.findall(r"\.(\w+)\(\s*(\\\S+|[^()\s]+)\s*\)", body):
             net = net.lstrip("\\")
             connections[(instance, pin)] = net
             loads[net] = loads.get(net, 0) + 1
     ports = re.findall(r"^\s*(?:input|output|inout)\s+(?:\[[^]]*\]\s*)?(\w+)\s*;", text, re.M)
-    return connections, loads, set(ports)
+    return connections, loads, set(ports), instances
 
 
 def check_parasitics(output, netlist, log):
@@ -304,10 +306,13 @@ def check_parasitics(output, netlist, log):
     pins = [line.strip().replace("\\", "") for line in found.group(2).splitlines() if line.strip()]
     if not pins:
         return
-    connections, loads, ports = net_loads(netlist)
+    connections, loads, ports, instances = net_loads(netlist)
     for pin in pins:
         instance, _, name = pin.rpartition("/")
         net = connections.get((instance, name)) if instance else name
+        # an output left open (a full adder's unused sum) has no net to extract
+        if net is None and instance in instances:
+            continue
         if net is None:
             raise PowerError(f"driver {pin} without parasitics is not in the netlist, log {log}")
         if loads.get(net, 0) > (1 if instance else 0) or (instance and net.split("[")[0] in ports):

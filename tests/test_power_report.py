@@ -59,3 +59,18 @@ def test_run_without_window_cannot_report(tmp_path):
     assert "no window idle" in result.stderr
     assert not (tmp_path / "work" / "power_report.json").exists()
 
+
+
+def annotation(*pins):
+    return f"Found {len(pins)} unannotated drivers.\n" + "".join(f" {pin}\n" for pin in pins) + \
+        "Found 0 partially unannotated drivers.\n"
+
+
+def test_open_output_needs_no_parasitics():
+    from power_ratios import check_parasitics
+    netlist = CASES / "open_output.v"
+    check_parasitics(annotation("adder/SN"), netlist, "log")
+    with pytest.raises(PowerError, match="not in the netlist"):
+        check_parasitics(annotation("missing/SN"), netlist, "log")
+    with pytest.raises(PowerError, match="has loads but no parasitics"):
+        check_parasitics(annotation("adder/CON"), netlist, "log")
