@@ -592,3 +592,110 @@ On the same routed block it then read 57.76 mW and 2.26% on VDD at the
 recall buffer's check-bit register file (run ``bench1``), so G5 needed no
 strap to be widened.
 
+
+Release 1.3 compact review
+--------------------------
+
+The plan for the compact derivative (``gully_stag_compact``, the release 1.1
+function at 1.0 GHz in a slot of 120 x 175 um) was reviewed before the first
+layout by a reviewer who had no part in it. The review read the
+requirements, the plan, the compact level's locked limits and the 1.0
+floorplan page, and worked on paper with small scripts that read the routed
+1.0 DEF, the technology LEF and the macro LEFs. The scripts replayed the
+outline, macro, pin and row scripts for the compact core of 115.668 x
+170.64 um in a die of 120 x 175 um. Checked against 1.0, the replay gave
+1,739 of the 1,753 pin positions exactly (the other 14 one track away, at
+half-track ties) and the 1,428 row pieces exactly. No layout, drop analysis
+or sign-off was run for the review, so its congestion and drop figures are
+estimates scaled from the 1.0 records.
+
+Several cases held. The starting utilization is 63.6% (6,100 um2 of cells,
+98.7 um2 of taps and 6,347 um2 of macros over 19,737.6 um2). The arrangement
+needs 65.744 + 15.012 + 33.25 = 114.006 um of width, which leaves a channel
+of 16.674 um where the tag cluster (84.096 um) and the recall column
+(93.696 um) overlap by 7.152 um. The channel's rows are 14.674 um wide inside
+the halos, so they get taps. Every macro stays ``R0`` or ``MY`` with its y
+coordinate on the 0.048 um M4 grid. The rows hold 12,691.7 um2 after macros
+and halos (16,175.9 um2 in 1.0), so release 1.1's 7,848.7 um2 of cells fill
+them to 62.6% (49.1% in 1.0). Every edge keeps its 1.0 order and no two pins
+of a layer come closer than two tracks.
+
+============== ===== ===== ================== ========= ========= =================
+group          edge  pins  span (um)          1.0 pitch compact   closest, layer
+============== ===== ===== ================== ========= ========= =================
+L1 control     west  307   171.800 to 89.704  0.267     0.267     0.256 um on M6
+L1 recall      west  583   3.160 to 86.704    0.169     0.143     0.240 um on M4
+L2 recall      east  585   3.160 to 94.856    0.157     0.157     0.128 um on M6
+L2 control     east  102   97.856 to 171.800  0.873     0.725     1.440 um on M4
+snoop          north 63    69.904 to 115.828  0.877     0.729     1.408 um on M7
+register, scan south 113   4.160 to 59.206    0.570     0.487     0.960 um on M5
+============== ===== ===== ================== ========= ========= =================
+
+Pitches are in um. The slot's bump sites are those that the bump script
+derives for a 120 x 175 um die, with VDD at the lower-left site, and each
+pad covers two M9 straps of its net (the pads at x = 10 and 110 um use the
+straps at 2.5 and 117.5 um, which reach past the core edge as 1.0's edge
+straps do). The farthest core corner from the ``clk`` pin comes 7% closer,
+so 1.0's insertion delay (281.7 ps at SS) and skew were not expected to grow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - A1
+     - The plan expected the full-load drop near 1.0's 2.17%, since the bump
+       count is the same. The nearest VDD bump of the check-bit register
+       file, 1.0's worst point, moves from 40.1 to 44.8 um, that of the low
+       data macro from 6.9 to 15.7 um, and the nearest VSS bump of the high
+       data macro from 4.8 to 13.3 um. The cells sit 1.28 times denser. If
+       the cells' third of the drop scales with density, the drop is about
+       2.37% of the 2.4% limit.
+     - moderate
+     - The drop was measured on the first routed block before any strap was
+       changed. Sign-off read 2.25% on VDD and 1.33% on VSS at the check-bit
+       register file, within the limit, so the grid below M9 is 1.0's. The
+       margin of 0.15 points is listed as a weakness.
+     - sign-off ``ir``, runs ``c1`` and ``c1r``
+   * - A2
+     - The plan named M4 to M6 at the L1 pins and M6 over the recall column
+       as the routing risk, and both are geometrically unchanged. The new
+       narrow point is the overlap band, where 1.0's full-width strip of
+       1,044 um2 of rows becomes a 16.674 um channel of 134.7 um2. In 1.0,
+       568 M3 wires cross east of the cluster, and in the compact block M3
+       between the north-east and the south-west regions can pass only
+       through that channel (about 370 usable tracks, 153%).
+     - moderate
+     - The trial global route of the first placement was read in the band
+       window (x = 67.9 to 84.6 um, y = 85 to 100 um) before any blockage
+       was added. It found no congested gcell there. Its hot spot lay below
+       the backs of the two pair columns (x = 30 to 35 um, y = 66 to 78 um),
+       and the global route after the tree left one edge of overflow, as in
+       1.0. No blockage was added.
+     - runs ``c1`` (placement and global route)
+   * - A3
+     - The plan's fallback (the check-bit macro or the recall column moved
+       so that the bands don't overlap) can't work. The overlap is
+       84.096 + 93.696 - 170.64 = 7.152 um wherever a stacked column stands.
+       Only unstacking the data macros removes it, and then the 585 east
+       recall pins get 44.8 um beside the macro row, a pitch of 0.077 um,
+       under the pin script's floor of 0.128 um.
+     - moderate
+     - The fallback was not needed, since the 1.0 arrangement routed. A
+       fallback would put the data macros side by side with the ``l2_rcl_``
+       pins continuing above the macro row on M4 and M6 (74.9 um on M6 alone
+       or 37.4 um on both layers).
+     - run ``c1``
+   * - A4
+     - The floorplan target check held the starting utilization to 54% within
+       1.5 points, and the compact core gives 63.6%. The slot can't meet 54%,
+       which needs 23,233 um2 of core against 19,737.6 um2.
+     - minor
+     - The target check takes the outline from the slot (``--slot 120.0
+       175.0``) and holds the compact level's starting utilization to 63.5%
+       within 1.5 points, the plan's figure.
+     - own floorplan target check, ``make ci-flow-compact``

@@ -277,3 +277,99 @@ stayed at 2.26% of the 2.4% allowed. Sign-off read that drop on the same
 block once the testbench ran ``clk_cfg`` at 5 ns (run ``bench1``), so no
 strap was widened. In run ``g1`` the register clock arrived at a mean of 283 ps at SS,
 with 21.0 ps of skew and the port registers within 13.9 ps of the mean.
+
+The compact outline
+-------------------
+
+The compact level (``gully_stag_compact``) fits the release 1.1 function into
+a slot of 120 x 175 um in the next chip. ``flow/floorplan.py --slot 120.0
+175.0`` makes the die the slot itself and derives the core from it. The core
+starts at the usual 2.16 um margin at the lower left and takes whole sites
+of 0.054 um and whole steps of 2.16 um, so the macros flush with the top and
+bottom core edges keep their M4 pins on track. The grid leaves 12 nm on the
+right and 40 nm at the top, which join those margins. The figures below are
+those of run ``c1``.
+
+===================================== =================== ======
+quantity                              value               unit
+===================================== =================== ======
+die (the slot)                        120.000 x 175.000   um
+die area                              21,000              um2
+core width (2,142 sites)              115.668             um
+core height (79 steps of 2.16 um)     170.640             um
+core margins, left and bottom         2.160               um
+core margins, right and top           2.172, 2.200        um
+standard cells after synthesis        40,897
+standard-cell area                    6,091.2             um2
+macro area                            6,346.8             um2
+tap cells, estimated                  98.6                um2
+starting utilization                  63.5%
+===================================== =================== ======
+
+The die area equals the specification's goal of at most 21,000 um2, and the
+die is taller than wide. The target check holds the die inside the slot and
+the starting utilization at 63.5% within 1.5 points.
+
+The 1.0 arrangement is kept. The tag cluster (84.096 um tall) and the recall
+column (93.696 um) now overlap in height by 7.152 um, and in that band the
+channel between the D pair column and the recall column is 16.674 um wide,
+so its rows get taps. The arrangement needs a core at least 114.006 um wide.
+
+======================================== ================= ====== ========= =========
+instance                                 master            orient x (um)    y (um)
+======================================== ================= ====== ========= =========
+u_tag_side_i.u_way_0.u_ram               fakeram7_256x34   MY         2.160   130.800
+u_tag_side_i.u_way_1.u_ram               fakeram7_256x34   R0        26.102   130.800
+u_tag_side_i.u_way_2.u_ram               fakeram7_256x34   MY         2.160    88.704
+u_tag_side_i.u_way_3.u_ram               fakeram7_256x34   R0        26.102    88.704
+u_tag_side_d.u_way_0.u_ram               fakeram7_256x34   MY        35.032   130.800
+u_tag_side_d.u_way_1.u_ram               fakeram7_256x34   R0        58.974   130.800
+u_tag_side_d.u_way_2.u_ram               fakeram7_256x34   MY        35.032    88.704
+u_tag_side_d.u_way_3.u_ram               fakeram7_256x34   R0        58.974    88.704
+u_recall_buffer.u_data_low.u_ram         fakeram7_64x256   R0        84.578     2.160
+u_recall_buffer.u_data_high.u_ram        fakeram7_64x256   R0        84.578    49.056
+u_recall_buffer.u_check_bits.u_regfile   fakeregfile_64x64 MY        61.206     2.160
+======================================== ================= ====== ========= =========
+
+Coordinates are the lower-left corners of the placed macros.
+
+Pins keep their 1.0 edges, layers and order. ``flow/pin_place.tcl`` spreads
+each group over the same span relative to the macros as in 1.0, so only the
+groups beside the shorter core move closer together. Sign-off's ``[frozen]``
+table holds the ports and the order along each edge against the 1.0 routed
+DEF.
+
+============== ===== ===== ================== ========= =========
+group          edge  pins  span (um)          1.0 pitch compact
+============== ===== ===== ================== ========= =========
+L1 control     west  307   171.800 to 89.704  0.267     0.267
+L1 recall      west  583   3.160 to 86.704    0.169     0.143
+L2 recall      east  585   3.160 to 94.856    0.157     0.157
+L2 control     east  102   97.856 to 171.800  0.873     0.725
+snoop          north 63    69.904 to 115.828  0.877     0.729
+register, scan south 113   4.160 to 59.206    0.570     0.487
+============== ===== ===== ================== ========= =========
+
+The bumps follow the slot's map: columns at x = 10, 60 and 110 um and rows at
+y = 12.5, 62.5, 112.5 and 162.5 um from the die's lower-left corner, VDD at
+the lower-left site and the nets alternating as on a chessboard, six bumps
+a rail. The flow takes the map from ``BUMP_COLUMNS`` and ``BUMP_ROWS`` and
+stops if a pad leaves the die or covers fewer than two M9 straps of its net.
+With the straps' offset of 0.34 um, the pads at x = 10 and 110 um use the
+straps at 2.5 and 117.5 um, which reach past the core edge. The level's feed
+points are in ``signoff/gully_stag_compact.bumps.toml``, written by ``make
+signoff-compact-bumps``.
+
+The grid below M9 is that of release 1.0. The nearest VDD bump of the
+check-bit register file lies 44.8 um away (40.1 um in 1.0) and the rows are
+denser, so the drop rose. Sign-off read 2.25% on VDD and 1.33% on VSS at the
+check-bit register file at full load (run ``c1``), within the 2.4% limit,
+so no strap was strengthened. The margin is small and is listed in the
+README.
+
+The clock tree, hold repair, routing and the ECO stage run with the 1.0
+settings, since the denser rows needed none of their own. In run ``c1``
+the register clock arrived at a mean of 283.5 ps at SS with 26.4 ps of skew,
+and the port registers lay within 14.4 ps of the mean. The last global route
+left one gcell edge over its reserve, as in 1.0, and detailed routing left
+no marker.

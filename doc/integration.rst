@@ -70,6 +70,51 @@ clock       SS         TT         FF         skew at the registers
 These are mean arrivals at the port registers in run ``g1``. The port
 registers of ``clk`` lie within 13.9 ps of its mean arrival.
 
+The compact block
+-----------------
+
+Release 1.3 adds ``gully_stag_compact`` for a chip that gives the block a
+slot of 120 x 175 um, 15% less area than release 1.0's 129.33 x 190.08 um.
+It has the function and register map of release 1.1, ``clk`` at 1.0 GHz
+and the ports, port budgets and modes of release 1.0. What differs:
+
+* The die is the slot, 120.000 x 175.000 um (21,000 um2), with the core at
+  2.16 um from the lower-left corner (*Gully-STAG floorplan*, section The
+  compact outline).
+* Pins keep their 1.0 edges, layers and order along each edge, so the
+  neighbours' routing order holds, but their positions are new. The
+  groups beside the shorter edges sit closer together (``l1_d_rcl_`` at
+  0.143 um, the ``l2_`` control group at 0.725 um, the snoop channel at
+  0.729 um and the south group at 0.487 um on average). ``pins.csv`` in the
+  hand-off gives every pin as built.
+* The twelve bumps stand at x = 10, 60 and 110 um and y = 12.5, 62.5, 112.5
+  and 162.5 um from the die's lower-left corner, VDD at the lower-left site
+  and the nets alternating as on a chessboard. Each feeds the M9 straps of
+  its net under its 20 um pad, at the feed points of
+  ``gully_stag.bumps.toml`` in the hand-off.
+* Every view is the block's own: GDS, LEF, netlist, SPEF, Liberty, chains
+  and power reports. ``make handoff-compact`` writes them into
+  ``build/gully_stag_compact/handoff`` with the same file names as the other
+  releases. The chains hold 546 or 547 flops on ``clk`` and 63 on
+  ``clk_cfg``, as in 1.1.
+* The clock trees are the block's own (table below, run ``c1``).
+* Sign-off read 54.25 mW over the recall window of the full-load run and a
+  static drop of 2.25% on VDD and 1.33% on VSS, both at the check-bit
+  register file, against 2.4% allowed. Both are estimates, since the SRAM
+  views are typical only. The drop is higher than 1.0's 2.17%, because the
+  nearest VDD bump of that register file is 44.8 um away (40.1 um in 1.0)
+  and the cells sit denser.
+
+=========== ========== ========== ========== =====================
+clock       SS         TT         FF         skew at the registers
+=========== ========== ========== ========== =====================
+``clk``     284.2 ps   214.9 ps   175.9 ps   26.4 ps (SS)
+``clk_cfg`` 117.2 ps   87.0 ps    69.6 ps
+=========== ========== ========== ========== =====================
+
+These are mean arrivals at the port registers in run ``c1``. The port
+registers of ``clk`` lie within 13.9 ps of its mean arrival at SS.
+
 Deliverables
 ------------
 

@@ -63,6 +63,9 @@ bench1    b6f5b01       sign-off, FAIL 47.2           0.0            10.8       
 bench1r   b6f5b01       sign-off PASS  47.2           0.0            10.8          0        7,886.6 um2, 61.8%
 rel1.2.1  1badf2c       sign-off PASS  47.2           0.0            10.8          0        7,886.6 um2, 61.8%
 rel1.2.1r 1badf2c       release PASS   47.2           0.0            10.8          0        7,886.6 um2, 61.8%
+c1p       bb36a8f       placement      83.1           0.0            -7.6          not run  7,059.9 um2, 68.4%
+c1        99f6849       sign-off, FAIL 67.6           0.0            9.3           0        7,826.0 um2, 72.3%
+c1r       99f6849       sign-off PASS  67.6           0.0            9.3           0        7,826.0 um2, 72.3%
 ========= ============= ============== ============== ============== ============= ======== =====================
 
 ========= ===================== ======================= ============
@@ -109,6 +112,9 @@ bench1    1 edge                129.330 x 190.080       0.8%
 bench1r   1 edge                129.330 x 190.080       0.8%
 rel1.2.1  1 edge                129.330 x 190.080       0.8%
 rel1.2.1r 1 edge                129.330 x 190.080       0.8%
+c1p       86 edges (0.0983)     120.000 x 175.000       2.9%
+c1        1 edge                120.000 x 175.000       1.8%
+c1r       1 edge                120.000 x 175.000       1.8%
 ========= ===================== ======================= ============
 
 ``signoff1``, ``signoff2`` and ``release1`` are whole runs of the sign-off command:
@@ -177,6 +183,14 @@ commit 1badf2c, the first with the register clock at 5 ns, which rebuilt and
 signed off all three levels, and ``rel1.2.1r`` (``release1.2.1r``) the
 sign-off of the grade with ``--release``. The figures in these two rows are
 those of the grade, and their record is ``release1_2_1``.
+
+``c1p``, ``c1`` and ``c1r`` are the first layout of the compact block
+``gully_stag_compact`` in its slot of 120 x 175 um: ``c1p`` its placement,
+judged by ``make flow-place-report`` on the variant ``c1``, ``c1`` the same
+placement taken to GDS and judged by the whole sign-off command, which failed
+only ``record`` because the level had no recorded row yet, and ``c1r`` the
+same block signed off with ``--record``. The routed rows' figures are those
+of the sign-off, and their record is ``c1``.
 
 ``mix1`` rebuilt the frozen RTL with ``make flow-all FLOW_VARIANT=mix`` only to
 measure the power of the two full-load windows, and has no row above.

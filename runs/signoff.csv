@@ -69,6 +69,41 @@ gully_stag_8533,setup_slack_ns,0.047197
 gully_stag_8533,synth_cells,41269
 gully_stag_8533,timed_endpoints,38858
 gully_stag_8533,wire_length_um,471580
+gully_stag_compact,bench_cycles,8341
+gully_stag_compact,bench_full_load_end_ns,5528
+gully_stag_compact,bench_full_load_evictions_per_cycle,0.298
+gully_stag_compact,bench_full_load_fills_per_cycle,0.983
+gully_stag_compact,bench_full_load_recall_end_ns,7928
+gully_stag_compact,bench_full_load_recall_evictions_per_cycle,0.187
+gully_stag_compact,bench_full_load_recall_fills_per_cycle,0.486
+gully_stag_compact,bench_full_load_recall_lines_per_cycle,0.247
+gully_stag_compact,bench_full_load_recall_recall_lines_per_cycle,0.5
+gully_stag_compact,bench_full_load_recall_snoops_per_cycle,0
+gully_stag_compact,bench_full_load_recall_start_ns,6728
+gully_stag_compact,bench_full_load_recall_victims_per_cycle,0.5
+gully_stag_compact,bench_full_load_snoops_per_cycle,0.25
+gully_stag_compact,bench_full_load_start_ns,1528
+gully_stag_compact,bench_full_load_victims_per_cycle,0.25
+gully_stag_compact,bench_idle_end_ns,3356
+gully_stag_compact,bench_idle_start_ns,956
+gully_stag_compact,bench_recall_interval_cycles,2
+gully_stag_compact,bench_snoop_interval_cycles,1
+gully_stag_compact,bench_snoop_latency_cycles,3
+gully_stag_compact,bench_snoop_only_end_ns,3356
+gully_stag_compact,bench_snoop_only_start_ns,956
+gully_stag_compact,cell_area_um2,7826.03
+gully_stag_compact,core_area_um2,19737.6
+gully_stag_compact,die_area_um2,21000
+gully_stag_compact,excepted_endpoints,2212
+gully_stag_compact,exceptions,20
+gully_stag_compact,hold_slack_ns,0.009261
+gully_stag_compact,max_delays_ns,6
+gully_stag_compact,period_ns,1
+gully_stag_compact,power_mw,54.246
+gully_stag_compact,setup_slack_ns,0.067597
+gully_stag_compact,synth_cells,40897
+gully_stag_compact,timed_endpoints,38858
+gully_stag_compact,wire_length_um,454442
 gully_stag_eco1,bench_cycles,8341
 gully_stag_eco1,bench_full_load_end_ns,5528
 gully_stag_eco1,bench_full_load_evictions_per_cycle,0.298
