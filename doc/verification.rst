@@ -438,6 +438,20 @@ fault is caught by the full-load run at every level. The six faulty copies
 of section Tag error line (release 1.1) are caught at both clock periods
 (``make bench-faults``).
 
+The compact block
+-----------------
+
+The compact block (``gully_stag_compact``) has the function of release 1.1
+at 1.0 ns, so it runs the testbench of release 1.2.1 on the same patched copy
+of the RTL and with the same design file as release 1.1
+(``build/eco1/design.json``). Its sign-off judged bench, mutants, coverage,
+gate-level simulation and the stuck-rail fault on that copy and on its own
+netlist (run ``c1r``): 12 of 12 bench runs, 28 of 30 mutants of all modules
+and 20 of 20 of the control logic (survivors 3 and 22 as at every level),
+99.49% of lines and 99.13% of branches. The stuck-rail fault failed the
+full-load run. Its own checks ran the SRAM-enable test on the same design
+file (8 of 8) and the reset and scan simulations on its routed netlist.
+
 Figures
 -------
 
