@@ -761,6 +761,7 @@ release     commit    register map
 1.1         4076792   *Gully-STAG interface*, section Registers, with
                       TAG_ERR_LINE at 0x1C
 1.2                   as 1.1, at level ``gully_stag_8533``
+1.3                   as 1.1, at level ``gully_stag_compact``
 =========== ========= =========================================================
 
 Release 1.1 is an ECO on the routed block of 1.0 (*Gully-STAG release 1.1
@@ -772,6 +773,10 @@ Release 1.2 adds the 8,533 MT/s grade, level ``gully_stag_8533``. It is a
 new implementation of the 1.1 RTL at a 937.5 ps main clock, placed in the
 outline of 1.0 with the same pins, pin order and bumps. The blocks of 1.0
 and 1.1 are not changed by it.
+
+Release 1.3 adds the compact derivative, level ``gully_stag_compact``,
+described in section The compact outline. The blocks of earlier releases
+are not changed by it.
 
 The 8,533 MT/s grade
 --------------------
@@ -934,6 +939,42 @@ The timing, bench, die area, cell, layer and IR limits stand in the grade's
 locked limits, which differ from those of ``gully_stag`` only in the period
 of ``clk``. Figures from the grade's runs are recorded in runs/ and set
 against these targets in the README.
+
+The compact outline
+-------------------
+
+The next chip places the block in a slot of 120 x 175 um (21,000 um2), 15%
+under the 24,583 um2 of release 1.0, with the same function, clocks and
+targets. Level ``gully_stag_compact`` implements the function of release
+1.1 at 1.0 GHz from synthesis to GDS again, with the constraints of both 1.0
+modes, the 1.0 port budgets and the 1.0 limits on power, drop, layers and
+bench figures. Its locked limits (``signoff/gully_stag_compact.limits.toml``)
+add a goal of ``die_area_um2`` at most 21,000.
+
+The die may be the slot or smaller, taller than wide. The flow makes it the
+slot and keeps the 1.0 core margin, which gives a core of 115.668 x
+170.64 um and a starting utilization of about 63.5%, against 54% in 1.0.
+The macro arrangement of 1.0 is kept, since its minimum core width of
+114.0 um fits. Channels stay 0 or at least 15 um wide, macros ``R0`` or
+``MY``, and every macro is fixed before placement. If the arrangement did
+not route, the arrangement would change, not the slot.
+
+Pins keep the edges and layers of 1.0, and the order of the pins along each
+edge, because the neighbours' routing follows it. Their positions are new.
+The sign-off configuration holds the ports and the pin order with a
+``[frozen]`` table against the routed DEF of 1.0. The twelve bumps come from
+the slot's map (columns at x = 10, 60 and 110 um, rows at y = 12.5, 62.5,
+112.5 and 162.5 um from the die's lower-left corner, VDD and VSS as on a
+chessboard), each feeding the M9 straps of its net under its 20 um pad. The
+grid below M9 may be strengthened where the drop calls for it.
+
+The targets are those of release 1.0 with the die in the slot. The own
+checks of the level are the floorplan and scan targets (the die within the
+slot and taller than wide, the starting utilization at 63.5% within 1.5
+points, keep-outs, pin sides, macro orientation, chains and layers), scan
+shift through every chain, the four-state reset simulation, idle and
+snoop-only power against this level's own full load, the SLVT share and the
+SRAM-enable test.
 
 Figures from runs
 -----------------
