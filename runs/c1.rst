@@ -43,7 +43,9 @@ Routing
 -------
 
 The global route after the tree left one edge over its reserve by one
-track, as 1.0 did, with its tightest gcell over the check-bit macro (119%,
+track, as 1.0 and the grade did. That edge still had free tracks below the
+raw capacity, so detailed routing went ahead from it rather than from zero
+overflow, with its tightest gcell over the check-bit macro (119%,
 as in 1.0). Detailed routing left no marker. The ECO stage found 59 hold
 ends under its 12 ps margin on the extracted wires, inserted 47 hold
 buffers and routed their nets again.
