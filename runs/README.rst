@@ -66,6 +66,8 @@ rel1.2.1r 1badf2c       release PASS   47.2           0.0            10.8       
 c1p       bb36a8f       placement      83.1           0.0            -7.6          not run  7,059.9 um2, 68.4%
 c1        99f6849       sign-off, FAIL 67.6           0.0            9.3           0        7,826.0 um2, 72.3%
 c1r       99f6849       sign-off PASS  67.6           0.0            9.3           0        7,826.0 um2, 72.3%
+rel1.3    4ad9b7f       sign-off PASS  67.6           0.0            9.3           0        7,826.0 um2, 72.3%
+rel1.3r   4ad9b7f       release PASS   67.6           0.0            9.3           0        7,826.0 um2, 72.3%
 ========= ============= ============== ============== ============== ============= ======== =====================
 
 ========= ===================== ======================= ============
@@ -115,6 +117,8 @@ rel1.2.1r 1 edge                129.330 x 190.080       0.8%
 c1p       86 edges (0.0983)     120.000 x 175.000       2.9%
 c1        1 edge                120.000 x 175.000       1.8%
 c1r       1 edge                120.000 x 175.000       1.8%
+rel1.3    1 edge                120.000 x 175.000       1.8%
+rel1.3r   1 edge                120.000 x 175.000       1.8%
 ========= ===================== ======================= ============
 
 ``signoff1``, ``signoff2`` and ``release1`` are whole runs of the sign-off command:
@@ -191,6 +195,12 @@ placement taken to GDS and judged by the whole sign-off command, which failed
 only ``record`` because the level had no recorded row yet, and ``c1r`` the
 same block signed off with ``--record``. The routed rows' figures are those
 of the sign-off, and their record is ``c1``.
+
+``rel1.3`` (``release1.3``) is ``make signoff`` from a clean clone of
+commit 4ad9b7f, which rebuilt and signed off all four levels, and
+``rel1.3r`` (``release1.3r``) the sign-off of the compact block with
+``--release``. The figures in these two rows are those of the compact block,
+and their record is ``release1_3``.
 
 ``mix1`` rebuilt the frozen RTL with ``make flow-all FLOW_VARIANT=mix`` only to
 measure the power of the two full-load windows, and has no row above.
