@@ -103,5 +103,8 @@ the full-load maps ``release1_3/ir_full_load_VDD.png`` and
 ``ir_full_load_VSS.png``. The project's maps read lower than sign-off's drop,
 as they do for the other levels.
 
+``.ci/run`` in a fresh clone of a95d33d, which differs from 4ad9b7f only in
+documents and ``runs/``, with an empty HOME passed in 16 minutes 23 seconds.
+
 Not run in this release: ``make bench-faults`` and ``make model``, whose
 inputs did not change since release 1.2.1.
