@@ -291,3 +291,28 @@ signoff-compact:
 	  OWN_FLOORPLAN=$(COMPACT_RESULTS)/2_floorplan.odb.def OWN_DESIGN=$(ECO_DIR)/design.json \
 	  OWN_RTL=$(ECO_DIR)/src/rtl OWN_TARGETS="$(COMPACT_TARGETS)" OWN_WORK=build/ownchecks/$(COMPACT_NAME)
 	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/gully_stag_$(COMPACT_NAME)
+
+# release 1.4: the compact block's metal-only ECO (STATUS bit 31 reads
+# TAG_ERR_LINE bit 31), whose RTL and bench patches go on top of the release
+# 1.1 copy
+COMPACT_ECO_NAME = compact_eco1
+COMPACT_ECO_CONFIG := signoff/gully_stag_$(COMPACT_ECO_NAME).toml
+COMPACT_ECO_DIR = build/$(COMPACT_ECO_NAME)
+COMPACT_ECO_SRC = $(PROJECT_ROOT)/$(COMPACT_ECO_DIR)/src
+COMPACT_ECO_PATCHES = $(ECO_PATCHES) eco/compact_rtl.patch eco/compact_bench.patch
+
+.PHONY: compact-eco-src bench-compact-eco1
+compact-eco-src:
+	rm -rf $(COMPACT_ECO_SRC)
+	mkdir -p $(COMPACT_ECO_SRC)
+	cp -r rtl tb design.json $(COMPACT_ECO_SRC)/
+	for patch in $(COMPACT_ECO_PATCHES); do \
+	  test -s $$patch || { echo "compact-eco-src: $$patch is missing"; exit 1; }; \
+	  patch -p1 -s --no-backup-if-mismatch -d $(COMPACT_ECO_SRC) < $$patch || exit 1; \
+	done
+	$(PYTHON) scripts/eco_design.py --design $(COMPACT_ECO_SRC)/design.json --prefix $(COMPACT_ECO_DIR)/src \
+	  --output $(COMPACT_ECO_DIR)/design.json
+
+bench-compact-eco1: compact-eco-src
+	$(SIGNOFF) run $(COMPACT_ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/ci_bench_$(COMPACT_ECO_NAME)
