@@ -33,9 +33,14 @@ bench-grade: grade-src
 	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench_8533
 
 # planted faults of release 1.1, each of which the bench must fail at 1.0 and
-# 0.9375 ns; outside CI
-bench-faults: grade-src
-	$(PYTHON) scripts/bench_faults.py $(ECO_DIR)/design.json $(GRADE_DIR)/design.json
+# 0.9375 ns, and of the compact block's ECO at 1.0 ns; both sets run even when
+# the first fails; outside CI
+bench-faults: grade-src compact-eco-src
+	status=0; \
+	$(PYTHON) scripts/bench_faults.py $(ECO_DIR)/design.json $(GRADE_DIR)/design.json || status=1; \
+	$(PYTHON) scripts/bench_faults.py $(COMPACT_ECO_DIR)/design.json --source $(COMPACT_ECO_DIR)/src \
+	  --faults tests/faults/$(COMPACT_ECO_NAME) --work build/bench_faults_$(COMPACT_ECO_NAME) || status=1; \
+	exit $$status
 
 pytest:
 	$(PYTHON) -m pytest -q tests

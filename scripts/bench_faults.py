@@ -161,7 +161,7 @@ def print_table(rows):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Planted faults of the release 1.1 RTL: the bench must fail each at every clock period.")
+        description="Planted faults of a patched copy of the RTL: the bench must fail each at every clock period.")
     parser.add_argument("designs", nargs="*", default=DESIGNS, help="design files, each with its clock period")
     parser.add_argument("--source", default="build/eco1/src", help="patched copy that make eco-src writes")
     parser.add_argument("--faults", default="tests/faults/eco1", help="folder of fault patches")
@@ -176,7 +176,7 @@ def main():
 
     try:
         if not args.source.is_dir():
-            raise FaultError(f"no patched copy {args.source} (make eco-src)")
+            raise FaultError(f"no patched copy {args.source} (make eco-src or compact-eco-src)")
         patches = sorted((ROOT / args.faults).glob("*.patch"))
         if not patches:
             raise FaultError(f"no fault patches in {args.faults}")
