@@ -322,7 +322,9 @@ value.
 address name              access contents
 ======= ================= ====== ===========================================================
 0x00    CTRL              RW     bit 0 ``filter_off``: every snoop answers dirty. Reset 0
-0x04    STATUS            RO     bits 4:0 open victims; bits 21:16 tracked misses
+0x04    STATUS            RO     bits 4:0 open victims; bits 21:16 tracked misses; bit 31
+                                 ``err_line_valid`` at level ``gully_stag_compact_eco1``,
+                                 below
 0x08    TAG_ERRORS        RW     lookups that found a tag parity error
 0x0C    ECC_CORRECTED     RW     recall lines with a corrected error and none uncorrectable
 0x10    ECC_UNCORRECTABLE RW     recall lines with an uncorrectable word
@@ -334,8 +336,9 @@ address name              access contents
                                  last write, below
 ======= ================= ====== ===========================================================
 
-This is the register map of release 1.1. Release 1.0 has no TAG_ERR_LINE, so
-there 0x1C reads 0 and ignores writes like any address not listed.
+This is the register map of release 1.1, with STATUS bit 31 of release 1.4.
+Release 1.0 has no TAG_ERR_LINE, so there 0x1C reads 0 and ignores writes like
+any address not listed.
 
 Tag error line
 ~~~~~~~~~~~~~~
@@ -370,6 +373,32 @@ register, ``cfg_rdata`` of the write gives the value from before it.
 
 ``rst_n`` clears the register. A reset of ``rst_cfg_n`` alone leaves it
 unchanged.
+
+Status
+~~~~~~
+
+===== ================ ======================================================
+bits  field            contents
+===== ================ ======================================================
+31    err_line_valid   TAG_ERR_LINE bit 31, at level
+                       ``gully_stag_compact_eco1`` only
+21:16 tracked misses   misses held in the replay tracker
+4:0   open victims     victims open in the victim entries
+===== ================ ======================================================
+
+Bit 31 lets firmware that polls STATUS see a captured tag parity error without
+a second read. It is read-only and follows TAG_ERR_LINE bit 31 exactly. It is
+set in the ``clk`` cycle in which TAG_ERR_LINE captures a lookup with an error,
+and cleared by a write to TAG_ERR_LINE and by ``rst_n``. A reset of
+``rst_cfg_n`` alone and a write to STATUS leave it unchanged. A STATUS read
+returns in bit 31 what a TAG_ERR_LINE read taking effect in the same ``clk``
+cycle would return, so a write to TAG_ERR_LINE that meets an error in its own
+cycle leaves bit 31 set.
+
+Bit 31 is the metal-only change of release 1.4 on the compact block. At the
+levels ``gully_stag``, ``gully_stag_eco1``, ``gully_stag_8533`` and
+``gully_stag_compact`` it reads 0, as do bits 30 to 22 and 15 to 5 at every
+level.
 
 Register port protocol
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -452,6 +452,109 @@ and 20 of 20 of the control logic (survivors 3 and 22 as at every level),
 full-load run. Its own checks ran the SRAM-enable test on the same design
 file (8 of 8) and the reset and scan simulations on its routed netlist.
 
+The compact block's ECO (release 1.4)
+-------------------------------------
+
+Level ``gully_stag_compact_eco1`` adds STATUS bit 31 (*Gully-STAG
+interface*, section Status). Its bench is the bench of release 1.2.1 with
+``eco/compact_bench.patch`` applied on top of ``eco/bench.patch``, in the copy
+that ``make compact-eco-src`` writes. No other level applies it, so there
+every STATUS check still expects bit 31 at 0. The design file and the twelve
+runs are unchanged.
+
+The model takes bit 31 from its values of TAG_ERR_LINE. A STATUS read or the
+old value of a STATUS write accepts bit 31 of any value that TAG_ERR_LINE held
+while the transfer was open, and the other fields are judged as before. After
+each reset in each cycle of a register write, bit 31 must equal bit 31 of the
+TAG_ERR_LINE read that follows it. The directed tests are these:
+
+=============== ============================================================= =======
+test            what is checked                                               run
+=============== ============================================================= =======
+reset value     every address reads 0 after ``rst_n``                         register
+capture         a damaged fill leaves bit 31 at 0, and the next snoop of its  errors
+                set, or in another case a victim lookup, sets it
+STATUS writes   writes of 0 and ``0x7FFFFFFF`` leave bit 31 set and           errors
+                TAG_ERR_LINE unchanged, writes of ``0xFFFFFFFF`` and
+                ``0x80000000`` leave it clear
+clear           a write of ``0x80000000`` to TAG_ERR_LINE clears bit 31       errors
+reads near a    reads of TAG_ERRORS, TAG_ERR_LINE and STATUS, each placed     errors
+capture         one to five cycles from a single capture (below)
+writes near a   TAG_ERRORS and TAG_ERR_LINE writes placed one to five cycles  errors
+capture         from a single error, with TAG_ERR_LINE holding another entry,
+                and STATUS read after each (below)
+resets          with an error held, ``rst_cfg_n`` alone in mid-traffic, then  resets
+                ``rst_n`` alone and both resets, each in mid-traffic. The
+                first access after each reset is a STATUS read raised as it
+                ends, which must give bit 31 as 1, 0 and 0. After ``rst_n``
+                it is answered after the sweep and must read 0 in all bits
+=============== ============================================================= =======
+
+Two register reads cannot take effect in the same ``clk`` cycle, and the
+cycle in which one takes effect is not seen at the ports, so the rule that a
+STATUS read returns what a TAG_ERR_LINE read in the same cycle would return
+is checked by distances. One damaged snoop is placed among 40 clean snoops
+accepted in consecutive cycles, and the read is raised for a ``clk_cfg``
+edge at the phase of the TAG_ERR_LINE stream writes of section Tag error
+line (release 1.1). The distance is counted from the raise of the request to
+the acceptance of the damaged snoop. TAG_ERRORS counts the error in the cycle
+in which TAG_ERR_LINE captures it, so its read tells at each distance whether
+the capture came before the read. TAG_ERR_LINE and STATUS bit 31 must agree
+with it at every distance, and each must have been read on both sides of the
+step, or the run fails. Writes are judged in the same way. A TAG_ERRORS write
+whose old value holds the error took effect after it, so a TAG_ERR_LINE write
+at that distance must leave the register clear, and elsewhere the error met
+the write in its own cycle or came later and must be held. STATUS bit 31
+read after each write must equal TAG_ERR_LINE bit 31. Both rest on the
+reading stated there, that the cycle of an access depends only on the phase
+of its request. At 1.0 ns every read saw the capture at distances 1 and 2
+and none at 3 to 5, and every write at distance 3 captured the error of its
+own cycle.
+
+``make bench-compact-eco1`` gives ``SIGNOFF PARTIAL gully_stag_compact_eco1
+(not signed off): 2 passed; not applicable: lock``, with design and bench
+passing (12 of 12 runs). The lock check finds no lock folder beside a work
+tree, so there the locked files (tb/, ``eco/bench.patch`` and the limits)
+were compared by hand and are unchanged. ``make bench-compact`` still passes
+12 of 12 runs without the patch. In sign-off's simulator the errors run grew
+from 13,576 to 18,246 cycles and the resets run from 15,636 to 17,551, and
+the other runs are unchanged. The twelve runs take about 3 s together.
+
+The five faults are patches of the compact copy in
+``tests/faults/compact_eco1``. ``make bench-faults`` runs them after an
+unmodified control of that copy passes every run, beside the six faults of
+release 1.1, and a copy counts as caught when one of its runs fails.
+
+=================================== ========================= ==========================================
+copy                                failing runs              first failure
+=================================== ========================= ==========================================
+bit 31 stuck at 0                   errors, register, resets  STATUS read after the first tag parity case
+not cleared by a TAG_ERR_LINE write errors, register          STATUS read after a write to TAG_ERR_LINE
+cleared by ``rst_cfg_n`` until the  register, resets          bit 31 against TAG_ERR_LINE after a
+next error                                                    register port reset in a write, and the
+                                                              first read after ``rst_cfg_n`` in
+                                                              mid-traffic
+one cycle late                      errors                    STATUS bit 31 of 0 at distance 2, where
+                                                              TAG_ERRORS counts the error
+read in bit 30                      errors, register, resets  STATUS read after the first tag parity case
+=================================== ========================= ==========================================
+
+The six faults of release 1.1 were also applied to the compact copy and were
+all caught by the same runs as in section Tag error line (release 1.1). A
+write that drops the error of its own cycle then also fails the writes near
+a capture, at distance 3.
+
+Not checked for STATUS bit 31:
+
+* The cycle in which it clears. A read cannot take effect within the
+  transfer of the write before it, so a late clear is not seen at the ports.
+* A read while a victim lookup with an error is still open, as for
+  TAG_ERR_LINE.
+* Mutants, coverage and the gate-level runs of the level, which need its
+  netlist, and the stuck-rail fault. Only lock, design and bench were run.
+* Periods other than 1.0 ns. The distance checks fail rather than pass when
+  a sweep misses the step.
+
 Figures
 -------
 
