@@ -18,7 +18,7 @@ include tools/eco.mk
   power-report ir-maps
 
 # continuous integration: function, the flow through global placement, and the checks on its result
-check: bench bench-eco bench-grade bench-compact pytest ci-flow ci-flow-grade ci-flow-compact
+check: bench bench-eco bench-grade bench-compact bench-compact-eco1 pytest ci-flow ci-flow-grade ci-flow-compact
 	@echo "check: every step passed"
 
 bench:
@@ -64,7 +64,8 @@ signoff:
 	rm -rf $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT) $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_eco \
 	  $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_$(ECO_NAME) \
 	  $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_$(GRADE_NAME) $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_$(GRADE_NAME)_eco \
-	  $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_$(COMPACT_NAME) $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_$(COMPACT_NAME)_eco
+	  $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_$(COMPACT_NAME) $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_$(COMPACT_NAME)_eco \
+	  $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_$(COMPACT_ECO_NAME)
 	$(MAKE) flow-all FLOW_VARIANT=$(SIGNOFF_VARIANT) FLOW_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) signoff-bumps
 	$(MAKE) handoff FLOW_VARIANT=$(SIGNOFF_VARIANT)_eco FLOW_THREADS=$(SIGNOFF_THREADS)
@@ -74,6 +75,7 @@ signoff:
 	$(MAKE) signoff-eco
 	$(MAKE) signoff-grade
 	$(MAKE) signoff-compact
+	$(MAKE) signoff-compact-eco1
 
 # release 1.1: the ECO on the routed 1.0 block, its hand-off, the project's
 # own checks and the sign-off of its configuration
@@ -249,7 +251,10 @@ COMPACT_RESULTS = $(FLOW_WORK)/results/asap7/gully_stag/$(COMPACT_VARIANT)
 COMPACT_BLOCK = $(PROJECT_ROOT)/build/gully_stag_$(COMPACT_NAME)
 COMPACT_FLOW = FLOW_VARIANT=$(COMPACT_VARIANT) BLOCK_DIR=$(COMPACT_BLOCK) FLOW_LEVEL=$(COMPACT_NAME) \
   FLOORPLAN_ARGS="--slot 120.0 175.0"
-COMPACT_TARGETS = --slot 120.0 175.0 --rtl $(ECO_DIR)/src/rtl
+SPARE_TARGETS = --spares 25.0 25.0
+COMPACT_TARGETS = --slot 120.0 175.0 --rtl $(ECO_DIR)/src/rtl $(SPARE_TARGETS)
+# synthesis keeps the register block's decoded selects as named nets
+COMPACT_VERILOG = $(ECO_VERILOG) $(PROJECT_ROOT)/flow/keep_selects.sv
 
 .PHONY: bench-compact compact-place compact-early ci-flow-compact compact-flow signoff-compact handoff-compact \
   signoff-compact-bumps
@@ -259,7 +264,7 @@ bench-compact: eco-src
 
 # through global placement, with the checks of each mode
 compact-place: eco-src
-	$(MAKE) flow-place-check flow-place-def $(COMPACT_FLOW) FLOW_VERILOG="$(ECO_VERILOG)"
+	$(MAKE) flow-place-check flow-place-def $(COMPACT_FLOW) FLOW_VERILOG="$(COMPACT_VERILOG)"
 
 compact-early: compact-place
 	$(SIGNOFF) run $(COMPACT_CONFIG) --early $(COMPACT_RESULTS)/3_place.odb.def -j $(SIGNOFF_JOBS) \
@@ -269,13 +274,13 @@ compact-early: compact-place
 # equivalence of the placed netlist with the release 1.1 RTL, the early check
 # and the targets
 ci-flow-compact: compact-early
-	$(MAKE) equiv-place $(COMPACT_FLOW) FLOW_VERILOG="$(ECO_VERILOG)"
+	$(MAKE) equiv-place $(COMPACT_FLOW) FLOW_VERILOG="$(COMPACT_VERILOG)"
 	$(PYTHON) scripts/check_targets.py --def $(COMPACT_RESULTS)/3_place.odb.def $(COMPACT_TARGETS) \
 	  --floorplan-def $(COMPACT_RESULTS)/2_floorplan.odb.def --chains $(COMPACT_RESULTS)/scan_chains.txt
 
 # the routed block, published with its chains and its own bump feed points
 compact-flow: eco-src
-	$(MAKE) flow-all $(COMPACT_FLOW) FLOW_VERILOG="$(ECO_VERILOG)"
+	$(MAKE) flow-all $(COMPACT_FLOW) FLOW_VERILOG="$(COMPACT_VERILOG)"
 	cp $(COMPACT_RESULTS)_eco/scan_chains.txt $(COMPACT_BLOCK)/scan_chains.txt
 	$(MAKE) signoff-compact-bumps
 
@@ -290,7 +295,7 @@ handoff-compact:
 
 signoff-compact:
 	$(MAKE) compact-flow FLOW_THREADS=$(SIGNOFF_THREADS)
-	$(MAKE) flow-place-def $(COMPACT_FLOW) FLOW_VERILOG="$(ECO_VERILOG)"
+	$(MAKE) flow-place-def $(COMPACT_FLOW) FLOW_VERILOG="$(COMPACT_VERILOG)"
 	$(MAKE) handoff-compact FLOW_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) signoff-own OWN_BLOCK=$(COMPACT_BLOCK) OWN_CHAINS=$(COMPACT_BLOCK)/scan_chains.txt \
 	  OWN_FLOORPLAN=$(COMPACT_RESULTS)/2_floorplan.odb.def OWN_DESIGN=$(ECO_DIR)/design.json \
@@ -321,3 +326,88 @@ compact-eco-src:
 bench-compact-eco1: compact-eco-src
 	$(SIGNOFF) run $(COMPACT_ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/ci_bench_$(COMPACT_ECO_NAME)
+
+# the ECO on the routed compact block: the patched copy synthesized as the
+# base was, the cones compared and the change planned on spare cells, then
+# applied and routed on the base's database, which must match the committed
+# placement digest
+COMPACT_ECO_VARIANT ?= $(SIGNOFF_VARIANT)_$(COMPACT_ECO_NAME)
+COMPACT_ECO_FROM ?= $(COMPACT_VARIANT)_eco
+COMPACT_ECO_RESULTS = $(FLOW_WORK)/results/asap7/gully_stag/$(COMPACT_ECO_VARIANT)
+COMPACT_ECO_REPORTS = $(FLOW_WORK)/reports/asap7/gully_stag/$(COMPACT_ECO_VARIANT)
+COMPACT_ECO_OBJECTS = $(FLOW_WORK)/objects/asap7/gully_stag/$(COMPACT_ECO_VARIANT)
+COMPACT_BASE_RESULTS = $(FLOW_WORK)/results/asap7/gully_stag/$(COMPACT_ECO_FROM)
+COMPACT_ECO_BLOCK = $(PROJECT_ROOT)/build/gully_stag_$(COMPACT_ECO_NAME)
+COMPACT_ECO_VERILOG = $(addprefix $(PROJECT_ROOT)/,$(shell $(FLOW_PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/$(COMPACT_ECO_DIR)/design.json 2>/dev/null)) \
+  $(PROJECT_ROOT)/flow/keep_selects.sv
+COMPACT_ECO_FLOW = FLOW_VARIANT=$(COMPACT_ECO_VARIANT) BLOCK_DIR=$(COMPACT_ECO_BLOCK) FLOW_LEVEL=$(COMPACT_NAME) \
+  FLOORPLAN_ARGS="--slot 120.0 175.0"
+COMPACT_DIGEST = signoff/gully_stag_compact.placement.txt
+COMPACT_ECO_TARGETS = --slot 120.0 175.0 --rtl $(COMPACT_ECO_DIR)/src/rtl $(SPARE_TARGETS) \
+  --eco-plan $(COMPACT_ECO_BLOCK)/eco_plan.txt
+
+.PHONY: compact-digest compact-eco-flow compact-eco-synth compact-eco-route compact-eco-apply compact-eco-publish \
+  handoff-compact-eco1 signoff-compact-eco1
+
+# the digest of the signed-off base, committed with the base
+compact-digest:
+	$(PYTHON) scripts/placement_digest.py write --def build/gully_stag_$(COMPACT_NAME)/final.def --output $(COMPACT_DIGEST)
+	git diff --quiet -- $(COMPACT_DIGEST) || echo "compact-digest: the base placement changed, commit $(COMPACT_DIGEST)"
+
+compact-eco-flow: compact-eco-src
+	$(PYTHON) scripts/placement_digest.py check --def $(COMPACT_BASE_RESULTS)/6_final.def --digest $(COMPACT_DIGEST)
+	$(MAKE) compact-eco-synth
+	$(MAKE) compact-eco-route
+
+compact-eco-synth:
+	$(MAKE) flow-synth $(COMPACT_ECO_FLOW) FLOW_VERILOG="$(COMPACT_ECO_VERILOG)"
+
+compact-eco-route: SHELL = /bin/bash
+compact-eco-route:
+	test -f $(COMPACT_ECO_RESULTS)/1_2_yosys.v
+	mkdir -p $(COMPACT_ECO_RESULTS) $(COMPACT_ECO_REPORTS) $(COMPACT_ECO_OBJECTS) $(FLOW_WORK)/logs/asap7/gully_stag/$(COMPACT_ECO_VARIANT)
+	cp -p $(COMPACT_BASE_RESULTS)/6_final.odb $(COMPACT_BASE_RESULTS)/6_final.spef $(COMPACT_BASE_RESULTS)/6_final.sdc \
+	  $(COMPACT_BASE_RESULTS)/gully_stag.bumps.toml $(COMPACT_BASE_RESULTS)/scan_chains.txt $(COMPACT_ECO_RESULTS)/
+	cp -p $(FLOW_WORK)/objects/asap7/gully_stag/$(COMPACT_VARIANT)/outline.mk $(COMPACT_ECO_OBJECTS)/
+	rm -f $(COMPACT_ECO_RESULTS)/6_1_fill.odb $(COMPACT_ECO_OBJECTS)/eco_plan.txt
+	eval "$$($(call orfs_values,SLOW_LIB_FILES))" && \
+	$(PYTHON) scripts/eco_spare_plan.py --base $(COMPACT_BASE_RESULTS)/6_final.v --base-def $(COMPACT_BASE_RESULTS)/6_final.def \
+	  --patched $(COMPACT_ECO_RESULTS)/1_2_yosys.v --liberty $$SLOW_LIB_FILES \
+	  --plan $(COMPACT_ECO_OBJECTS)/eco_plan.txt --record $(COMPACT_ECO_REPORTS)/eco_record.txt
+	$(MAKE) compact-eco-apply
+
+compact-eco-apply:
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+	  NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(LAYPNR) $(COMPACT_ECO_FLOW) \
+	  -o $(COMPACT_ECO_RESULTS)/1_2_yosys.v -o $(COMPACT_ECO_RESULTS)/1_2_yosys.sdc \
+	  run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_spare.tcl RUN_LOG_NAME_STEM=6_eco_spare ECO_SOURCE=6_final.odb \
+	  ECO_PLAN=$(COMPACT_ECO_OBJECTS)/eco_plan.txt ECO_OUTPUT=6_1_fill
+	test -f $(COMPACT_ECO_RESULTS)/6_1_fill.odb
+	cp $(COMPACT_BASE_RESULTS)/6_final.sdc $(COMPACT_ECO_RESULTS)/6_1_fill.sdc
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+	  NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(LAYPNR) $(COMPACT_ECO_FLOW) \
+	  -o $(COMPACT_ECO_RESULTS)/1_2_yosys.v -o $(COMPACT_ECO_RESULTS)/1_2_yosys.sdc do-6_report do-gds
+
+# the files that the ECO's sign-off reads, its change list and the layers it changed
+compact-eco-publish:
+	$(MAKE) flow-publish $(COMPACT_ECO_FLOW)
+	cp $(COMPACT_ECO_RESULTS)/scan_chains.txt $(COMPACT_ECO_BLOCK)/scan_chains.txt
+	cp $(COMPACT_ECO_REPORTS)/eco_record.txt $(COMPACT_ECO_OBJECTS)/eco_plan.txt $(COMPACT_ECO_BLOCK)/
+	$(PYTHON) scripts/gds_layer_xor.py --base build/gully_stag_$(COMPACT_NAME)/final.gds --eco $(COMPACT_ECO_BLOCK)/final.gds \
+	  --top gully_stag --threads 4 --report $(COMPACT_ECO_BLOCK)/layer_xor.txt
+
+# the compact hand-off's views of the changed block, with the change list
+handoff-compact-eco1:
+	mkdir -p $(COMPACT_ECO_BLOCK)/handoff
+	cp $(COMPACT_ECO_BLOCK)/eco_record.txt $(COMPACT_ECO_BLOCK)/eco_plan.txt $(COMPACT_ECO_BLOCK)/layer_xor.txt \
+	  $(COMPACT_ECO_BLOCK)/handoff/
+	$(MAKE) handoff $(COMPACT_ECO_FLOW) OWN_DESIGN=$(COMPACT_ECO_DIR)/design.json
+
+signoff-compact-eco1:
+	$(MAKE) compact-eco-flow FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) compact-eco-publish
+	$(MAKE) handoff-compact-eco1 FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) signoff-own OWN_BLOCK=$(COMPACT_ECO_BLOCK) OWN_CHAINS=$(COMPACT_ECO_BLOCK)/scan_chains.txt \
+	  OWN_FLOORPLAN=$(COMPACT_RESULTS)/2_floorplan.odb.def OWN_DESIGN=$(COMPACT_ECO_DIR)/design.json \
+	  OWN_RTL=$(COMPACT_ECO_DIR)/src/rtl OWN_TARGETS="$(COMPACT_ECO_TARGETS)" OWN_WORK=build/ownchecks/$(COMPACT_ECO_NAME)
+	$(SIGNOFF) run $(COMPACT_ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/gully_stag_$(COMPACT_ECO_NAME)

@@ -87,4 +87,12 @@ export SKIP_REPORT_METRICS ?= 0
 ifeq ($(FLOW_LEVEL),compact)
 export BUMP_COLUMNS = 10 60 110
 export BUMP_ROWS = 12.5 62.5 112.5 162.5
+# the register block's decoded selects and the spare-cell clusters that a
+# metal-only change draws on (Gully-STAG floorplan, section Spare cells)
+export PRE_FLOORPLAN_TCL = $(LAYOUT_DIR)/pre_floorplan.tcl
+export KEEP_NETS = u_csr.u_selects.sel_*
+export SPARE_GRID = $(LAYOUT_DIR)/spare_grid.py
+export SPARE_PITCH = 25.0
+export SPARE_REACH = 25.0
+export SPARE_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 endif

@@ -34,5 +34,10 @@ foreach bterm [$block getBTerms] {
 }
 puts "post_global_place: $buffered output ports given a buffer of their own"
 
+# spare-cell clusters, where the level asks for them
+if {[info exists ::env(SPARE_GRID)] && $::env(SPARE_GRID) ne ""} {
+  source [file join [file dirname [info script]] spare_cells.tcl]
+}
+
 # cells that the hooks added take their supplies
 global_connect

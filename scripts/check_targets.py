@@ -129,6 +129,7 @@ def read_def(path):
         components[plain(words[1])] = {
             "master": words[2],
             "placed": place is not None,
+            "status": place.group(1) if place else "",
             "x": int(place.group(2)) / scale if place else 0.0,
             "y": int(place.group(3)) / scale if place else 0.0,
             "orient": place.group(4) if place else "",
@@ -808,6 +809,118 @@ def default_lefs(designs, extra):
     return lefs + [Path(path) for path in extra or []]
 
 
+SPARE_MIX = {"INV": 2, "NAND2": 2, "NOR2": 2, "AND2": 1, "OR2": 1, "AO21": 1, "OA21": 1, "XOR2": 1, "BUF": 1,
+             "TIELO": 1}
+SPARE_CELLS = (10, 14)
+SPARE_REACH_MARGIN_UM = 2.5
+
+
+def spare_kind(master):
+    match = re.match(r"(INV|NAND2|NOR2|AND2|OR2|AO21|OA21|XOR2|BUF|TIELO)x", master)
+    return match.group(1) if match else None
+
+
+def read_eco_plan(path):
+    used = {}
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise ReadError(f"ECO plan {path}: {error}")
+    for line in lines:
+        words = line.split()
+        if words and words[0] == "connect":
+            if len(words) != 4:
+                raise ReadError(f"{path}: cannot read '{line}'")
+            used[(words[1], words[2])] = words[3]
+    return used
+
+
+def check_spares(design, masters, config, pitch, reach, used=None):
+    """Spare clusters: mix, fixed places, tied inputs, open outputs, one at least in
+    each channel, none in a tag channel's mouth, and the worst routed reach."""
+    sys.path.insert(0, str(ROOT / "flow"))
+    import spare_grid
+
+    clusters = {}
+    for name, component in design["components"].items():
+        match = re.match(r"spare_c(\d+)_", name)
+        if match:
+            clusters.setdefault(int(match.group(1)), []).append((name, component))
+    problems = []
+    if not clusters:
+        return [("spare cells", False, ["no spare cluster in the DEF"])]
+
+    pins_on = {}
+    for net, connections in design["nets"].items():
+        for comp, pin in connections:
+            pins_on[(comp, pin)] = net
+    centres = {}
+    for number, cells in sorted(clusters.items()):
+        count = {}
+        boxes = []
+        for name, component in cells:
+            kind = spare_kind(component["master"])
+            if kind is None:
+                problems.append(f"{name}: {component['master']} is not a spare kind")
+                continue
+            count[kind] = count.get(kind, 0) + 1
+            if component["status"] != "FIXED":
+                problems.append(f"{name} is not fixed")
+            boxes.append(box_of(component, masters))
+            master = masters.get(component["master"])
+            for pin, direction in master.get("pins", {}).items():
+                net = pins_on.get((name, pin))
+                if used and (name, pin) in used:
+                    if net != used[(name, pin)]:
+                        problems.append(f"{name}/{pin} is on {net}, not the ECO's {used[(name, pin)]}")
+                    continue
+                if direction == "INPUT" and net != f"spare_c{number:02d}_tie":
+                    problems.append(f"{name}/{pin} is on {net}, not the cluster's tie net")
+                if direction == "OUTPUT" and kind != "TIELO" and net is not None:
+                    problems.append(f"{name}/{pin} drives {net}")
+        if not SPARE_CELLS[0] <= len(cells) - count.get("TIELO", 0) <= SPARE_CELLS[1]:
+            problems.append(f"cluster {number}: {len(cells)} cells")
+        for kind, least in SPARE_MIX.items():
+            if count.get(kind, 0) < least:
+                problems.append(f"cluster {number}: {count.get(kind, 0)} {kind}, fewer than {least}")
+        if boxes:
+            centres[number] = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                               (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
+
+    halo = (float(make_value(config, "MACRO_ROWS_HALO_X")), float(make_value(config, "MACRO_ROWS_HALO_Y")))
+    macros = [{"name": name, "master": design["components"][name]["master"], "box": box}
+              for name, box in sorted(macro_boxes(design, masters).items())]
+    plan = spare_grid.Floorplan(design["core"], macros, halo, pitch)
+    listing = [f"cluster {number:2d} at ({x:6.1f}, {y:6.1f}) um, {len(clusters[number])} cells"
+               for number, (x, y) in sorted(centres.items())]
+    channel_results = []
+    for channel in plan.channels:
+        inside = [number for number, centre in centres.items() if Floorplan_within(channel["box"], centre)]
+        box = ", ".join(f"{value:.1f}" for value in channel["box"])
+        channel_results.append(f"{channel['kind']} channel ({box}): clusters {inside}")
+        if not inside:
+            problems.append(f"{channel['kind']} channel ({box}) has no cluster")
+    for box in plan.keep_outs():
+        for number, centre in centres.items():
+            if Floorplan_within(box, centre):
+                problems.append(f"cluster {number} lies in a tag channel's mouth")
+    worst, where = plan.worst(list(centres.values()))
+    if worst > reach + SPARE_REACH_MARGIN_UM:
+        problems.append(f"a row at ({where[0]:.1f}, {where[1]:.1f}) um is {worst:.1f} um of route from a cluster")
+    taken = sorted({name for name, _ in used}) if used else []
+    summary = (f"{len(centres)} clusters of {min(len(c) for c in clusters.values())} to "
+               f"{max(len(c) for c in clusters.values())} cells; worst reach {worst:.1f} um "
+               f"at ({where[0]:.1f}, {where[1]:.1f}) um, bound {reach + SPARE_REACH_MARGIN_UM:.1f}"
+               + (f"; used by the ECO: {', '.join(name for name in taken if name.startswith('spare_'))}" if taken else ""))
+    if problems:
+        return [("spare cells", False, [shortened(problems)[0]] + shortened(problems)[1:] + channel_results)]
+    return [("spare cells", True, [summary] + channel_results + listing)]
+
+
+def Floorplan_within(box, point):
+    return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds the placed design and the flow settings to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
@@ -820,6 +933,9 @@ def main():
     parser.add_argument("--outline", help="make include with the frozen DIE_AREA and CORE_AREA; default the outline in flow/floorplan.py")
     parser.add_argument("--slot", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
                         help="a level laid out in a slot of the chip: the die within it, the outline that floorplan.py derives from it")
+    parser.add_argument("--eco-plan", help="the plan of a metal-only ECO, whose spare pins leave the tie nets")
+    parser.add_argument("--spares", nargs=2, type=float, metavar=("PITCH", "REACH"),
+                        help="a level with spare-cell clusters: their grid's pitch and the reach from any row, in um")
     args = parser.parse_args()
 
     results = []
@@ -852,6 +968,9 @@ def main():
         results.append(("routing layers", *check_routing_layers(design, args.config, layers)))
         results.append(("scan hooks", *check_hooks(args.config)))
         results += check_scan(design, masters, args.rtl, args.chains)
+        if args.spares:
+            used = read_eco_plan(args.eco_plan) if args.eco_plan else None
+            results += check_spares(design, masters, args.config, *args.spares, used=used)
     except ReadError as error:
         for name, ok, details in results:
             print(f"{'pass' if ok else 'FAIL'}  {name}: {details[0]}")
