@@ -27,13 +27,13 @@ while {[gets $plan line] >= 0} {
     }
     connect {
       lassign $words - inst_name pin net_name
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        error "eco_spare: cell $inst_name is absent"
-      }
       set net [$block findNet $net_name]
       if {$net eq "NULL"} {
         error "eco_spare: net $net_name is absent"
+      }
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        error "eco_spare: cell $inst_name is absent"
       }
       set iterm [$inst findITerm $pin]
       if {$iterm eq "NULL"} {
