@@ -12,5 +12,12 @@ gui::show {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
+  if {[info exists ::env(IMAGE_HIGHLIGHT)] && $::env(IMAGE_HIGHLIGHT) ne ""} {
+    # wires would hide the highlighted cells
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Instances/StdCells/*" visible true
+    select -type Inst -name $::env(IMAGE_HIGHLIGHT) -highlight 0
+    gui::clear_selections
+  }
   save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_FILE)
 } false
