@@ -699,3 +699,169 @@ so 1.0's insertion delay (281.7 ps at SS) and skew were not expected to grow.
        175.0``) and holds the compact level's starting utilization to 63.5%
        within 1.5 points, the plan's figure.
      - own floorplan target check, ``make ci-flow-compact``
+
+Release 1.4 spare-cell and ECO review
+-------------------------------------
+
+The plan for release 1.4 (spare cells in the compact block, and STATUS bit 31
+made as a metal-only ECO on it, level ``gully_stag_compact_eco1``) was read by
+one reviewer who had no part in it, before the plan was fixed. Rows M1 to M5
+are that review's findings. The project's own reviewer then got only the
+requirements and the plan and worked cases by hand from the two documents,
+with no layout or script run. Its rows follow from M6. None was judged
+serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M1
+     - A square grid of 25 um started 12.5 um off the core edges loses 16
+       of its 35 points to the macros and leaves the D pair channel with no
+       cluster, so a gate at (49, 128) um is about 46 um of route from a
+       spare. The reach of 18 um in the first plan was a straight line.
+     - moderate
+     - The grid is derived by ``flow/spare_grid.py`` from the core, the
+       macros and their keep-outs: a site one pitch above each tag channel's
+       mouth and one in the recall channel, a 25 um grid moved onto free
+       rows, then sites wherever a row is more than 25 um of route from
+       every cluster, and last the sites that others cover are dropped. The
+       result is 27 clusters (Gully-STAG floorplan, section Spare cells).
+     - own target check ``spare cells`` (lists every cluster and the worst
+       reach, seen to fail on a grid with an empty channel in
+       ``tests/test_spare_grid.py``), run ``s1``
+   * - M2
+     - If synthesis folds the STATUS select into shared decodes, the ECO must
+       build the 6-bit compare from spares, which takes more cells of some
+       kinds than one cluster holds and draws on clusters 25 to 50 um apart.
+     - moderate
+     - The compact synthesis keeps ``stag_csr``'s eight decoded selects as
+       named nets (``u_csr.u_selects.sel_*``, a synthesis input beside the
+       frozen RTL, held whole at the floorplan). Clusters hold two NAND2 and
+       two NOR2. The ECO stops when a net it needs is absent.
+     - run ``e1`` record (nets tapped and spares used); the apply step
+       stopped on the release 1.3 block with "net
+       u_csr.u_selects.sel_status is absent"
+   * - M3
+     - A spare flop behind the nearest unit's gate clocks only while that
+       unit is awake, ``clk_cfg`` had no spare flop, and spare flops off the
+       chains would break full scan unnoticed.
+     - moderate
+     - No spare flop is placed in this release (they are optional), so full
+       scan has no exception and no clock is recorded for one. A change
+       that needs a new register is not covered by the spares.
+     - own scan checks on run ``s1`` (16 chains, 8,264 flops in chains)
+   * - M4
+     - ``[frozen]`` compares the ECO with the base rebuilt in the same run,
+       so a base that changed after its masks were made would still pass.
+     - moderate
+     - ``signoff/gully_stag_compact.placement.txt`` holds the digest of the
+       base's placement (every instance's master, location and orientation,
+       by master and in 16 bands), written by
+       ``scripts/placement_digest.py``. ``make compact-eco-flow`` stops when
+       the rebuilt base differs from it.
+     - ``make compact-eco-flow`` stopped on a copy of the base with one
+       register moved by one site (band 3 named)
+   * - M5
+     - Spares placed after global placement would be missed by CI, which
+       stops there.
+     - minor
+     - The spares are the last step of the global placement stage, so CI's
+       placed DEF, early check, equivalence and target check see them.
+     - ``make ci-flow-compact``
+   * - M6
+     - A tag channel is a 15 x 84.1 um slot open only to the south. With one
+       cluster at its foot, a gate at its north end is about 63 um of route
+       away, and a gate at the mouth corner 31 um unless a cluster stands
+       less than 25 um below the mouth.
+     - moderate
+     - Each tag channel holds three clusters (at y = 113.8, 139.7 and
+       164.8 um). Reach is measured as route around the macros, and the
+       mouth keep-out is given in um (half a pitch below each pair column
+       and the channel's lowest pitch).
+     - own target check ``spare cells`` on run ``s1``: worst reach 25.0 um
+   * - M7
+     - Bit 31 is registered twice on the way out, once on ``clk``
+       (``rdata_hold``) and once on ``clk_cfg`` (``cfg_rdata``). Tapping the
+       second would take ``err_line_valid`` into the 5 ns domain without a
+       synchronizer, and a write-qualified select would make bit 31 read 0.
+     - moderate
+     - The ECO's cone comparison names the one register whose next state
+       changed, ``u_cfg_port.rdata_hold[31]`` on ``clk``, and the select
+       tapped is the read decode of 0x04, which has no write term.
+     - run ``e1`` record; sign-off ``crossings`` on the ECO block
+   * - M8
+     - Synthesis of the patched RTL renames nets and can rebuild the whole
+       bit 31 read multiplexer, so a structural comparison of cones reports
+       many changed cells.
+     - moderate
+     - The cones are compared by function, not structure: each register's
+       next state in the routed base and in the patched netlist is evaluated
+       on 4,096 random states with registers paired by name. The change is
+       then written as the old input ORed with a product of two nets of the
+       base, which gave one AO21 and one inverter.
+     - run ``e1`` record; sign-off ``equiv`` and ``rtl`` on the ECO block
+   * - M9
+     - The change touches more nets than the cone's three (the old
+       multiplexer output moves to the AO21, and pins leave the tie net),
+       and an incremental global route may move other nets, the clock
+       included.
+     - moderate
+     - The plan lists six nets, the tie net among them, whose wires are
+       removed before routing. The bound on nets rerouted is twice that, 12.
+       ``[frozen]`` holds the clock tree and counts every rerouted net.
+     - sign-off ``frozen`` and ``goals`` on run ``e1``
+   * - M10
+     - A stock route stage repairs antennas with diodes and places fill, and
+       a diode needs a site that fill holds.
+     - moderate
+     - The ECO's apply step runs only the detailed router, with no antenna
+       repair and no fill step, and stops if any cell was added, removed,
+       moved or resized. The kit has no antenna rules.
+     - ``flow/eco_spare.tcl`` on run ``e1``; sign-off ``frozen`` base_layers
+   * - M11
+     - The DEF comparison and the digest see masters and places, not the
+       masters' layouts, so a changed cell view would pass as metal-only.
+     - moderate
+     - The GDS XOR (``scripts/gds_layer_xor.py``) fails on any changed layer
+       that is not metal or via. The digest does not hash the masters'
+       LEF and GDS; that is listed as a weakness.
+     - run ``e1``: 12 layers changed, M2 to M7 and V1 to V6
+   * - M12
+     - Fill and repair cells are named by counters, so a rebuild that inserts
+       the same cells in another order renames them, and global placement
+       may differ at another thread count.
+     - moderate
+     - The digest keeps the names, which is the stricter choice, and the
+       release pins the thread count (8). Two clean rebuilds of the base
+       were not compared this release; that is listed as a weakness.
+     - none yet
+   * - M13
+     - Spare flops that are scan cells would be threaded into the chains by
+       the stitcher, and plain ones can't rejoin a chain.
+     - minor
+     - No spare flop is placed (M3). The chains are those of release 1.3:
+       15 of 546 to 547 flops and one of 63.
+     - own target check and scan shift on run ``s1``
+   * - M14
+     - A STATUS read captured at the capture edge returns 0, as a
+       TAG_ERR_LINE read would, while a bench written from the plan's
+       sentence could expect 1.
+     - minor
+     - The bench judges bit 31 against TAG_ERR_LINE and the TAG_ERRORS
+       counter for reads placed one to five cycles around one capture, and
+       needs reads on both sides of the change.
+     - ``make bench-compact-eco1``, fault ``one_cycle_late``
+   * - M15
+     - Without the compact block's ``power.macro_mw``, full load at the ECO
+       level would fall by some 2.6 mW and both ratios would be judged
+       against another full load.
+     - minor
+     - The ECO configuration takes the compact block's power window and
+       ``macro_mw`` unchanged.
+     - sign-off ``power`` on run ``e1`` against run ``s1``

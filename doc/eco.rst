@@ -133,3 +133,91 @@ cells_added   310   the cone cells and at most one repair buffer for every two o
 nets_rerouted 740   every cone net, and as many neighbouring nets that the router may
                     take up and route again beside them
 ============= ===== ==================================================================
+
+The compact block's metal-only ECO
+----------------------------------
+
+Release 1.4 makes STATUS bit 31 (``err_line_valid``, a copy of TAG_ERR_LINE
+bit 31) on the routed compact block without touching its base layers. The
+level is ``gully_stag_compact_eco1``. Its rules are given in *Gully-STAG
+interface*, section Registers.
+
+The RTL change is ``eco/compact_rtl.patch``, one term of ``stag_csr``'s read
+multiplexer, and the bench change is ``eco/compact_bench.patch``. ``make
+compact-eco-src`` applies ``eco/rtl.patch``, ``eco/bench.patch`` and these
+two, in that order, to a copy under ``build/compact_eco1/src``. The frozen
+RTL, the release 1.1 patches and the locked bench are not edited.
+
+``make compact-eco-flow`` then runs these steps.
+
+#. The routed base DEF is checked against the committed placement digest,
+   ``signoff/gully_stag_compact.placement.txt``. A base that differs stops
+   the ECO, since its metal would not fit the base masks.
+#. The patched copy is synthesized by the base's own script and settings,
+   the kept selects included.
+#. ``scripts/eco_spare_plan.py`` compares every register's next state in the
+   routed base netlist with the patched netlist. Registers pair by name, and
+   each next state is evaluated from the same 4,096 random states of
+   registers, ports and macro outputs. A register whose next state differs
+   is changed. The new next state must be the old one ORed with a product
+   of two literals of the new cone (kept selects and register outputs,
+   either polarity). Each literal is taken from a base net with exactly
+   that value, or through a spare inverter from its complement. The spares
+   come from the cluster nearest to the pins involved that has them free.
+   The script stops when no register changed, when the change is of another
+   form, or when a net it needs is absent.
+#. ``flow/eco_spare.tcl`` applies the plan to the base's routed database:
+   the spare inputs leave the tie net for the new nets, the register's
+   input moves to the AO21's output, and the wires of the listed nets are
+   removed. Incremental global routing and the detailed router then route
+   only those nets, on M2 to M7. No antenna repair and no fill step run.
+   The step stops if a cell was added, removed, moved or resized.
+#. The final report and GDS are written afresh, and ``make
+   compact-eco-publish`` XORs the base and ECO GDS layer by layer
+   (``scripts/gds_layer_xor.py``), failing unless every changed layer is
+   metal or via.
+
+In run ``e1`` the comparison of 8,276 registers found one changed,
+``u_cfg_port.rdata_hold[31]``, the ``clk``-side read data register. Its new
+next state is the old input (net ``_33067_``) ORed with
+``u_csr.u_selects.sel_status`` and ``err_line_valid``. The flop
+``u_csr.err_line_valid`` has only an inverted output (``_01658_``), so the
+change takes two spares of cluster 4, ``spare_c04_00_invx2`` and
+``spare_c04_08_ao21x1``, 5.0 um from the centre of the pins involved.
+
+==================== ===================================== ================
+spare                pins                                  net
+==================== ===================================== ================
+spare_c04_00_invx2   A                                     ``_01658_`` (err_line_valid inverted)
+spare_c04_00_invx2   Y                                     new, to AO21 A2
+spare_c04_08_ao21x1  A1                                    ``u_csr.u_selects.sel_status``
+spare_c04_08_ao21x1  B                                     ``_33067_`` (old read data input)
+spare_c04_08_ao21x1  Y                                     new, to ``rdata_hold[31]`` D
+==================== ===================================== ================
+
+Seen to stop: the digest check on a copy of the base with one register moved
+by one site (``placement_digest: band 3 (y 32.812 to 43.75 um) ... placement
+differs``), and the apply step on the release 1.3 block, which has neither
+kept selects nor spares (``eco_spare: net u_csr.u_selects.sel_status is
+absent``).
+
+Frozen figures of the compact ECO
+---------------------------------
+
+``signoff/gully_stag_compact_eco1.toml`` holds ``[frozen]`` keep =
+``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline`` and
+``clock_tree`` against the base's routed DEF. Its goals follow from the
+cone, which was known before the run: one register input, two tapped nets,
+and at most one inverter.
+
+================= ===== ===============================================
+figure            bound reason
+================= ===== ===============================================
+cells_added       0     a metal-only change
+cells_removed     0     a metal-only change
+cells_moved       0     a metal-only change
+cells_resized     0     a metal-only change
+nets_rerouted     12    six nets change pins (the two tapped nets, the
+                        old input, the tie net and two new nets); the
+                        router may take up as many again beside them
+================= ===== ===============================================

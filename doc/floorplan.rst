@@ -373,3 +373,89 @@ the register clock arrived at a mean of 283.5 ps at SS with 26.4 ps of skew,
 and the port registers lay within 14.4 ps of the mean. The last global route
 left one gcell edge over its reserve, as in 1.0, and detailed routing left
 no marker.
+
+Spare cells
+-----------
+
+From release 1.4 the compact block carries spare cells, so that a later fix
+can be made in metal alone. They are placed in clusters of 13 cells: two
+INVx2, two NAND2x1, two NOR2x1, AND2x2, OR2x2, AO21x1, OA21x2, XOR2x2 and
+BUFx3 (all LVT), and one TIELOx1 whose output ties every input of the
+cluster. Outputs are open. A cluster takes one row over 4.16 um. The cells
+are fixed and marked don't-touch, so the repair, resizing and hold steps
+leave them alone, and they are not on the scan chains.
+
+The sites are derived by ``flow/spare_grid.py`` from the core, the macros
+and the row halos (1.0 x 1.08 um), for a routed reach of 25 um. Reach is
+the rectilinear route on a 1 um grid around the macros, from every row
+point to the nearest cluster. The steps are these.
+
+#. One site stands one pitch (25 um) above the mouth of each tag channel,
+   at the channel's centre (x = 18.6 and 51.5 um, y = 113.8 um), and one in
+   the recall channel beside the check-bit register file.
+#. A square grid of 25 um from 12.5 um inside the core is laid over the rows.
+   Each point moves to the nearest allowed row point, and a point within
+   12.5 um of a site already taken is dropped.
+#. While a row point is more than 25 um from every cluster, a site is added
+   within 25 um of the farthest such point, where it covers most of the
+   points still uncovered.
+#. Sites that the others already cover are dropped.
+
+No site may lie in a tag channel's mouth: the band 12.5 um below each tag
+pair column, and the lowest 24 um of each channel. Run ``c1`` had its
+congestion below the backs of the pair columns, and detailed routing began
+from one edge of global-route overflow. The spare-cell step
+(``flow/spare_cells.tcl``, at the end of the global placement stage) writes
+the floorplan for the grid, takes its sites, and places each cluster in the
+nearest free span of a row within 10 um of its site.
+
+The rows after macros hold about 13,400 um2, and a reach of 25 um needs 27
+clusters here, not the 20 of a plain grid. Each tag channel is 84.1 um long
+and open only to the south, so it needs three. The 351 spare cells take
+about 29 um2, under 0.5% of the cell area. In run ``s1`` the worst reach was
+25.0 um, at (51.7, 52.7) um.
+
+======= ========= ========= =================================
+cluster x (um)    y (um)    region
+======= ========= ========= =================================
+0            18.6     113.8 I tag channel
+1            51.5     113.8 D tag channel
+2            77.1      16.3 recall channel
+3            14.7      14.7 south-west
+4            39.7      14.7 south-west
+5            58.0      14.7 south-west
+6            14.7      39.8 south-west
+7            39.7      39.8 south-west
+8            64.7      39.8 south-west
+9            14.7      64.7 south-west
+10           64.7      64.7 south-west
+11           81.4      64.7 beside the recall column
+12           71.1      89.8 overlap band
+13          114.7      97.9 north-east
+14           89.7     114.9 north-east
+15           14.7     139.7 I tag channel
+16           47.2     139.7 D tag channel
+17           71.1     139.7 north-east
+18          114.7     139.7 north-east
+19           14.7     164.8 I tag channel
+20           47.2     164.8 D tag channel
+21           71.1     164.8 north-east
+22           89.7     164.8 north-east
+23          114.7     164.8 north-east
+24           14.7      74.9 south-west
+25           40.6      74.9 south-west
+26           24.7      68.7 south-west
+======= ========= ========= =================================
+
+Coordinates are the centres of the placed clusters in run ``s1``. The target
+check (``--spares 25.0 25.0``) lists them, checks the mix, the fixed places,
+the tied inputs and open outputs, and fails on a channel without a cluster,
+a cluster in a mouth, or a reach over 27.5 um (25 um and the row snap).
+
+Synthesis of the compact block also reads ``flow/keep_selects.sv``. It binds
+into ``stag_csr`` a module that decodes the register word into eight named
+selects (``u_csr.u_selects.sel_ctrl`` to ``sel_tag_err_line``), marked
+``keep``. The RTL is not changed. Synthesis uses some of them in the read
+multiplexer and leaves the rest unread. The floorplan step marks all eight
+nets and their drivers don't-touch before dead logic is removed, so that a
+metal-only change can tap a select by name.

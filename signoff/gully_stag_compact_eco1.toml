@@ -80,9 +80,9 @@ start = "build/gully_stag_compact/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "a metal-only change: the same cells in the same places, fill included, the same ports, pin shapes and order, outline and clock tree as the routed compact block"
 
-# the ECO's own targets (Gully-STAG ECO notes, section The compact block's
-# metal-only ECO): no cell added, removed, moved or resized, and no more nets
-# rerouted than the bound set from the changed cone before the run
+# the ECO's own targets (Gully-STAG release 1.1 ECO, section Frozen figures
+# of the compact ECO): no cell added, removed, moved or resized, and no more
+# nets rerouted than the bound set from the changed cone before the run
 [[goal]]
 figure = "cells_added"
 max = 0
