@@ -374,19 +374,14 @@ compact-eco-route:
 	$(PYTHON) scripts/eco_spare_plan.py --base $(COMPACT_BASE_RESULTS)/6_final.v --base-def $(COMPACT_BASE_RESULTS)/6_final.def \
 	  --patched $(COMPACT_ECO_RESULTS)/1_2_yosys.v --liberty $$SLOW_LIB_FILES \
 	  --plan $(COMPACT_ECO_OBJECTS)/eco_plan.txt --record $(COMPACT_ECO_REPORTS)/eco_record.txt
-	$(MAKE) compact-eco-apply
+	$(MAKE) compact-eco-apply $(COMPACT_ECO_FLOW)
 
 compact-eco-apply:
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
-	  NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(LAYPNR) $(COMPACT_ECO_FLOW) \
-	  -o $(COMPACT_ECO_RESULTS)/1_2_yosys.v -o $(COMPACT_ECO_RESULTS)/1_2_yosys.sdc \
-	  run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_spare.tcl RUN_LOG_NAME_STEM=6_eco_spare ECO_SOURCE=6_final.odb \
-	  ECO_PLAN=$(COMPACT_ECO_OBJECTS)/eco_plan.txt ECO_OUTPUT=6_1_fill
+	$(ORFS_AFTER_SYNTHESIS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_spare.tcl RUN_LOG_NAME_STEM=6_eco_spare \
+	  ECO_SOURCE=6_final.odb ECO_PLAN=$(COMPACT_ECO_OBJECTS)/eco_plan.txt ECO_OUTPUT=6_1_fill
 	test -f $(COMPACT_ECO_RESULTS)/6_1_fill.odb
 	cp $(COMPACT_BASE_RESULTS)/6_final.sdc $(COMPACT_ECO_RESULTS)/6_1_fill.sdc
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
-	  NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(LAYPNR) $(COMPACT_ECO_FLOW) \
-	  -o $(COMPACT_ECO_RESULTS)/1_2_yosys.v -o $(COMPACT_ECO_RESULTS)/1_2_yosys.sdc do-6_report do-gds
+	$(ORFS_AFTER_SYNTHESIS) do-6_report do-gds
 
 # the files that the ECO's sign-off reads, its change list and the layers it changed
 compact-eco-publish:

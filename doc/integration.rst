@@ -115,6 +115,46 @@ clock       SS         TT         FF         skew at the registers
 These are mean arrivals at the port registers in run ``c1``. The port
 registers of ``clk`` lie within 13.9 ps of its mean arrival at SS.
 
+Spare cells and the metal-only ECO
+----------------------------------
+
+From release 1.4 the compact block carries 27 clusters of spare cells (351
+cells with their tie cells), placed as *Gully-STAG floorplan*, section Spare
+cells, describes. Their inputs are tied low, their outputs are open, and
+they are on no scan chain. No spare flop is placed, so full scan has no
+exception. The spare list is the ``spare cells`` line of the target check,
+and ``spare_cells.txt`` in the flow's reports of the base (cluster, instance,
+master and place of every spare). Equivalence, LVS, power and the four-state
+reset simulation passed with the spares in (run ``s1``).
+
+The first change on it is level ``gully_stag_compact_eco1``: STATUS bit 31
+reads TAG_ERR_LINE bit 31 (*Gully-STAG interface*, section Registers). It is
+made in metal alone, and its hand-off (``make handoff-compact-eco1``, in
+``build/gully_stag_compact_eco1/handoff``) holds the compact views of the
+changed block plus the change list:
+
+======================= ======================================================
+file                    contents
+======================= ======================================================
+``eco_record.txt``      registers compared and changed, the function found,
+                        nets tapped, spares used and the nets routed again
+``eco_plan.txt``        every connection the ECO made, spare pin by pin
+``layer_xor.txt``       the GDS layers whose shapes differ from the base's,
+                        which are the masks to remake
+======================= ======================================================
+
+In run ``e1`` the ECO used ``spare_c04_00_invx2`` and ``spare_c04_08_ao21x1``
+and changed M2 to M7 and V1 to V6, no base layer. Only those masks differ
+from the base block's.
+
+The base's placement digest, ``signoff/gully_stag_compact.placement.txt``, is
+part of the base's hand-off record. It holds the instance count, the count
+per master, a hash of every instance's name, master, place and orientation,
+and the same for 16 bands of the die. ``make compact-eco-flow`` checks the
+rebuilt base against it before any ECO, so a base that differs from the one
+whose masks were made stops the ECO. Release 1.3's block without spares
+stays buildable from commit 4ad9b7f.
+
 Deliverables
 ------------
 
