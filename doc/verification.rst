@@ -511,11 +511,9 @@ of its request. At 1.0 ns every read saw the capture at distances 1 and 2
 and none at 3 to 5, and every write at distance 3 captured the error of its
 own cycle.
 
-``make bench-compact-eco1`` gives ``SIGNOFF PARTIAL gully_stag_compact_eco1
-(not signed off): 2 passed; not applicable: lock``, with design and bench
-passing (12 of 12 runs). The lock check finds no lock folder beside a work
-tree, so there the locked files (tb/, ``eco/bench.patch`` and the limits)
-were compared by hand and are unchanged. ``make bench-compact`` still passes
+``make bench-compact-eco1`` passes lock, design and bench (12 of 12 runs),
+and the whole sign-off of the level ran them again on the ECO block (run
+``e1``). ``make bench-compact`` still passes
 12 of 12 runs without the patch. In sign-off's simulator the errors run grew
 from 13,576 to 18,246 cycles and the resets run from 15,636 to 17,551, and
 the other runs are unchanged. The twelve runs take about 3 s together.
@@ -550,10 +548,49 @@ Not checked for STATUS bit 31:
   transfer of the write before it, so a late clear is not seen at the ports.
 * A read while a victim lookup with an error is still open, as for
   TAG_ERR_LINE.
-* Mutants, coverage and the gate-level runs of the level, which need its
-  netlist, and the stuck-rail fault. Only lock, design and bench were run.
 * Periods other than 1.0 ns. The distance checks fail rather than pass when
   a sweep misses the step.
+
+Spare cells and the metal-only ECO
+----------------------------------
+
+Four own checks cover what sign-off does not measure at the two compact
+levels of release 1.4. Each was seen to fail once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - check
+     - holds
+     - seen to fail on
+   * - target check ``spare cells`` (``--spares 25.0 25.0``)
+     - the cluster mix, fixed places, tied inputs and open outputs (used
+       spares as the ECO plan says), a cluster in every channel, none in a
+       mouth, routed reach at most 27.5 um
+     - a grid with its tag channel's clusters removed
+       (``tests/test_spare_grid.py``)
+   * - placement digest (``scripts/placement_digest.py``)
+     - the rebuilt base placed as the committed digest says
+     - the base with one register moved by one site (``make
+       compact-eco-flow``), and the cases of
+       ``tests/test_placement_digest.py``
+   * - ECO plan and apply
+     - one function change per register, every net present, no cell added,
+       removed, moved or resized
+     - the release 1.3 block, which has no kept selects (``net
+       u_csr.u_selects.sel_status is absent``)
+   * - GDS layer XOR (``scripts/gds_layer_xor.py``)
+     - only metal and via layers changed
+     - a layout with a cell moved by 0.054 um
+       (``tests/test_gds_layer_xor.py``)
+
+The ECO's function is proved by sign-off's ``equiv`` (the ECO netlist
+against the patched copy's synthesis) and ``rtl`` (against the patched RTL),
+not by the plan's 4,096 random states, which only choose the change. The own
+checks of run ``s1`` and of the ECO block (scan shift, reset simulation,
+power ratios, SLVT share, SRAM enables) ran with the spares in. The spares'
+open outputs are not a net, and the simulations and traces pass over them.
 
 Figures
 -------
