@@ -68,6 +68,12 @@ c1        99f6849       sign-off, FAIL 67.6           0.0            9.3        
 c1r       99f6849       sign-off PASS  67.6           0.0            9.3           0        7,826.0 um2, 72.3%
 rel1.3    4ad9b7f       sign-off PASS  67.6           0.0            9.3           0        7,826.0 um2, 72.3%
 rel1.3r   4ad9b7f       release PASS   67.6           0.0            9.3           0        7,826.0 um2, 72.3%
+s1        c9ed4d3       sign-off PASS  74.0           0.0            7.3           0        7,882.6 um2, 72.6%
+s1rel     566ed24       release, run   74.0           0.0            7.3           0        7,882.6 um2, 72.6%
+e1        c9ed4d3       ECO, sign-off, 74.0           0.0            7.3           0        7,882.6 um2, 72.6%
+                        FAIL
+e1r       566ed24       record and     74.0           0.0            7.3           0        7,882.6 um2, 72.6%
+                        release, run
 ========= ============= ============== ============== ============== ============= ======== =====================
 
 ========= ===================== ======================= ============
@@ -119,6 +125,10 @@ c1        1 edge                120.000 x 175.000       1.8%
 c1r       1 edge                120.000 x 175.000       1.8%
 rel1.3    1 edge                120.000 x 175.000       1.8%
 rel1.3r   1 edge                120.000 x 175.000       1.8%
+s1        1 edge                120.000 x 175.000       1.2%
+s1rel     1 edge                120.000 x 175.000       1.2%
+e1        1 edge (base)         120.000 x 175.000       1.2%
+e1r       1 edge (base)         120.000 x 175.000       1.2%
 ========= ===================== ======================= ============
 
 ``signoff1``, ``signoff2`` and ``release1`` are whole runs of the sign-off command:
@@ -220,3 +230,11 @@ modes and the early sign-off check on its DEF. Routed runs take theirs from
 ``make flow-report``. For ``route1`` and ``route2`` the commit is that of the
 RTL, since they ran with the flow's settings of their record before those
 were committed; ``route3`` and ``route4`` ran from their commits.
+
+``s1`` is the compact block laid out again with 27 spare-cell clusters for
+release 1.4, judged by the whole sign-off, which passed with its figures
+within the record of ``c1``. ``s1rel`` is the ``--release`` run on the same
+block. ``e1`` is the metal-only ECO of STATUS bit 31 on the routed ``s1``
+block, whose sign-off failed only ``record`` because the level had no row
+yet, and ``e1r`` the ``--record --release`` run on it. Their records are
+``s1`` and ``e1``.
