@@ -762,6 +762,9 @@ release     commit    register map
                       TAG_ERR_LINE at 0x1C
 1.2                   as 1.1, at level ``gully_stag_8533``
 1.3                   as 1.1, at level ``gully_stag_compact``
+1.4                   as 1.1 at ``gully_stag_compact`` (with spare cells);
+                      at ``gully_stag_compact_eco1`` STATUS bit 31 reads
+                      TAG_ERR_LINE bit 31
 =========== ========= =========================================================
 
 Release 1.1 is an ECO on the routed block of 1.0 (*Gully-STAG release 1.1
@@ -777,6 +780,15 @@ and 1.1 are not changed by it.
 Release 1.3 adds the compact derivative, level ``gully_stag_compact``,
 described in section The compact outline. The blocks of earlier releases
 are not changed by it.
+
+Release 1.4 lays the compact block out again with spare cells (*Gully-STAG
+floorplan*, section Spare cells) and adds level ``gully_stag_compact_eco1``,
+a metal-only ECO on it whose RTL is the 1.1 RTL with
+``eco/compact_rtl.patch`` applied: STATUS bit 31 (``err_line_valid``) reads
+TAG_ERR_LINE bit 31. It is set in the ``clk`` cycle in which TAG_ERR_LINE
+captures, cleared by a write to TAG_ERR_LINE and by ``rst_n``, and unchanged
+by ``rst_cfg_n`` alone and by a write to STATUS. Bit 31 reads 0 at every
+other level.
 
 The 8,533 MT/s grade
 --------------------
