@@ -130,7 +130,7 @@ handoff:
 	$(MAKE) handoff-views
 	$(MAKE) power-report ir-maps REPORT_DIR=$(HANDOFF_DIR)
 	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --chains $(FLOW_RESULTS)/scan_chains.txt \
-	  --run $(FLOW_VARIANT) --reports power_report ir_maps
+	  --run $(FLOW_VARIANT) --reports power_report ir_maps $(if $(HANDOFF_CHANGES),--changes $(HANDOFF_CHANGES))
 
 # hand-off power reports and drop maps of the published block, at the typical
 # corner; REPORT_DIR takes them elsewhere, such as into the hand-off folder
@@ -396,7 +396,8 @@ handoff-compact-eco1:
 	mkdir -p $(COMPACT_ECO_BLOCK)/handoff
 	cp $(COMPACT_ECO_BLOCK)/eco_record.txt $(COMPACT_ECO_BLOCK)/eco_plan.txt $(COMPACT_ECO_BLOCK)/layer_xor.txt \
 	  $(COMPACT_ECO_BLOCK)/handoff/
-	$(MAKE) handoff $(COMPACT_ECO_FLOW) OWN_DESIGN=$(COMPACT_ECO_DIR)/design.json
+	$(MAKE) handoff $(COMPACT_ECO_FLOW) OWN_DESIGN=$(COMPACT_ECO_DIR)/design.json \
+	  HANDOFF_CHANGES="eco_record.txt eco_plan.txt layer_xor.txt"
 
 signoff-compact-eco1:
 	$(MAKE) compact-eco-flow FLOW_THREADS=$(SIGNOFF_THREADS)

@@ -38,6 +38,13 @@ REPORTS = [
     (r"ir_maps/ir_maps\.(csv|json)", "static drop figures, machine readable", "TT", "func"),
 ]
 
+# change list of a metal-only ECO
+CHANGES = {
+    "eco_record.txt": "metal-only ECO: registers changed, function found, nets tapped, spares used, nets routed again",
+    "eco_plan.txt": "metal-only ECO: every connection made, spare pin by pin",
+    "layer_xor.txt": "metal-only ECO: GDS layers whose shapes differ from the base's",
+}
+
 LOAD_NAMES = {"idle": "idle", "snoop_only": "snoop-only", "full_load": "full"}
 
 
@@ -130,6 +137,7 @@ def main():
     parser.add_argument("--run", required=True, help="run that built the routed block")
     parser.add_argument("--reports", nargs="*", default=[],
                         help="subfolders of the folder with power reports and IR maps, every file of which is listed")
+    parser.add_argument("--changes", nargs="*", default=[], help="change-list files of a metal-only ECO")
     args = parser.parse_args()
 
     folder = Path(args.folder)
@@ -138,6 +146,10 @@ def main():
         check_in_netlist(chains, folder / "gully_stag.v")
         write_chains(chains, folder)
         views = list(VIEWS)
+        for name in args.changes:
+            if name not in CHANGES:
+                raise ManifestError(f"{name}: not a known change list")
+            views.append((name, CHANGES[name], "", ""))
         for subfolder in args.reports:
             files = sorted(path for path in (folder / subfolder).glob("*") if path.is_file())
             if not files:

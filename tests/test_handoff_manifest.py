@@ -46,3 +46,17 @@ def test_missing_view_fails(tmp_path):
     result = run(folder_with_views(tmp_path, leave_out="gully_stag_fast.lib"), "chains_good.txt")
     assert result.returncode == 2
     assert "gully_stag_fast.lib missing" in result.stdout
+
+
+def test_change_list_is_listed_and_an_unknown_one_fails(tmp_path):
+    folder = folder_with_views(tmp_path)
+    for name in ("eco_record.txt", "eco_plan.txt", "layer_xor.txt"):
+        (folder / name).write_text("change\n")
+    base = [sys.executable, str(SCRIPT), "--folder", str(folder), "--chains", str(CASES / "chains_good.txt"),
+            "--run", "case", "--changes"]
+    result = subprocess.run(base + ["eco_record.txt", "eco_plan.txt", "layer_xor.txt"], capture_output=True,
+                            text=True, timeout=60)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "layer_xor.txt" in (folder / "manifest.csv").read_text()
+    result = subprocess.run(base + ["eco_notes.txt"], capture_output=True, text=True, timeout=60)
+    assert result.returncode != 0
