@@ -69,7 +69,7 @@ c1r       99f6849       sign-off PASS  67.6           0.0            9.3        
 rel1.3    4ad9b7f       sign-off PASS  67.6           0.0            9.3           0        7,826.0 um2, 72.3%
 rel1.3r   4ad9b7f       release PASS   67.6           0.0            9.3           0        7,826.0 um2, 72.3%
 s1        c9ed4d3       sign-off PASS  74.0           0.0            7.3           0        7,882.6 um2, 72.6%
-s1rel     566ed24       release, run   74.0           0.0            7.3           0        7,882.6 um2, 72.6%
+s1rel     566ed24       release PASS   74.0           0.0            7.3           0        7,882.6 um2, 72.6%
 e1        c9ed4d3       ECO, sign-off, 74.0           0.0            7.3           0        7,882.6 um2, 72.6%
                         FAIL
 e1r       566ed24       record and     74.0           0.0            7.3           0        7,882.6 um2, 72.6%

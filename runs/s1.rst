@@ -70,3 +70,8 @@ limit, and the margin stays small.
 
 The placement digest of this block is ``signoff/gully_stag_compact.placement.txt``
 (99,434 instances, fill included), written by ``make compact-digest``.
+
+``signoff run signoff/gully_stag_compact.toml --release`` on the same block
+(run ``s1rel``, 6 jobs) passed the release bars::
+
+    SIGNOFF PASS gully_stag_compact: 31 passed; not applicable: antenna, rebuilt, levels
