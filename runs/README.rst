@@ -72,8 +72,8 @@ s1        c9ed4d3       sign-off PASS  74.0           0.0            7.3        
 s1rel     566ed24       release PASS   74.0           0.0            7.3           0        7,882.6 um2, 72.6%
 e1        c9ed4d3       ECO, sign-off, 74.0           0.0            7.3           0        7,882.6 um2, 72.6%
                         FAIL
-e1r       566ed24       record and     74.0           0.0            7.3           0        7,882.6 um2, 72.6%
-                        release, run
+e1r       566ed24       sign-off PASS  74.0           0.0            7.3           0        7,882.6 um2, 72.6%
+e1rel     566ed24       release, run   74.0           0.0            7.3           0        7,882.6 um2, 72.6%
 ========= ============= ============== ============== ============== ============= ======== =====================
 
 ========= ===================== ======================= ============
@@ -129,6 +129,7 @@ s1        1 edge                120.000 x 175.000       1.2%
 s1rel     1 edge                120.000 x 175.000       1.2%
 e1        1 edge (base)         120.000 x 175.000       1.2%
 e1r       1 edge (base)         120.000 x 175.000       1.2%
+e1rel     1 edge (base)         120.000 x 175.000       1.2%
 ========= ===================== ======================= ============
 
 ``signoff1``, ``signoff2`` and ``release1`` are whole runs of the sign-off command:
@@ -236,5 +237,6 @@ release 1.4, judged by the whole sign-off, which passed with its figures
 within the record of ``c1``. ``s1rel`` is the ``--release`` run on the same
 block. ``e1`` is the metal-only ECO of STATUS bit 31 on the routed ``s1``
 block, whose sign-off failed only ``record`` because the level had no row
-yet, and ``e1r`` the ``--record --release`` run on it. Their records are
+yet, ``e1r`` the ``--record`` run on it, which wrote the level's row of
+``runs/signoff.csv``, and ``e1rel`` the ``--release`` run. Their records are
 ``s1`` and ``e1``.

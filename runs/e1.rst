@@ -73,3 +73,8 @@ says), scan shift through 16 chains, reset simulation 4 of 4, power ratios,
 SLVT share, and the SRAM-enable test on the patched RTL. The power
 simulations gave the same figures as the base to the digit, since the
 change acts only in a STATUS read.
+
+Run ``e1r`` (``--record``, 8 jobs) wrote the level's row of
+``runs/signoff.csv``::
+
+    SIGNOFF PASS gully_stag_compact_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record

@@ -104,6 +104,41 @@ gully_stag_compact,setup_slack_ns,0.067597
 gully_stag_compact,synth_cells,40897
 gully_stag_compact,timed_endpoints,38858
 gully_stag_compact,wire_length_um,454442
+gully_stag_compact_eco1,bench_cycles,8341
+gully_stag_compact_eco1,bench_full_load_end_ns,5528
+gully_stag_compact_eco1,bench_full_load_evictions_per_cycle,0.298
+gully_stag_compact_eco1,bench_full_load_fills_per_cycle,0.983
+gully_stag_compact_eco1,bench_full_load_recall_end_ns,7928
+gully_stag_compact_eco1,bench_full_load_recall_evictions_per_cycle,0.187
+gully_stag_compact_eco1,bench_full_load_recall_fills_per_cycle,0.486
+gully_stag_compact_eco1,bench_full_load_recall_lines_per_cycle,0.247
+gully_stag_compact_eco1,bench_full_load_recall_recall_lines_per_cycle,0.5
+gully_stag_compact_eco1,bench_full_load_recall_snoops_per_cycle,0
+gully_stag_compact_eco1,bench_full_load_recall_start_ns,6728
+gully_stag_compact_eco1,bench_full_load_recall_victims_per_cycle,0.5
+gully_stag_compact_eco1,bench_full_load_snoops_per_cycle,0.25
+gully_stag_compact_eco1,bench_full_load_start_ns,1528
+gully_stag_compact_eco1,bench_full_load_victims_per_cycle,0.25
+gully_stag_compact_eco1,bench_idle_end_ns,3356
+gully_stag_compact_eco1,bench_idle_start_ns,956
+gully_stag_compact_eco1,bench_recall_interval_cycles,2
+gully_stag_compact_eco1,bench_snoop_interval_cycles,1
+gully_stag_compact_eco1,bench_snoop_latency_cycles,3
+gully_stag_compact_eco1,bench_snoop_only_end_ns,3356
+gully_stag_compact_eco1,bench_snoop_only_start_ns,956
+gully_stag_compact_eco1,cell_area_um2,7882.62
+gully_stag_compact_eco1,core_area_um2,19737.6
+gully_stag_compact_eco1,die_area_um2,21000
+gully_stag_compact_eco1,excepted_endpoints,2212
+gully_stag_compact_eco1,exceptions,20
+gully_stag_compact_eco1,hold_slack_ns,0.007278
+gully_stag_compact_eco1,max_delays_ns,6
+gully_stag_compact_eco1,period_ns,1
+gully_stag_compact_eco1,power_mw,54.2241
+gully_stag_compact_eco1,setup_slack_ns,0.07403
+gully_stag_compact_eco1,synth_cells,40883
+gully_stag_compact_eco1,timed_endpoints,38858
+gully_stag_compact_eco1,wire_length_um,456591
 gully_stag_eco1,bench_cycles,8341
 gully_stag_eco1,bench_full_load_end_ns,5528
 gully_stag_eco1,bench_full_load_evictions_per_cycle,0.298
