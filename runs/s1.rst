@@ -29,8 +29,8 @@ Detailed placement read 7,073.7 um2 of movable cells (7,059.9 um2 in
 ``c1``), 68.9% of the core with the fixed cells. Global placement's own
 timing estimate was +81 ps. The global route after the tree left one gcell
 edge one track over its reserve, as in ``c1``, and detailed routing left
-no marker. The ECO stage gave 200 cells new or resized hold and repair
-cells, and routed 399 nets again.
+no marker. The flow's ECO stage added or resized 200 hold and repair
+cells and routed 399 nets again.
 
 Sign-off (run ``s1``) passed every check, the record among them, since no
 main figure moved by more than 2% (a slack by 2% of the period)::
