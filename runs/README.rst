@@ -73,7 +73,7 @@ s1rel     566ed24       release PASS   74.0           0.0            7.3        
 e1        c9ed4d3       ECO, sign-off, 74.0           0.0            7.3           0        7,882.6 um2, 72.6%
                         FAIL
 e1r       566ed24       sign-off PASS  74.0           0.0            7.3           0        7,882.6 um2, 72.6%
-e1rel     566ed24       release, run   74.0           0.0            7.3           0        7,882.6 um2, 72.6%
+e1rel     566ed24       release PASS   74.0           0.0            7.3           0        7,882.6 um2, 72.6%
 ========= ============= ============== ============== ============== ============= ======== =====================
 
 ========= ===================== ======================= ============

@@ -78,3 +78,8 @@ Run ``e1r`` (``--record``, 8 jobs) wrote the level's row of
 ``runs/signoff.csv``::
 
     SIGNOFF PASS gully_stag_compact_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Run ``e1rel`` (``--release``, 8 jobs) then passed the release bars on the
+same block::
+
+    SIGNOFF PASS gully_stag_compact_eco1: 31 passed; not applicable: antenna, rebuilt, levels
