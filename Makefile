@@ -14,7 +14,7 @@ include model/models.mk
 include tools/eco.mk
 
 .DEFAULT_GOAL := check
-.PHONY: check bench bench-eco bench-grade bench-faults mutants pytest early targets ci-flow signoff signoff-eco signoff-only handoff handoff-eco lint \
+.PHONY: check bench bench-eco bench-grade bench-faults mutants pytest compare-builds early targets ci-flow signoff signoff-eco signoff-only handoff handoff-eco lint \
   power-report ir-maps
 
 # continuous integration: function, the flow through global placement, and the checks on its result
@@ -44,6 +44,16 @@ bench-faults: grade-src compact-eco-src
 
 pytest:
 	$(PYTHON) -m pytest -q tests
+
+# compares each level's published block with that of another build folder
+# (say, a clean clone's): layouts with the GDS dates left out, netlists, bumps
+BLOCKS = gully_stag gully_stag_$(ECO_NAME) gully_stag_$(GRADE_NAME) gully_stag_$(COMPACT_NAME) gully_stag_$(COMPACT_ECO_NAME)
+compare-builds:
+	@test -n "$(OTHER_BUILD)" || { echo "compare-builds: give OTHER_BUILD, another build folder"; exit 1; }
+	status=0; for block in $(BLOCKS); do \
+	  $(PYTHON) scripts/compare_builds.py --first build/$$block --second $(OTHER_BUILD)/$$block \
+	    --files final.def final.gds synth.v gully_stag.bumps.toml || status=1; \
+	done; exit $$status
 
 ci-flow: flow-place-check flow-place-def equiv-place early targets
 

@@ -554,7 +554,7 @@ Not checked for STATUS bit 31:
 Spare cells and the metal-only ECO
 ----------------------------------
 
-Four own checks cover what sign-off does not measure at the two compact
+Five own checks cover what sign-off does not measure at the two compact
 levels of release 1.4. Each was seen to fail once.
 
 .. list-table::
@@ -584,6 +584,14 @@ levels of release 1.4. Each was seen to fail once.
      - only metal and via layers changed
      - a layout with a cell moved by 0.054 um
        (``tests/test_gds_layer_xor.py``)
+   * - build comparison (``scripts/compare_builds.py``, ``make
+       compare-builds``)
+     - two builds publish the same DEF, netlist and bumps byte for byte, and
+       the same GDS with the dates of its headers left out; run
+       ``release1.4`` read all five levels equal to the working tree's build
+     - the compact base against the compact ECO block, and a moved shape, a
+       changed text, a missing file and a cut GDS
+       (``tests/test_compare_builds.py``)
 
 The ECO's function is proved by sign-off's ``equiv`` (the ECO netlist
 against the patched copy's synthesis) and ``rtl`` (against the patched RTL),
