@@ -838,9 +838,13 @@ serious.
        may differ at another thread count.
      - moderate
      - The digest keeps the names, which is the stricter choice, and the
-       release pins the thread count (8). Two clean rebuilds of the base
-       were not compared this release; that is listed as a weakness.
-     - none yet
+       release pins the thread count (8). ``scripts/compare_builds.py``
+       compares two builds' published blocks (DEF, netlist, bumps, GDS with
+       its dates left out). Builds at another thread count were not
+       compared; that is listed as a weakness.
+     - run ``release1.4``: the digest check passed on the clean clone's base,
+       and ``make compare-builds`` read all five levels equal to the working
+       tree's build
    * - M13
      - Spare flops that are scan cells would be threaded into the chains by
        the stitcher, and plain ones can't rejoin a chain.

@@ -74,6 +74,9 @@ e1        c9ed4d3       ECO, sign-off, 74.0           0.0            7.3        
                         FAIL
 e1r       566ed24       sign-off PASS  74.0           0.0            7.3           0        7,882.6 um2, 72.6%
 e1rel     566ed24       release PASS   74.0           0.0            7.3           0        7,882.6 um2, 72.6%
+rel1.4    1125f88       sign-off PASS  74.0           0.0            7.3           0        7,882.6 um2, 72.6%
+rel1.4r   1125f88       release PASS   74.0           0.0            7.3           0        7,882.6 um2, 72.6%
+rel1.4re  1125f88       release PASS   74.0           0.0            7.3           0        7,882.6 um2, 72.6%
 ========= ============= ============== ============== ============== ============= ======== =====================
 
 ========= ===================== ======================= ============
@@ -130,6 +133,9 @@ s1rel     1 edge                120.000 x 175.000       1.2%
 e1        1 edge (base)         120.000 x 175.000       1.2%
 e1r       1 edge (base)         120.000 x 175.000       1.2%
 e1rel     1 edge (base)         120.000 x 175.000       1.2%
+rel1.4    1 edge (base)         120.000 x 175.000       1.2%
+rel1.4r   1 edge                120.000 x 175.000       1.2%
+rel1.4re  1 edge (base)         120.000 x 175.000       1.2%
 ========= ===================== ======================= ============
 
 ``signoff1``, ``signoff2`` and ``release1`` are whole runs of the sign-off command:
@@ -240,3 +246,11 @@ block, whose sign-off failed only ``record`` because the level had no row
 yet, ``e1r`` the ``--record`` run on it, which wrote the level's row of
 ``runs/signoff.csv``, and ``e1rel`` the ``--release`` run. Their records are
 ``s1`` and ``e1``.
+
+``rel1.4`` (``release1.4``) is ``make signoff`` from a clean clone of
+commit 1125f88, which rebuilt and signed off all five levels, ``rel1.4r``
+(``release1.4r``) the sign-off of the compact block with ``--release`` and
+``rel1.4re`` (``release1.4re``) that of the compact ECO block. The figures in
+these rows are those of the compact ECO block (``rel1.4r``: the compact
+block), which equal those of ``s1`` and ``e1``, and their record is
+``release1_4``.
