@@ -31,7 +31,7 @@ orfs_values = $(ORFS) $(addprefix print-,$(1)) | sed -n 's/^\([A-Z_]*\): \(.*\)$
 
 # gatesyn settings: slow corner, LVT and SLVT, LVT flip-flops and clock gates
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* *DFF*_SL ICG*_SL DHL* DLL*
-SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_L
+SYNTH_CLOCK_GATE ?= ICGx1_ASAP7_75t_L
 SYNTH_CLOCK_GATE_MIN_BITS = 4
 SYNTH_EFFORT ?= medium
 
@@ -48,11 +48,12 @@ flow-synth: $(FLOW_RESULTS)/1_2_yosys.v
 $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_OBJECTS)/outline.mk flow-place-image: SHELL = /bin/bash
 $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_OBJECTS)/outline.mk flow-place-image: .SHELLFLAGS = -o pipefail -c
 
-# synthesis is redone when the content of its inputs changes, not their dates:
-# the digest file is rewritten only when the digest differs
+# synthesis is redone when the content of its inputs or its settings
+# change, not their dates: the digest file is rewritten only when the digest differs
 SYNTH_INPUTS = $(FLOW_SOURCES) $(FLOW_FUNC_SDC) $(PROJECT_ROOT)/tools/synth.tcl
+SYNTH_SETTINGS = $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) $(SYNTH_CLOCK_GATE_MIN_BITS) $(SYNTH_EFFORT)
 SYNTH_DIGEST = $(FLOW_OBJECTS)/synth_inputs.sha256
-$(shell mkdir -p $(FLOW_OBJECTS) && cat $(SYNTH_INPUTS) | sha256sum > $(SYNTH_DIGEST).new && \
+$(shell mkdir -p $(FLOW_OBJECTS) && { cat $(SYNTH_INPUTS); echo '$(SYNTH_SETTINGS)'; } | sha256sum > $(SYNTH_DIGEST).new && \
   (cmp -s $(SYNTH_DIGEST).new $(SYNTH_DIGEST) || mv $(SYNTH_DIGEST).new $(SYNTH_DIGEST)))
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_DIGEST)
