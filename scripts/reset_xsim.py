@@ -16,6 +16,13 @@ TESTBENCH = ROOT / "tests" / "reset_xsim" / "reset_xsim_tb.sv"
 TOP = "reset_xsim_tb"
 CASES = [("unknown start", []), ("unit gates closed", ["+gates_closed"])]
 KIT_CELL = re.compile(r"\b(\w+_ASAP7_75t_\w+)\b")
+UNIT_GATES = ["u_gate_tag", "u_gate_snoop", "u_gate_victim", "u_gate_tracker", "u_gate_recall", "u_gate_csr"]
+TAG_MACROS = 8
+TAG_SETS = 256
+GATE_LINE = re.compile(r"XSIM clock gate (?:reset_xsim_tb\.dut\.)?(\S+?)(?:\.gate_hold)?( closed at power-up)?$")
+TAG_START_LINE = re.compile(r"XSIM tag macros unknown at time 0 in (\d+) of (\d+) entries$")
+TAG_SWEEP_LINE = re.compile(r"XSIM tag macros: (\d+) instances of fakeram7_256x34, (\d+) read, "
+                            r"(\d+) entries checked after the sweep, (\d+) wrong$")
 
 
 def macro_models():
@@ -48,6 +55,83 @@ def def_to_netlist(def_path, work, args):
     return netlist
 
 
+def netlist_clock_gates(netlist, top):
+    text = Path(netlist).read_text()
+    found = re.search(rf"^module\s+{top}\s*\(.*?\);(.*?)^endmodule", text, re.S | re.M)
+    if not found:
+        raise SimError(f"{netlist}: no module {top}")
+    gates = []
+    for name in re.findall(r"^\s*ICG\w*_ASAP7_75t_\w+\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", found.group(1), re.M):
+        name = name.lstrip("\\")
+        if name.endswith(".u_icg"):
+            gates.append(name.removesuffix(".u_icg"))
+    return sorted(gates)
+
+
+def write_gate_forces(path, gates):
+    lines = []
+    for gate in gates:
+        cell = f"dut.\\{gate}.u_icg "
+        lines += [f'    $display("XSIM clock gate {gate}");',
+                  '    if ($test$plusargs("gates_closed")) begin',
+                  f"      force {cell}.int_fwire_test = {cell}.ENA === 1'b1;",
+                  f'      $display("XSIM clock gate {gate} closed at power-up");',
+                  "    end"]
+    path.write_text("\n".join(lines) + "\n")
+    return path
+
+
+def judge_gates(output, closing):
+    seen = set()
+    closed = set()
+    for line in output.splitlines():
+        found = GATE_LINE.match(line.strip())
+        if found:
+            (closed if found.group(2) else seen).add(found.group(1))
+    reasons = []
+    missing = [gate for gate in UNIT_GATES if gate not in seen]
+    if missing:
+        reasons.append(f"unit clock gates not found: {', '.join(missing)}")
+    if closing and closed != seen:
+        reasons.append(f"{len(seen - closed)} of {len(seen)} clock gates were not closed")
+    others = len(seen - set(UNIT_GATES))
+    summary = f"{len(UNIT_GATES) - len(missing)} unit clock gates and {others} other clock gates"
+    if closing:
+        summary += f", {len(closed)} closed at power-up"
+    return reasons, summary
+
+
+def first_match(pattern, output):
+    for line in output.splitlines():
+        found = pattern.match(line.strip())
+        if found:
+            return [int(value) for value in found.groups()]
+    return None
+
+
+def judge_tags(output):
+    total = TAG_MACROS * TAG_SETS
+    reasons = []
+    start = first_match(TAG_START_LINE, output)
+    if start is None:
+        reasons.append("no tag macro check at time 0")
+    elif start != [total, total]:
+        reasons.append(f"{start[1] - start[0]} tag entries known at time 0")
+
+    sweep = first_match(TAG_SWEEP_LINE, output)
+    if sweep is None:
+        reasons.append("no tag macro check after the sweep")
+        return reasons
+    instances, read, checked, wrong = sweep
+    if instances != TAG_MACROS or read != TAG_MACROS:
+        reasons.append(f"{instances} instances of fakeram7_256x34 and {read} read, {TAG_MACROS} expected")
+    if checked != total:
+        reasons.append(f"{checked} tag entries checked, {total} expected")
+    if wrong:
+        reasons.append(f"{wrong} tag entries wrong after the sweep")
+    return reasons
+
+
 def bench_timescale(design):
     timescale = design["bench"].get("timescale", "1ns/1ps")
     if not re.fullmatch(r"1\s*ns\s*/\s*(1\s*ps|(1|10|100)\s*fs)", timescale):
@@ -71,6 +155,8 @@ def simulate(label, file_list, work, gate_level, plusargs, timescale, args):
     status = work / f"{label}.status"
     log = work / f"{label}.log"
     status.unlink(missing_ok=True)
+
+    # no zero start: the testbench checks that the tag macros begin unknown
     command = [str(args.simulator), "--status", str(status), "--timescale", timescale, "--threads", str(args.threads)]
     if gate_level:
         command += ["--cells", "--define", "GATE_LEVEL"]
@@ -98,10 +184,13 @@ def simulate(label, file_list, work, gate_level, plusargs, timescale, args):
         reasons.append("the run did not reach its end")
     if "XSIM PASS" not in output:
         reasons.append("no pass line from the testbench")
-    if "+gates_closed" in plusargs and "XSIM unit gates closed at power-up" not in output:
-        reasons.append("the unit gates were not closed")
+    gate_reasons, gate_summary = judge_gates(output, "+gates_closed" in plusargs)
+    reasons += gate_reasons
+    reasons += judge_tags(output)
     details = [line for line in output.splitlines()
-               if line.startswith(("XSIM judged", "XSIM control", "XSIM signal", "XSIM missing"))]
+               if line.startswith(("XSIM judged", "XSIM control", "XSIM signal", "XSIM missing", "XSIM tag",
+                                   "XSIM wrong tag"))]
+    details.append(gate_summary)
     errors = [line for line in output.splitlines() if "error" in line.lower() and "XSIM" not in line]
     return reasons, details, errors[:5], log
 
@@ -156,12 +245,17 @@ def main():
                 netlist_path = Path(args.netlist).resolve()
             if not netlist_path.exists():
                 raise SimError(f"no netlist {netlist_path}")
-            _, ports, instances, masters = read_top(netlist_path, "gully_stag")
-            gates = sorted(name for name in instances if re.fullmatch(r"u_gate_\w+\.u_icg", name))
-            if len(gates) != 6:
-                raise SimError(f"expected six unit clock gates u_gate_*.u_icg in the netlist, found {len(gates)}")
+            masters = read_top(netlist_path, "gully_stag")[3]
+            gates = netlist_clock_gates(netlist_path, "gully_stag")
+            missing = [gate for gate in UNIT_GATES if gate not in gates]
+            if missing:
+                raise SimError(f"unit clock gates not in the netlist: {', '.join(f'{gate}.u_icg' for gate in missing)}")
+            print(f"reset xsim: the netlist has the six unit clock gates and {len(gates) - len(UNIT_GATES)} other "
+                  f"clock gates")
+            write_gate_forces(gate_work / "clock_gates.svh", gates)
             models = kit_models(masters, gate_work)
-            file_list = write_list(work / "netlist.f", [*models, *macro_models(), netlist_path, TESTBENCH])
+            file_list = write_list(work / "netlist.f", [*models, *macro_models(), netlist_path,
+                                                        f"+incdir+{gate_work}", TESTBENCH])
             runs.append(("netlist", file_list, True))
     except (SimError, OSError, KeyError, TypeError, ValueError, subprocess.TimeoutExpired) as error:
         print(f"reset xsim: not simulated: {error}", file=sys.stderr)

@@ -107,31 +107,18 @@ module reset_xsim_tb;
 
   gully_stag dut (.*);
 
-  // unit gates shut at power-up
+  // clock gates shut at power-up
   // a gate passes the clock only on a known 1 at its enable, which at that
   // point only the reset path can give. an unknown enable would pass an
   // unknown clock, whose edges clear the unit's flops in simulation though
-  // not in silicon
-  initial begin
-    if ($test$plusargs("gates_closed")) begin
+  // not in silicon. the netlist's gates are listed in clock_gates.svh,
+  // written from the netlist, and every stag_clock_gate of the RTL gets
+  // reset_xsim_gate_hold below
 `ifdef GATE_LEVEL
-      force dut.\u_gate_tag.u_icg .int_fwire_test = dut.\u_gate_tag.u_icg .ENA === 1'b1;
-      force dut.\u_gate_snoop.u_icg .int_fwire_test = dut.\u_gate_snoop.u_icg .ENA === 1'b1;
-      force dut.\u_gate_victim.u_icg .int_fwire_test = dut.\u_gate_victim.u_icg .ENA === 1'b1;
-      force dut.\u_gate_tracker.u_icg .int_fwire_test = dut.\u_gate_tracker.u_icg .ENA === 1'b1;
-      force dut.\u_gate_recall.u_icg .int_fwire_test = dut.\u_gate_recall.u_icg .ENA === 1'b1;
-      force dut.\u_gate_csr.u_icg .int_fwire_test = dut.\u_gate_csr.u_icg .ENA === 1'b1;
-`else
-      force dut.u_gate_tag.u_icg.int_fwire_test = dut.u_gate_tag.u_icg.ENA === 1'b1;
-      force dut.u_gate_snoop.u_icg.int_fwire_test = dut.u_gate_snoop.u_icg.ENA === 1'b1;
-      force dut.u_gate_victim.u_icg.int_fwire_test = dut.u_gate_victim.u_icg.ENA === 1'b1;
-      force dut.u_gate_tracker.u_icg.int_fwire_test = dut.u_gate_tracker.u_icg.ENA === 1'b1;
-      force dut.u_gate_recall.u_icg.int_fwire_test = dut.u_gate_recall.u_icg.ENA === 1'b1;
-      force dut.u_gate_csr.u_icg.int_fwire_test = dut.u_gate_csr.u_icg.ENA === 1'b1;
-`endif
-      $display("XSIM unit gates closed at power-up");
-    end
+  initial begin
+`include "clock_gates.svh"
   end
+`endif
 
   // clocks; the main clock's period comes from the design file
   realtime clk_period;
@@ -267,6 +254,103 @@ module reset_xsim_tb;
     end
   end
 
+  // tag macros
+  // the arrays are read by hierarchical reference. each instance of
+  // fakeram7_256x34 also counts itself through reset_xsim_macro_count, so a
+  // macro left off the list below fails the run
+  localparam int TAG_MACROS = 8;
+  localparam int TAG_SETS = 256;
+  localparam int TAG_REPORT_LIMIT = 8;
+  localparam logic [1:0] STATE_INVALID = 2'd0;
+
+  typedef logic [33:0] tag_word_t;
+
+  const string tag_macro_names [TAG_MACROS] = '{
+    "u_tag_side_i.u_way_0.u_ram", "u_tag_side_i.u_way_1.u_ram",
+    "u_tag_side_i.u_way_2.u_ram", "u_tag_side_i.u_way_3.u_ram",
+    "u_tag_side_d.u_way_0.u_ram", "u_tag_side_d.u_way_1.u_ram",
+    "u_tag_side_d.u_way_2.u_ram", "u_tag_side_d.u_way_3.u_ram"
+  };
+
+  tag_word_t tag_words [TAG_MACROS][TAG_SETS];
+  int tag_macros_found = 0;
+  int tag_known_at_start = 0;
+  int tag_checked = 0;
+  int tag_wrong = 0;
+
+  function automatic void read_tag_macros();
+`ifdef GATE_LEVEL
+    tag_words[0] = dut.\u_tag_side_i.u_way_0.u_ram .mem;
+    tag_words[1] = dut.\u_tag_side_i.u_way_1.u_ram .mem;
+    tag_words[2] = dut.\u_tag_side_i.u_way_2.u_ram .mem;
+    tag_words[3] = dut.\u_tag_side_i.u_way_3.u_ram .mem;
+    tag_words[4] = dut.\u_tag_side_d.u_way_0.u_ram .mem;
+    tag_words[5] = dut.\u_tag_side_d.u_way_1.u_ram .mem;
+    tag_words[6] = dut.\u_tag_side_d.u_way_2.u_ram .mem;
+    tag_words[7] = dut.\u_tag_side_d.u_way_3.u_ram .mem;
+`else
+    tag_words[0] = dut.u_tag_side_i.u_way_0.u_ram.mem;
+    tag_words[1] = dut.u_tag_side_i.u_way_1.u_ram.mem;
+    tag_words[2] = dut.u_tag_side_i.u_way_2.u_ram.mem;
+    tag_words[3] = dut.u_tag_side_i.u_way_3.u_ram.mem;
+    tag_words[4] = dut.u_tag_side_d.u_way_0.u_ram.mem;
+    tag_words[5] = dut.u_tag_side_d.u_way_1.u_ram.mem;
+    tag_words[6] = dut.u_tag_side_d.u_way_2.u_ram.mem;
+    tag_words[7] = dut.u_tag_side_d.u_way_3.u_ram.mem;
+`endif
+  endfunction
+
+  // a swept entry is invalid (state I) with tag 0, so its parity bits are 00
+  function automatic string tag_fault(tag_word_t word);
+    if ($isunknown(word)) begin
+      return "unknown bits";
+    end
+    if (word[31:30] != STATE_INVALID) begin
+      return "state not I";
+    end
+    if (word[32] != ^word[14:0] || word[33] != ^word[31:15]) begin
+      return "parity error";
+    end
+    if (word != '0) begin
+      return "tag not 0";
+    end
+    return "";
+  endfunction
+
+  // every entry unknown at time 0, so that the sweep has to write them all
+  initial begin
+    read_tag_macros();
+    foreach (tag_words[macro, set]) begin
+      if (tag_words[macro][set] !== 'x) begin
+        tag_known_at_start++;
+        if (tag_known_at_start <= TAG_REPORT_LIMIT) begin
+          $display("XSIM tag entry %s set %0d known at time 0: %h", tag_macro_names[macro], set,
+                   tag_words[macro][set]);
+        end
+      end
+    end
+    $display("XSIM tag macros unknown at time 0 in %0d of %0d entries",
+             TAG_MACROS * TAG_SETS - tag_known_at_start, TAG_MACROS * TAG_SETS);
+  end
+
+  task automatic check_tag_macros();
+    string fault;
+    read_tag_macros();
+    foreach (tag_words[macro, set]) begin
+      tag_checked++;
+      fault = tag_fault(tag_words[macro][set]);
+      if (fault != "") begin
+        tag_wrong++;
+        if (tag_wrong <= TAG_REPORT_LIMIT) begin
+          $display("XSIM wrong tag entry %s set %0d: %s, %h", tag_macro_names[macro], set, fault,
+                   tag_words[macro][set]);
+        end
+      end
+    end
+    $display("XSIM tag macros: %0d instances of fakeram7_256x34, %0d read, ", tag_macros_found, TAG_MACROS,
+             "%0d entries checked after the sweep, %0d wrong", tag_checked, tag_wrong);
+  endtask
+
   // transfers after the sweep
   string missing[$];
 
@@ -346,6 +430,7 @@ module reset_xsim_tb;
   initial begin
     wait (core_judged && cfg_judged);
     repeat (SWEEP_CYCLES + 20) @(posedge clk);
+    check_tag_macros();
     fork
       snoop();
       victim();
@@ -367,12 +452,37 @@ module reset_xsim_tb;
     foreach (missing[index]) begin
       $display("XSIM missing %s", missing[index]);
     end
-    if (unknown_total == 0 && missing.size() == 0) begin
+    if (unknown_total == 0 && missing.size() == 0 && tag_known_at_start == 0 && tag_wrong == 0
+        && tag_macros_found == TAG_MACROS) begin
       $display("XSIM PASS");
     end else begin
-      $error("XSIM FAIL: %0d unknown samples, %0d transfers missing", unknown_total, missing.size());
+      $error("XSIM FAIL: %0d unknown samples, %0d transfers missing, ", unknown_total, missing.size(),
+             "%0d tag entries known at time 0, %0d wrong after the sweep, ", tag_known_at_start, tag_wrong,
+             "%0d instances of fakeram7_256x34", tag_macros_found);
     end
     $finish;
   end
 
 endmodule
+
+module reset_xsim_macro_count;
+  initial begin
+    reset_xsim_tb.tag_macros_found++;
+  end
+endmodule
+
+bind fakeram7_256x34 reset_xsim_macro_count macro_count ();
+
+`ifndef GATE_LEVEL
+module reset_xsim_gate_hold;
+  initial begin
+    $display("XSIM clock gate %m");
+    if ($test$plusargs("gates_closed")) begin
+      force u_icg.int_fwire_test = u_icg.ENA === 1'b1;
+      $display("XSIM clock gate %m closed at power-up");
+    end
+  end
+endmodule
+
+bind stag_clock_gate reset_xsim_gate_hold gate_hold ();
+`endif
