@@ -611,4 +611,4 @@ Status of the deliverables
 --------------------------
 
 The README sets the release run's figures against the targets and names its
-commit. Items not met are listed in signoff/pending with their figure.
+commit. Items not met are listed in tb/pending with their figure.
