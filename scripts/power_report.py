@@ -177,6 +177,12 @@ def window_runs(args, file_list, test, period_ns, bench_time, work):
     if result.returncode != 0 or "BENCH PASS" not in output:
         raise PowerError(f"the bench run {test} on the netlist did not pass, log {log}")
     windows = find_windows(figures(output), test, log)
+    for window, shift in args.shift_window_ns.items():
+        if window in windows:
+            start, end = windows[window]
+            if start + shift < 0:
+                raise PowerError(f"window {window} shifted by {shift:+g} ns starts before the run")
+            windows[window] = (start + shift, end + shift)
     first_ps = round(min(start for start, _ in windows.values()) * 1000)
     last_ps = round(max(end for _, end in windows.values()) * 1000)
 
@@ -298,6 +304,14 @@ def summarize(window, start, end, share, groups, powers, cells, owner, macros):
     }
 
 
+def window_shift(text):
+    name, _, value = text.partition("=")
+    try:
+        return name, float(value)
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"{text} is not NAME=NS")
+
+
 def report_rows(result):
     rows = []
     for group, value in result["groups_mw"].items():
@@ -328,6 +342,8 @@ def write_reports(load, entry, variant, period_ns, out):
     lines = [f"{load}: {LOADS[load]}, clk period {period_ns:g} ns, typical corner, extracted parasitics{layout}", ""]
     for window, result in entry["windows"].items():
         chosen = " (the load's point)" if window == entry["window"] else ""
+        if "shift_ns" in result:
+            chosen += f", shifted by {result['shift_ns']:+g} ns from the bench's FIGURE lines"
         lines.append(f"window {window}{chosen}: {result['start_ns']:.1f} to {result['end_ns']:.1f} ns, "
                      f"{100 * result['annotated']:.2f}% of pins annotated")
         lines.append(f"  {'':14}{'item':32}{'cells':>8}{'mW':>11}")
@@ -361,9 +377,17 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--keep-dumps", action="store_true", help="keep the whole runs' dumps beside the windows")
+    parser.add_argument("--shift-window-ns", type=window_shift, action="append", default=[], metavar="NAME=NS",
+                        help="measure window NAME moved by NS from the bench's FIGURE lines; the reports say so")
     args = parser.parse_args()
+    args.shift_window_ns = dict(args.shift_window_ns)
+    for window in args.shift_window_ns:
+        if not any(re.fullmatch(rf"{load}(_\w+)?", window) for load in args.loads):
+            parser.error(f"--shift-window-ns: {window} is no window of the runs {', '.join(args.loads)}")
 
     report = {"corner": "TT", "variant": args.variant, "loads": {}}
+    if args.shift_window_ns:
+        report["shifted_windows"] = args.shift_window_ns
     try:
         if bool(args.netlist) != bool(args.spef):
             raise PowerError("--netlist and --spef go together")
@@ -416,18 +440,26 @@ def main():
             for window, (dump, start, end) in window_runs(args, file_list, load, period_ns, timescale, work).items():
                 share, groups, powers = window_power(args, window, netlist, spef, sdc, dump, libraries, macros, work)
                 result = summarize(window, start, end, share, groups, powers, cells, owner, macros)
+                if window in args.shift_window_ns:
+                    result["shift_ns"] = args.shift_window_ns[window]
                 instances = work / f"{window}.instances.tsv"
                 instances.write_text("".join(f"{name}\t{cells[name]['master']}\t{powers[name]:.6e}\n"
                                              for name in sorted(cells)))
                 result["instances"] = str(instances)
                 entry["windows"][window] = result
                 groups_mw = result["groups_mw"]
-                print(f"power {window}: {start:.1f} to {end:.1f} ns, standard cells {groups_mw['standard cells']:.3f} mW, "
-                      f"macros {groups_mw['macros']:.3f} mW (estimate), total {groups_mw['total']:.3f} mW (estimate)")
+                shifted = f" (shifted by {result['shift_ns']:+g} ns)" if "shift_ns" in result else ""
+                print(f"power {window}: {start:.1f} to {end:.1f} ns{shifted}, "
+                      f"standard cells {groups_mw['standard cells']:.3f} mW, macros {groups_mw['macros']:.3f} mW "
+                      f"(estimate), total {groups_mw['total']:.3f} mW (estimate)")
             entry["window"] = max(entry["windows"], key=lambda name: entry["windows"][name]["groups_mw"]["total"])
             entry["seconds"] = round(time.monotonic() - began)
             report["loads"][load] = entry
             write_reports(load, entry, args.variant, period_ns, out)
+        measured = {window for entry in report["loads"].values() for window in entry["windows"]}
+        unknown = sorted(set(args.shift_window_ns) - measured)
+        if unknown:
+            raise PowerError(f"no window {', '.join(unknown)} to shift in the runs measured")
     except (PowerError, OSError, KeyError, ValueError) as error:
         print(f"power report: not made: {error}", file=sys.stderr)
         return 2
