@@ -39,7 +39,7 @@ FLOW_SOURCES = $(or $(FLOW_VERILOG),$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 
 .PHONY: flow-synth flow-outline flow-floorplan flow-place flow-place-check flow-place-def \
   flow-place-report flow-place-image flow-clean flow-check-func flow-check-shift \
-  flow-cts flow-grt flow-route flow-finish flow-report flow-publish flow-image flow-eco handoff-views \
+  flow-cts flow-grt flow-route flow-finish flow-report flow-publish flow-image flow-eco handoff-views flow-power-estimate \
   flow-all
 
 flow-synth: $(FLOW_RESULTS)/1_2_yosys.v
@@ -122,6 +122,22 @@ flow-place-image: flow-place-def
 	ADDITIONAL_LEFS="$$ADDITIONAL_LEFS" IMAGE_DEF=$(FLOW_RESULTS)/$(FLOW_CHECK_STAGE).odb.def \
 	IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) IMAGE_FILE=$(FLOW_REPORTS)/$(FLOW_CHECK_STAGE).png \
 	$(OPENROAD) -exit $(PROJECT_ROOT)/flow/layout_image.tcl
+
+# standard-cell power of a placed or tree stage at the typical corner, on
+# placement parasitics, with the pin activity of a signed-off run of the same
+# function (sign-off's activity/activity.tcl)
+ESTIMATE_STAGE ?= 4_cts
+ESTIMATE_ACTIVITY ?=
+ESTIMATE_PERIOD_NS ?= 1.0
+flow-power-estimate:
+	test -f $(FLOW_RESULTS)/$(ESTIMATE_STAGE).odb
+	test -s "$(ESTIMATE_ACTIVITY)"
+	rm -f $(FLOW_REPORTS)/power_estimate_$(ESTIMATE_STAGE).txt
+	$(ORFS_AFTER_SYNTHESIS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/power_estimate.tcl \
+	  RUN_LOG_NAME_STEM=power_estimate_$(ESTIMATE_STAGE) ESTIMATE_STAGE=$(ESTIMATE_STAGE) \
+	  ESTIMATE_ACTIVITY=$(abspath $(ESTIMATE_ACTIVITY)) ESTIMATE_PERIOD_NS=$(ESTIMATE_PERIOD_NS) \
+	  ESTIMATE_SDC=$(FLOW_FUNC_SDC)
+	test -s $(FLOW_REPORTS)/power_estimate_$(ESTIMATE_STAGE).txt
 
 # later stages, each from the database of the one before
 flow-cts: flow-outline
