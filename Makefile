@@ -47,7 +47,8 @@ pytest:
 
 # compares each level's published block with that of another build folder
 # (say, a clean clone's): layouts with the GDS dates left out, netlists, bumps
-BLOCKS = gully_stag gully_stag_$(ECO_NAME) gully_stag_$(GRADE_NAME) gully_stag_$(COMPACT_NAME) gully_stag_$(COMPACT_ECO_NAME)
+BLOCKS = gully_stag gully_stag_$(ECO_NAME) gully_stag_$(GRADE_NAME) gully_stag_$(COMPACT_NAME) gully_stag_$(COMPACT_ECO_NAME) \
+  gully_stag_$(LP_NAME)
 compare-builds:
 	@test -n "$(OTHER_BUILD)" || { echo "compare-builds: give OTHER_BUILD, another build folder"; exit 1; }
 	status=0; for block in $(BLOCKS); do \
@@ -75,7 +76,8 @@ signoff:
 	  $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_$(ECO_NAME) \
 	  $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_$(GRADE_NAME) $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_$(GRADE_NAME)_eco \
 	  $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_$(COMPACT_NAME) $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_$(COMPACT_NAME)_eco \
-	  $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_$(COMPACT_ECO_NAME)
+	  $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_$(COMPACT_ECO_NAME) \
+	  $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_$(LP_NAME) $(FLOW_WORK)/*/asap7/gully_stag/$(SIGNOFF_VARIANT)_$(LP_NAME)_eco
 	$(MAKE) flow-all FLOW_VARIANT=$(SIGNOFF_VARIANT) FLOW_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) signoff-bumps
 	$(MAKE) handoff FLOW_VARIANT=$(SIGNOFF_VARIANT)_eco FLOW_THREADS=$(SIGNOFF_THREADS)
@@ -86,6 +88,7 @@ signoff:
 	$(MAKE) signoff-grade
 	$(MAKE) signoff-compact
 	$(MAKE) signoff-compact-eco1
+	$(MAKE) signoff-lp
 
 # release 1.1: the ECO on the routed 1.0 block, its hand-off, the project's
 # own checks and the sign-off of its configuration
@@ -417,3 +420,139 @@ signoff-compact-eco1:
 	  OWN_FLOORPLAN=$(COMPACT_RESULTS)/2_floorplan.odb.def OWN_DESIGN=$(COMPACT_ECO_DIR)/design.json \
 	  OWN_RTL=$(COMPACT_ECO_DIR)/src/rtl OWN_TARGETS="$(COMPACT_ECO_TARGETS)" OWN_WORK=build/ownchecks/$(COMPACT_ECO_NAME)
 	$(SIGNOFF) run $(COMPACT_ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/gully_stag_$(COMPACT_ECO_NAME)
+
+# release 1.5: the low-power build, the release 1.1 copy with the power
+# patches of eco/lp_rtl.patch, laid out afresh at 1.0 GHz in the place of
+# release 1.0 with a clock tree set for power (FLOW_LEVEL lp in flow/config.mk)
+LP_NAME = lp
+LP_CONFIG := signoff/gully_stag_$(LP_NAME).toml
+LP_DIR = build/$(LP_NAME)
+LP_SRC = $(PROJECT_ROOT)/$(LP_DIR)/src
+LP_PATCHES = $(ECO_PATCHES) eco/lp_rtl.patch
+LP_VARIANT ?= $(SIGNOFF_VARIANT)_$(LP_NAME)
+LP_RESULTS = $(FLOW_WORK)/results/asap7/gully_stag/$(LP_VARIANT)
+LP_BLOCK = $(PROJECT_ROOT)/build/gully_stag_$(LP_NAME)
+LP_VERILOG = $(addprefix $(PROJECT_ROOT)/,$(shell $(FLOW_PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/$(LP_DIR)/design.json 2>/dev/null))
+# clock gates of three times the drive take twice the registers each, so the
+# tree has half as many gated branches to reach
+LP_FLOW = FLOW_VARIANT=$(LP_VARIANT) BLOCK_DIR=$(LP_BLOCK) FLOW_LEVEL=$(LP_NAME) SYNTH_CLOCK_GATE=ICGx3_ASAP7_75t_L
+
+.PHONY: lp-src bench-lp lp-place lp-early ci-flow-lp lp-flow handoff-lp signoff-lp
+
+lp-src:
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC)
+	cp -r rtl tb design.json $(LP_SRC)/
+	for patch in $(LP_PATCHES); do \
+	  test -s $$patch || { echo "lp-src: $$patch is missing"; exit 1; }; \
+	  patch -p1 -s --no-backup-if-mismatch -d $(LP_SRC) < $$patch || exit 1; \
+	done
+	$(PYTHON) scripts/eco_design.py --design $(LP_SRC)/design.json --prefix $(LP_DIR)/src \
+	  --output $(LP_DIR)/design.json
+
+bench-lp: lp-src
+	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench_$(LP_NAME)
+
+# through global placement, with the checks of each mode
+lp-place: lp-src
+	$(MAKE) flow-place-check flow-place-def $(LP_FLOW) FLOW_VERILOG="$(LP_VERILOG)"
+
+lp-early: lp-place
+	$(SIGNOFF) run $(LP_CONFIG) --early $(LP_RESULTS)/3_place.odb.def -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/ci_early_$(LP_NAME)
+
+# continuous integration of the low-power build: through global placement,
+# equivalence of the placed netlist with the patched RTL, the early check and
+# the targets
+ci-flow-lp: lp-early
+	$(MAKE) equiv-place $(LP_FLOW) FLOW_VERILOG="$(LP_VERILOG)"
+	$(PYTHON) scripts/check_targets.py --def $(LP_RESULTS)/3_place.odb.def \
+	  --floorplan-def $(LP_RESULTS)/2_floorplan.odb.def --chains $(LP_RESULTS)/scan_chains.txt
+
+# the routed block, published with its chains; its bump feed points must be those of release 1.0
+lp-flow: lp-src
+	$(MAKE) flow-all $(LP_FLOW) FLOW_VERILOG="$(LP_VERILOG)"
+	cp $(LP_RESULTS)_eco/scan_chains.txt $(LP_BLOCK)/scan_chains.txt
+	cmp $(LP_BLOCK)/gully_stag.bumps.toml $(BLOCK)/gully_stag.bumps.toml
+
+handoff-lp:
+	$(MAKE) handoff FLOW_VARIANT=$(LP_VARIANT)_eco BLOCK_DIR=$(LP_BLOCK) FLOW_LEVEL=$(LP_NAME) \
+	  OWN_DESIGN=$(LP_DIR)/design.json
+
+signoff-lp:
+	$(MAKE) lp-flow FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) flow-place-def $(LP_FLOW) FLOW_VERILOG="$(LP_VERILOG)"
+	$(MAKE) handoff-lp FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) signoff-own OWN_BLOCK=$(LP_BLOCK) OWN_CHAINS=$(LP_BLOCK)/scan_chains.txt \
+	  OWN_FLOORPLAN=$(LP_RESULTS)/2_floorplan.odb.def OWN_DESIGN=$(LP_DIR)/design.json \
+	  OWN_RTL=$(LP_DIR)/src/rtl OWN_WORK=build/ownchecks/$(LP_NAME)
+	$(MAKE) lp-power-check
+	$(SIGNOFF) run $(LP_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/gully_stag_$(LP_NAME)
+
+# standard-cell power of the low-power level against release 1.1, measured
+# again in the same run on the bench's windows; the two runs go side by side
+LP_POWER_DIR = build/ownchecks/lp_power
+LP_POWER_THREADS ?= 2
+LP_POWER_RUN = $(PYTHON) scripts/power_report.py --def $(1)/final.def --variant $$(cat $(1)/variant.txt) \
+  --design $(2) --sdc $(FLOW_FUNC_SDC) --threads $(LP_POWER_THREADS) --work $(LP_POWER_DIR)/$(3) \
+  > $(LP_POWER_DIR)/$(3)/power_report.log 2>&1
+
+.PHONY: lp-power-check
+
+lp-power-check:
+	test -s $(ECO_BLOCK)/variant.txt
+	test -s $(LP_BLOCK)/variant.txt
+	mkdir -p $(LP_POWER_DIR)/$(ECO_NAME) $(LP_POWER_DIR)/$(LP_NAME)
+	$(call LP_POWER_RUN,$(ECO_BLOCK),$(ECO_DIR)/design.json,$(ECO_NAME)) & base=$$!; \
+	$(call LP_POWER_RUN,$(LP_BLOCK),$(LP_DIR)/design.json,$(LP_NAME)) & level=$$!; \
+	status=0; \
+	wait $$base || status=1; \
+	wait $$level || status=1; \
+	cat $(LP_POWER_DIR)/$(ECO_NAME)/power_report.log $(LP_POWER_DIR)/$(LP_NAME)/power_report.log; \
+	exit $$status
+	$(PYTHON) scripts/lp_power_check.py --base $(LP_POWER_DIR)/$(ECO_NAME)/power_report.json \
+	  --level $(LP_POWER_DIR)/$(LP_NAME)/power_report.json --out $(LP_POWER_DIR)
+
+# planted faults of release 1.1 that the reset simulation's RTL run must fail
+# at its tag macro check after the sweep
+XSIM_FAULTS_DIR = build/xsim_work/faults
+
+.PHONY: reset-xsim-faults
+reset-xsim-faults:
+	status=0; \
+	for patch in tests/faults/xsim/*.patch; do \
+	  name=$$(basename $$patch .patch); \
+	  dir=$(XSIM_FAULTS_DIR)/$$name; \
+	  $(MAKE) -s eco-src ECO_DIR=$$dir || exit 1; \
+	  patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $$dir/src < $$patch || exit 1; \
+	  $(PYTHON) scripts/reset_xsim.py --design $$dir/design.json --work $$dir/work > $$dir/reset_xsim.txt 2>&1; \
+	  code=$$?; \
+	  if [ $$code -eq 1 ] && grep -q "tag entries wrong after the sweep" $$dir/reset_xsim.txt; then \
+	    echo "reset-xsim-faults: $$name fails the sweep check"; \
+	    grep -m 3 "XSIM wrong tag entry" $$dir/reset_xsim.txt; \
+	  else \
+	    echo "reset-xsim-faults: $$name passes the sweep check (exit $$code), see $$dir/reset_xsim.txt"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# where the standard-cell power of release 1.1 goes: the clock tree by unit
+# gate, register banks, logic by unit and hold cells, in sign-off's recall
+# window and in each window of the hand-off power report, which is made first
+# unless the census folder holds one
+CENSUS_BLOCK ?= $(ECO_BLOCK)
+CENSUS_SIGNOFF ?= build/signoff/gully_stag_$(ECO_NAME)
+CENSUS_LIMITS ?= signoff/gully_stag_lp.limits.toml
+CENSUS_DIR ?= $(PROJECT_ROOT)/build/lp_census
+
+.PHONY: power-census
+power-census:
+	test -s $(ECO_DIR)/design.json || $(MAKE) eco-src
+	test -s $(CENSUS_DIR)/power_report/power_report.json || \
+	  $(MAKE) power-report BLOCK_DIR=$(CENSUS_BLOCK) OWN_DESIGN=$(ECO_DIR)/design.json \
+	    POWER_WORK=$(CENSUS_DIR)/power_work REPORT_DIR=$(CENSUS_DIR)
+	$(PYTHON) scripts/power_census.py --def $(CENSUS_BLOCK)/final.def --design $(ECO_DIR)/design.json \
+	  --sdc $(FLOW_FUNC_SDC) --power-work $(CENSUS_DIR)/power_work \
+	  --handoff-report $(CENSUS_DIR)/power_report/power_report.json --signoff $(CENSUS_SIGNOFF) \
+	  --limits $(CENSUS_LIMITS) --work $(CENSUS_DIR)/census_work --out $(CENSUS_DIR)/census

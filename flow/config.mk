@@ -96,3 +96,14 @@ export SPARE_PITCH = 25.0
 export SPARE_REACH = 25.0
 export SPARE_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 endif
+
+# the low-power build: a tree of small buffers that aims at a 45 ps slew at
+# the registers, under the 60 ps limit, with a BUFx4 at the root of each
+# gated branch; the tree builder puts -root_buf at the head of every clock
+# gate's branch, where a BUFx24 drove six registers in release 1.1. The
+# macro clock groups keep their BUFx12f, since the macros' hold leans on them
+ifeq ($(FLOW_LEVEL),lp)
+export CTS_ARGS = -root_buf BUFx4_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -max_skew 30 -max_slew 45
+endif
