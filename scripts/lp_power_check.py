@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Judges the low-power level's standard-cell power against release 1.1 measured in the same run."""
+"""Judges the low-power level's standard-cell power against release 1.1 measured in the same run, on the same work."""
 import argparse
 import csv
 import json
@@ -26,6 +26,20 @@ SUM_TOLERANCE = 1e-3
 
 LEVELS = {"base": "release 1.1", "level": "low-power"}
 
+# work served in a window, from the bench's <window>_<kind>_per_cycle figures;
+# the kinds settle a name that fits two windows, such as full_load_recall_lines
+SERVED_KINDS = ("snoops", "fills", "evictions", "victims", "recall_lines")
+SERVED_TOLERANCE = 0.005
+
+# the bench prints the work served only in the full-load windows; the snoop
+# and idle runs drive fixed stimulus, so their windows are held to the same
+# start and end alone
+SERVED_WINDOWS = ("full_load_recall", "full_load")
+SERVED_FLOOR = 0.001
+
+# float slack at the bounds, for figures printed to three places
+SLACK = 1e-9
+
 
 def read_report(path, label, misses):
     try:
@@ -45,7 +59,53 @@ def read_report(path, label, misses):
             misses.append(f"{label}: no window {window} in the {load} run")
             continue
         windows[window] = read_window(result, f"{label} {window}", misses)
-    return {"period_ns": report.get("period_ns"), "variant": report.get("variant"), "windows": windows}
+    served = {}
+    for load in dict.fromkeys(load for load, *_ in WINDOWS.values()):
+        served.update(read_served(loads, load, label, misses))
+    return {"period_ns": report.get("period_ns"), "variant": report.get("variant"), "windows": windows,
+            "served": served}
+
+
+def read_served(loads, load, label, misses):
+    entry = loads.get(load) if isinstance(loads, dict) else None
+    found = entry.get("figures") if isinstance(entry, dict) else None
+    ours = [window for window, (run, *_) in WINDOWS.items() if run == load]
+    if not isinstance(found, dict):
+        misses.append(f"{label}: no FIGURE lines of the {load} run in the report")
+        return {window: None for window in ours}
+    windows = set(ours)
+    if isinstance(entry.get("windows"), dict):
+        windows.update(entry["windows"])
+    windows.update(name[:-len("_start_ns")] for name in found if name.endswith("_start_ns"))
+    served, unplaced = served_work(found, windows)
+    for name in unplaced:
+        misses.append(f"{label}: the {load} run's figure {name} belongs to no single window")
+    for window, figures in served.items():
+        for kind, value in list(figures.items()):
+            if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value) \
+                    or value < 0.0:
+                misses.append(f"{label} {window}: {window}_{kind}_per_cycle reads {value!r}")
+                del figures[kind]
+    return {window: served[window] for window in ours}
+
+
+def served_work(found, windows):
+    served = {window: {} for window in windows}
+    unplaced = []
+    for name, value in found.items():
+        if not name.endswith("_per_cycle"):
+            continue
+        stem = name[:-len("_per_cycle")]
+        choices = [(window, stem[len(window) + 1:]) for window in windows
+                   if stem.startswith(f"{window}_") and len(stem) > len(window) + 1]
+        if len(choices) > 1:
+            choices = [(window, kind) for window, kind in choices if kind in SERVED_KINDS]
+        if len(choices) == 1:
+            window, kind = choices[0]
+            served[window][kind] = value
+        elif name.startswith(tuple(f"{window}_" for window in windows)):
+            unplaced.append(name)
+    return served, unplaced
 
 
 def read_window(result, label, misses):
@@ -91,8 +151,9 @@ def judge(reports):
         one = base["windows"].get(window) if base else None
         two = level["windows"].get(window) if level else None
         row = {"base": one, "level": two, "table_mw": table, "share_bound": share, "bound_mw": bound,
-               "table_deviation": None, "ratio": None, "misses": []}
+               "table_deviation": None, "ratio": None, "misses": [], "notes": []}
         rows[window] = row
+        judge_served(window, base, level, row)
         if one is None or two is None:
             row["misses"].append(f"{window}: not measured on both levels")
             continue
@@ -124,6 +185,48 @@ def judge(reports):
     return rows, misses
 
 
+def judge_served(window, base, level, row):
+    # power saved by taking less work in the window is no saving
+    one = base["served"].get(window) if base else None
+    two = level["served"].get(window) if level else None
+    row["served"] = {"base": one, "level": two}
+    row["served_changes"] = {}
+    if window not in SERVED_WINDOWS and not one and not two:
+        row["notes"].append(f"{window}: the bench prints no work served, so only the window is compared")
+        return
+    for key, figures in (("base", one), ("level", two)):
+        if not figures:
+            row["misses"].append(f"{window}: no figure of the work served from {LEVELS[key]}")
+    if not one or not two:
+        return
+
+    for kind in ordered_kinds([one, two]):
+        if kind not in two:
+            row["misses"].append(f"{window}: {window}_{kind}_per_cycle only from release 1.1")
+            continue
+        if kind not in one:
+            row["misses"].append(f"{window}: {window}_{kind}_per_cycle only from the low-power level")
+            continue
+        if one[kind] > 0.0:
+            change = two[kind] / one[kind] - 1.0
+            over = abs(two[kind] - one[kind]) > SERVED_TOLERANCE * one[kind] * (1.0 + SLACK)
+            text = f"{100 * change:+.2f}% (within {100 * SERVED_TOLERANCE:g}%)"
+        else:
+            change = two[kind] - one[kind]
+            over = abs(change) > SERVED_FLOOR * (1.0 + SLACK)
+            text = f"{change:+.3f} per cycle (within {SERVED_FLOOR:g})"
+        row["served_changes"][kind] = change
+        if over:
+            row["misses"].append(f"{window}: the low-power level serves {two[kind]:.3f} {kind} per cycle against "
+                                 f"{one[kind]:.3f} for release 1.1, {text}")
+
+
+def ordered_kinds(sides):
+    kinds = dict.fromkeys(kind for figures in sides if figures for kind in figures)
+    known = [kind for kind in SERVED_KINDS if kind in kinds]
+    return known + sorted(set(kinds) - set(known))
+
+
 def cell(figures, key, digits=3):
     return "-" if figures is None else f"{figures[key]:.{digits}f}"
 
@@ -145,16 +248,46 @@ def table_lines(rows):
     return lines
 
 
+def served_lines(rows):
+    lines = [f"{'window':18}{'served per cycle':18}{LEVELS['base']:>13}{LEVELS['level']:>13}{'change':>10}"
+             f"{'bound':>9}"]
+    for window, row in rows.items():
+        one, two = row["served"]["base"] or {}, row["served"]["level"] or {}
+        kinds = ordered_kinds([one, two])
+        if not kinds:
+            lines.append(f"{window:18}{'-':18}{'-':>13}{'-':>13}")
+        for index, kind in enumerate(kinds):
+            name = window if index == 0 else ""
+            change = row["served_changes"].get(kind)
+            if change is None:
+                change, bound = "-", ""
+            elif one[kind] > 0.0:
+                change, bound = f"{100 * change:+.2f}%", f"{100 * SERVED_TOLERANCE:g}%"
+            else:
+                change, bound = f"{change:+.3f}", f"{SERVED_FLOOR:g}"
+            lines.append(f"{name:18}{kind:18}{served_cell(one, kind):>13}{served_cell(two, kind):>13}{change:>10}"
+                         f"{bound:>9}")
+    return lines
+
+
+def served_cell(figures, kind):
+    return f"{figures[kind]:.3f}" if kind in figures else "-"
+
+
 def write_results(out, paths, rows, misses):
     out.mkdir(parents=True, exist_ok=True)
+    kinds = ordered_kinds([figures for row in rows.values() for figures in row["served"].values()])
     with open(out / "lp_power_check.csv", "w", newline="") as handle:
         writer = csv.writer(handle)
         writer.writerow(["window", "level", "start_ns", "end_ns", *[f"{group} mW" for group in GROUPS],
+                         *[f"{kind} per cycle" for kind in kinds],
                          "table mW", "table deviation", "ratio", "share bound", "bound mW", "verdict"])
         for window, row in rows.items():
             for key, level in LEVELS.items():
                 figures = row[key]
                 values = ["" if figures is None else f"{figures[name]:.4f}" for name in ["start_ns", "end_ns", *GROUPS]]
+                served = row["served"][key] or {}
+                values += [f"{served[kind]:.3f}" if kind in served else "" for kind in kinds]
                 if key == "base":
                     deviation = "" if row["table_deviation"] is None else f"{row['table_deviation']:.5f}"
                     tail = [f"{row['table_mw']:.3f}", deviation, "", "", "", ""]
@@ -166,7 +299,10 @@ def write_results(out, paths, rows, misses):
         "reports": {LEVELS[key]: str(path) for key, path in paths.items()},
         "windows": {window: {LEVELS["base"]: row["base"], LEVELS["level"]: row["level"],
                              **{key: row[key] for key in ("table_mw", "table_deviation", "ratio", "share_bound",
-                                                         "bound_mw", "verdict", "misses")}}
+                                                         "bound_mw")},
+                             "served_per_cycle": {LEVELS[key]: row["served"][key] for key in LEVELS},
+                             "served_changes": row["served_changes"],
+                             **{key: row[key] for key in ("verdict", "misses")}}
                     for window, row in rows.items()},
         "misses": misses,
         "verdict": "FAIL" if misses else "PASS",
@@ -190,6 +326,12 @@ def main(argv=None):
 
     for line in table_lines(rows):
         print(line)
+    print()
+    for line in served_lines(rows):
+        print(line)
+    for row in rows.values():
+        for line in row["notes"]:
+            print(f"NOTE {line}")
     for line in misses:
         print(f"MISS {line}")
     try:

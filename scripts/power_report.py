@@ -176,7 +176,8 @@ def window_runs(args, file_list, test, period_ns, bench_time, work):
     output = result.stdout + result.stderr
     if result.returncode != 0 or "BENCH PASS" not in output:
         raise PowerError(f"the bench run {test} on the netlist did not pass, log {log}")
-    windows = find_windows(figures(output), test, log)
+    found = figures(output)
+    windows = find_windows(found, test, log)
     for window, shift in args.shift_window_ns.items():
         if window in windows:
             start, end = windows[window]
@@ -209,7 +210,7 @@ def window_runs(args, file_list, test, period_ns, bench_time, work):
         cuts[window] = (cut, start, end)
     if not args.keep_dumps:
         dump.unlink()
-    return cuts
+    return cuts, found
 
 
 def window_power(args, window, netlist, spef, sdc, dump, libraries, macros, work):
@@ -437,7 +438,11 @@ def main():
         for load in args.loads:
             began = time.monotonic()
             entry = {"windows": {}}
-            for window, (dump, start, end) in window_runs(args, file_list, load, period_ns, timescale, work).items():
+            cuts, found = window_runs(args, file_list, load, period_ns, timescale, work)
+
+            # the bench's figures as printed, whatever the shift
+            entry["figures"] = found
+            for window, (dump, start, end) in cuts.items():
                 share, groups, powers = window_power(args, window, netlist, spef, sdc, dump, libraries, macros, work)
                 result = summarize(window, start, end, share, groups, powers, cells, owner, macros)
                 if window in args.shift_window_ns:

@@ -1,5 +1,6 @@
 import subprocess
 import sys
+from argparse import Namespace
 from pathlib import Path
 
 import pytest
@@ -9,7 +10,7 @@ CASES = ROOT / "tests" / "cases" / "power_report"
 sys.path.insert(0, str(ROOT / "scripts"))
 
 from power_ratios import PowerError  # noqa: E402
-from power_report import attribute, find_windows  # noqa: E402
+from power_report import attribute, find_windows, window_runs  # noqa: E402
 
 
 def test_cells_take_the_unit_that_they_drive():
@@ -43,6 +44,35 @@ def test_every_window_of_a_run_is_found():
              "full_load_recall_start_ns": 5800.0, "full_load_recall_end_ns": 7800.0}
     assert find_windows(found, "full_load", "log") == {"full_load": (1500.0, 5500.0),
                                                        "full_load_recall": (5800.0, 7800.0)}
+
+
+FAKE_BENCH = """#!/usr/bin/env python3
+import sys
+args = sys.argv[1:]
+print("FIGURE idle_start_ns 958.0")
+print("FIGURE idle_end_ns 3358.0")
+print("FIGURE idle_snoops_per_cycle 0.000")
+print("FIGURE cycles 3676")
+print("BENCH PASS")
+if "--vcd" in args:
+    stop = int(args[args.index("--stop-ps") + 1])
+    with open(args[args.index("--vcd") + 1], "w") as dump:
+        dump.write("$timescale 1ps $end\\n$var wire 1 ! clk $end\\n$enddefinitions $end\\n")
+        for time in range(0, stop + 1, 500000):
+            dump.write(f"#{time}\\n{time // 500000 % 2}!\\n")
+    with open(args[args.index("--status") + 1], "w") as status:
+        status.write(f"stopped at timeout {stop}\\n")
+"""
+
+
+def test_run_keeps_its_figures_as_printed(tmp_path):
+    bench = tmp_path / "bench.py"
+    bench.write_text(FAKE_BENCH)
+    bench.chmod(0o755)
+    args = Namespace(simulator=bench, threads=1, timeout=60, keep_dumps=False, shift_window_ns={"idle": 100.0})
+    cuts, found = window_runs(args, tmp_path / "files.f", "idle", 1.0, ("1ns/1ps", 1), tmp_path)
+    assert cuts == {"idle": (tmp_path / "idle.vcd", 1058.0, 3458.0)}
+    assert found == {"idle_start_ns": 958.0, "idle_end_ns": 3358.0, "idle_snoops_per_cycle": 0.0, "cycles": 3676.0}
 
 
 def test_window_without_end_is_an_error():
