@@ -18,7 +18,7 @@ include tools/eco.mk
   power-report ir-maps
 
 # continuous integration: function, the flow through global placement, and the checks on its result
-check: bench bench-eco bench-grade bench-compact bench-compact-eco1 pytest ci-flow ci-flow-grade ci-flow-compact
+check: bench bench-eco bench-grade bench-compact bench-compact-eco1 bench-lp pytest ci-flow ci-flow-grade ci-flow-compact ci-flow-lp
 	@echo "check: every step passed"
 
 bench:
@@ -556,3 +556,9 @@ power-census:
 	  --sdc $(FLOW_FUNC_SDC) --power-work $(CENSUS_DIR)/power_work \
 	  --handoff-report $(CENSUS_DIR)/power_report/power_report.json --signoff $(CENSUS_SIGNOFF) \
 	  --limits $(CENSUS_LIMITS) --work $(CENSUS_DIR)/census_work --out $(CENSUS_DIR)/census
+
+# the four-state reset simulation of the low-power copy's RTL, which a
+# planted fault (tests/faults/lp) must fail at its sweep check
+.PHONY: lp-reset-xsim
+lp-reset-xsim: lp-src
+	$(PYTHON) scripts/reset_xsim.py --design $(LP_DIR)/design.json --work build/ownchecks/$(LP_NAME)/reset_xsim_rtl

@@ -47,6 +47,15 @@ patch = "tests/faults/stuck_rail.patch"
 build = "make lp-src"
 fails = "bench"
 
+# a bank gate whose enable lost the sweep term closes through the sweep and
+# leaves most tag entries at their power-up contents; the fault is appended to
+# the level's own patch
+[[fault]]
+name = "sweep_term"
+build = "cat tests/faults/lp/sweep_term.patch >> eco/lp_rtl.patch"
+command = "make lp-reset-xsim"
+says = "tag entries wrong after the sweep"
+
 # register port fields the map leaves unused: byte offsets, and data bits above the 16-bit counters
 [[allow]]
 what = "unread_input"
