@@ -869,3 +869,196 @@ serious.
      - The ECO configuration takes the compact block's power window and
        ``macro_mw`` unchanged.
      - sign-off ``power`` on run ``e1`` against run ``s1``
+
+Release 1.5 power review
+------------------------
+
+The plan for release 1.5 (level ``gully_stag_lp``, the 1.1 function at 1.0
+GHz in the 1.0 outline with standard-cell power at least 15% under 1.1)
+was read by one reviewer who had no part in it, before the plan was fixed.
+Rows L1 to L5 are that review's findings. The project's own reviewer then
+got only the requirements and the plan, worked cases through them by hand
+and recomputed the budgets, with no layout or script run. Its rows follow
+from L6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - L1
+     - Goals of setup +20 ps at SS and hold +5 ps at FF, against 1.1's
+       +40.1 and +9.3 ps, let a 50 ps skew target and fewer delay cells at
+       the macro inputs pass while half the setup margin and 4.3 ps of hold
+       were spent.
+     - serious
+     - The locked goals are setup at least +30 ps (the setup uncertainty
+       again) and hold at least +7 ps (the 5 ps that a top's flat timing
+       reads under the block alone, and some margin). The skew bound stays
+       30 ps and the macro clock groups are unchanged.
+     - sign-off ``goals`` of the level; run ``lp3`` +76.7 and +9.3 ps
+   * - L2
+     - Only sign-off's recall window was fixed. A snoop-only window with 19%
+       parked cycles reads 2.176 mW, under the bound, with no change to the
+       design.
+     - serious
+     - The own power check takes every window from the locked bench's
+       FIGURE lines on both levels, measures 1.1 again in the same make
+       call and fails when 1.1 reads more than 1% off its hand-off table
+       or the two levels' windows differ.
+     - ``make lp-power-check`` (``scripts/lp_power_check.py``); a snoop-only
+       window shifted by 300 ns read 2.324 mW on 1.1, 9.45% off the
+       table, and failed; ``tests/test_lp_power_check.py``
+   * - L3
+     - A bank gate keyed on its write queue closes a cycle or two after
+       reset and stays closed through the sweep, so most sets keep their
+       power-up contents. Tag models that start at zero read invalid with
+       good parity and hide it.
+     - serious
+     - The one new explicit gate, ``u_gate_sweep`` on the sweep counter,
+       has the stretched reset and the sweep in its registered enable. The
+       four-state reset simulation starts the tag macros at X, checks that
+       they are X at time 0, and requires all 2,048 entries invalid with
+       tag 0 and good parity after the sweep.
+     - own reset simulation on run ``lp3`` (4 of 4); fault ``sweep_term``
+       (2,024 entries left unknown), a sign-off fault of the level; ``make
+       reset-xsim-faults`` (a sweep that writes only set 0)
+   * - L4
+     - 0.85 x 17.867 = 15.187 and 0.85 x 16.914 = 14.377, so goals of 15.2
+       and 14.4 mW admitted a saving of 14.9%.
+     - moderate
+     - The bounds are rounded down: 15.18 and 14.37 mW.
+     - sign-off ``goals``; the own power check holds both the 85% share
+       and the rounded bound
+   * - L5
+     - The plan did not say which chip asks for the saving. In the next
+       chip a block in the 1.0 outline overruns the 120 x 175 um slot and
+       lacks STATUS bit 31 and the spare cells.
+     - moderate
+     - The current chip, which places 1.1 in the 1.0 outline, asks for it
+       for its next tapeout. The compact block and its ECO are not changed.
+     - sign-off ``frozen`` (ports, pins, pin order, outline against the
+       1.0 routed DEF)
+   * - L6
+     - Full load offers more work than the arrays serve, so a gate that
+       delays acceptance lowers power with no saving, and the interval
+       figures, measured in streams of one traffic, do not see it. One
+       recall every three cycles instead of two would remove about 1.2 mW.
+     - serious
+     - The own power check compares the work served in each full-load
+       window (snoops, fills, evictions, victims and recall lines per
+       cycle) and fails on a difference over 0.5%. The snoop-only and idle
+       runs of the locked bench print no served work, so those windows are
+       held to the same start and end alone. That is listed as a weakness.
+     - own power check on run ``lp3`` (all ten figures equal); test with
+       fills 1% low
+   * - L7
+     - A bank gate on a port's input registers cannot open from a
+       registered valid, since the valid arrives 400 ps after the edge
+       before. Either the line is lost or acceptance slips a cycle.
+     - moderate
+     - No new explicit gate sits on a port input stage. Those stages keep
+       the gates that synthesis infers from their load enables, as in 1.1.
+     - bench ``recall_stream`` (2.000 cycles) and the served work of the
+       full-load windows
+   * - L8
+     - Flops that must change while their bank's gate is closed (the write
+       enable after the last sweep write, a one-cycle answer, a stage's own
+       valid, a gate's enable flop) would stick.
+     - serious
+     - Only the sweep counter has a new explicit gate, and its enable flop
+       sits on the root clock outside it. ``sweep_active`` falls in a cycle
+       in which the gate is open, since the enable was loaded from it. Every
+       other new gate is inferred from a load enable that is true in every
+       cycle in which the bank changes. Macro enables, valids and one-cycle
+       outputs keep their clocks.
+     - SRAM-enable test (8 of 8), the bench (16 of 16), the reset
+       simulation on run ``lp3``
+   * - L9
+     - A gate below a unit gate takes one more edge of reset, and a gate
+       over the register port's crossing would need the ``clk`` copy of
+       ``rst_cfg_n``.
+     - moderate
+     - ``u_gate_sweep`` sits on the root clock, one level like the unit
+       gates, so the 1.1 reset stretch covers it. Banks with an inferred
+       gate take the reset of the previous edge in their load and clear at
+       the second reset edge, when every valid and ready is already low
+       (*Gully-STAG specification*, section The low-power build). No gate
+       covers the register port's crossing.
+     - bench ``resets``, reset simulation from X
+   * - L10
+     - Hold at the macro inputs has 2.3 ps above the goal. Smaller macro
+       clock drivers or a new gate level under 5% derate would take it and
+       need more delay cells, which toggle with every access.
+     - moderate
+     - The macro clock groups keep their BUFx12f and their 50 ps lead, and
+       no new gate level lies between a driver and its macros. Delay cells
+       are counted with their power.
+     - run ``lp3``: hold +9.3 ps, 4,433 HB cells at 0.467 mW against 4,580
+       at 0.469 mW in 1.1
+   * - L11
+     - The idle bound has no headroom, and moving unit gates to their
+       sinks' centre or padding always-on branches adds idle clock load.
+     - moderate
+     - No unit gate was moved, and the tree pads no always-on branch on
+       purpose. Idle is measured against 1.1 in the same run.
+     - own power check, idle 0.463 mW (90.5% of 1.1) on run ``lp3``
+   * - L12
+     - With the 1% tolerance on 1.1's measurement, a build at 15.18 mW
+       against a 1.1 that reads 17.70 mW is only 14.2% under it.
+     - minor
+     - The check holds both the 85% share of 1.1 as measured and the fixed
+       bound, so the lower of the two counts.
+     - ``tests/test_lp_power_check.py``
+   * - L13
+     - The plan names no bench line for the full-load, snoop-only and idle
+       windows.
+     - minor
+     - The locked bench prints ``full_load_start_ns``, ``full_load_end_ns``,
+       ``full_load_recall_start_ns``, ``full_load_recall_end_ns``,
+       ``snoop_only_start_ns``, ``snoop_only_end_ns``, ``idle_start_ns``
+       and ``idle_end_ns``. The check fails on a missing window or on
+       windows that differ between the levels.
+     - own power check
+   * - L14
+     - A looser skew target adds hold cells on scan paths, which toggle in
+       normal operation and eat into the clock saving.
+     - moderate
+     - The skew bound stays 30 ps. Hold cells are counted in the level's
+       power.
+     - run ``lp3``: 4,433 HB cells against 4,580 in 1.1
+   * - L15
+     - The macro clock lead is limited by the setup paths into the macros,
+       not by their read paths.
+     - minor
+     - The lead is unchanged (50 ps), and setup into the macros is timed at
+       SS by sign-off.
+     - sign-off ``slack`` on run ``lp3``
+   * - L16
+     - The bump map is said to be kept but the ``[frozen]`` table does not
+       hold it.
+     - minor
+     - ``make lp-flow`` compares the level's bump file with that of the 1.0
+       block and stops if they differ.
+     - ``make lp-flow`` in run ``lp3`` and the release run
+   * - L17
+     - The clock latency at the port registers is not held, while the chip
+       was balanced for 1.1's.
+     - minor
+     - The mean arrival is reported against 1.1 and the hand-off views carry
+       the level's own latency (*Gully-STAG integration notes*, section The
+       low-power build).
+     - run ``lp3``: 309.3 ps at SS against 305.9 ps, 176.7 ps at FF against
+       188.1 ps
+
+The reviewer also found sound the table's sums and shares, the four
+bounds, the idle and snoop-only ratios at the lower full load (3.56% and
+15.2% at the bounds), the setup and hold margins that can be spent, the
+timing of a new gate's enable against its early clock with the enable flop
+outside the bank, scan through gated banks, the snoop pipe's answer, the
+snoop input budget (370 ps at the worst port skew, against the plan's 375
+ps, which is not derived), the sweep term, the drop and the Vt swap.

@@ -278,6 +278,56 @@ block once the testbench ran ``clk_cfg`` at 5 ns (run ``bench1``), so no
 strap was widened. In run ``g1`` the register clock arrived at a mean of 283 ps at SS,
 with 21.0 ps of skew and the port registers within 13.9 ps of the mean.
 
+The low-power build
+-------------------
+
+The low-power build (``gully_stag_lp``) keeps the outline, pins, macro
+places, grid and bumps of release 1.0, and ``make lp-flow`` stops if its
+bump feed points differ from those of the 1.0 block. Its placement and
+clock tree are its own, and the tree is planned for power.
+
+In release 1.1 the tree builder put its root buffer (BUFx24) at the head of
+every gated branch, and 942 of the 1,134 synthesis gates drove a single
+BUFx24 that drove five to seven flops. The upper tree aimed at the
+libraries' 32.6 ps slew. Together they drew 7.86 mW of the 17.56 mW of
+standard-cell power in the recall window. The tree of this level differs in
+three settings, each judged on one placement before routing (run ``lp1``):
+
+* The root buffer is a BUFx4, so a gated branch starts with a BUFx4 or,
+  where the builder sizes it up for load, a BUFx6f. This took 1.7 mW.
+* The buffers are BUFx4, BUFx6f, BUFx8 and BUFx12f, and the slew aim at the
+  registers is 45 ps, three quarters of the 60 ps limit, which took another
+  0.27 mW.
+* Synthesis gates with ICGx3, which drives about thirteen flops, so the
+  tree reaches about 660 gated branches instead of 1,134.
+
+The skew bound stays 30 ps, so the port registers stay within the 50 ps
+that 5% of the period allows. The macro clock groups, their BUFx12f and
+their 50 ps lead are those of release 1.0, because hold at the macro inputs
+rests on the early macro clock. Leaving the gates' branches without a
+buffer, with the gates as leaves, was tried and failed the slew limit (357
+ps at a register with ICGx1, 240 ps with ICGx3).
+
+=========================================== ================= =================
+figure (run ``lp3``, extracted)             SS                FF
+=========================================== ================= =================
+register clock latency                      291.6 to 328.9 ps 162.2 to 187.8 ps
+mean latency (insertion delay)              308.5 ps          175.8 ps
+skew between registers                      37.2 ps           25.6 ps
+port registers off the mean, at most        16.1 ps           13.7 ps
+macro clock arrival (late)                  266.3 to 285.2 ps
+largest clock pin slew                      48.0 ps (regfile)
+clock buffers (``clk``, ``clk_cfg``)        1,028 and 20
+clock gates                                 7 (six unit gates and
+                                            ``u_gate_sweep``, ICGx2) and
+                                            660 (ICGx3)
+=========================================== ================= =================
+
+The mean latency at SS is 2.6 ps above that of release 1.1 (305.9 ps in
+sign-off's measure), so a top balanced to the views of 1.1 sees the block's
+clock within a few picoseconds. The hand-off views of this level carry its
+own latency.
+
 The compact outline
 -------------------
 

@@ -70,6 +70,47 @@ clock       SS         TT         FF         skew at the registers
 These are mean arrivals at the port registers in run ``g1``. The port
 registers of ``clk`` lie within 13.9 ps of its mean arrival.
 
+The low-power build
+-------------------
+
+Release 1.5 adds ``gully_stag_lp`` for the current chip's next tapeout. It
+has the function and register map of release 1.1, the 1.0 GHz ``clk`` and
+the outline, pins, pin order and bump feed points of release 1.0, so it
+drops into the place of the 1.1 block with no change to the top's
+floorplan, bump map or pin connections. What differs:
+
+* The block is laid out afresh with register-bank gating and a clock tree
+  built for power (*Gully-STAG specification*, section The low-power
+  build). ``make handoff-lp`` writes every view of the level (GDS, LEF,
+  netlist, SPEF, Liberty at SS, TT and FF, chains, constraints as built,
+  the three power reports and the drop maps) into
+  ``build/gully_stag_lp/handoff`` under the same file names as the other
+  releases.
+* Standard-cell power at the typical corner is about three quarters of
+  1.1's: 13.33 mW against 17.87 mW in the recall window of the full-load
+  run, 12.42 against 16.91 mW at full load, 1.90 against 2.57 mW with
+  snoops alone and 0.46 against 0.51 mW when parked (run ``lp3``, the
+  project's power report on both blocks). The macros draw the same power.
+* The clock tree is the level's own. Its mean arrival at the registers is
+  within a few picoseconds of 1.1's at SS and about 11 ps earlier at FF
+  (table below), and the Liberty views carry it. A top balanced to the 1.1
+  views should be timed again with these.
+* The chains hold 546 or 547 flops on ``clk`` and 63 on ``clk_cfg`` as in
+  1.1, in another order; ``gully_stag.scan_chains.csv`` gives it.
+* A bank that is not loading clears at the second edge of a reset rather
+  than the first. The port behaviour in reset is that of 1.1: every valid
+  and ready is low from the first edge.
+
+=========== ================= ================= =====================
+clock       SS                FF                skew at the registers
+=========== ================= ================= =====================
+``clk``     309.3 ps (305.9)  176.7 ps (188.1)  35.3 ps (28.1)
+=========== ================= ================= =====================
+
+These are sign-off's mean arrivals at the registers of run ``lp3``, with
+release 1.1's in brackets. The port registers of ``clk`` lie within 15.8
+ps of the mean (1.1: 14.7 ps).
+
 The compact block
 -----------------
 

@@ -765,6 +765,7 @@ release     commit    register map
 1.4                   as 1.1 at ``gully_stag_compact`` (with spare cells);
                       at ``gully_stag_compact_eco1`` STATUS bit 31 reads
                       TAG_ERR_LINE bit 31
+1.5                   as 1.1, at level ``gully_stag_lp``
 =========== ========= =========================================================
 
 Release 1.1 is an ECO on the routed block of 1.0 (*Gully-STAG release 1.1
@@ -789,6 +790,10 @@ TAG_ERR_LINE bit 31. It is set in the ``clk`` cycle in which TAG_ERR_LINE
 captures, cleared by a write to TAG_ERR_LINE and by ``rst_n``, and unchanged
 by ``rst_cfg_n`` alone and by a write to STATUS. Bit 31 reads 0 at every
 other level.
+
+Release 1.5 adds the low-power build, level ``gully_stag_lp``, described in
+section The low-power build. The blocks of earlier releases, the compact
+block and its ECO among them, are not changed by it.
 
 The 8,533 MT/s grade
 --------------------
@@ -987,6 +992,111 @@ points, keep-outs, pin sides, macro orientation, chains and layers), scan
 shift through every chain, the four-state reset simulation, idle and
 snoop-only power against this level's own full load, the SLVT share and the
 SRAM-enable test.
+
+The low-power build
+-------------------
+
+The current chip places release 1.1 in the outline of release 1.0 and asks
+for less standard-cell power at the loads that it runs most, with the
+function, clock, outline and pins unchanged. Level ``gully_stag_lp``
+implements the function of release 1.1 at 1.0 GHz from synthesis to GDS
+again, in the outline, pins, pin order and bumps of 1.0, which its
+sign-off configuration holds with a ``[frozen]`` table against the routed
+DEF of 1.0. Its RTL is the 1.1 RTL with ``eco/lp_rtl.patch`` applied. The
+patch changes when registers are clocked, never what the ports carry while
+their valids are high.
+
+Register banks
+~~~~~~~~~~~~~~
+
+Release 1.1 clocked about 1,050 flops in every cycle although most of them
+kept their value, because their next state was written as a set or clear
+of single bits that synthesis could not read as a load enable. The patch
+writes each of these banks with the enable under which it changes, so
+synthesis gates them. The banks are the victim entries' pending, drop,
+count and state bits, the tracker's free lists and entry valids, the recall
+buffer's check pairs and pointers, the tag sides' ages and check pairs, and
+the result and error sets. The synthesis clock gate of this level is ICGx3,
+whose drive takes about thirteen flops, so the tree reaches half as many
+gated branches. 8,056 of the 8,277 flops are then behind a bank gate.
+
+A bank with a reset takes ``rst_n`` as a mask on its data and the reset
+seen at the previous edge as a term of its load enable. Synthesis gates no
+enable that reads the synchronized reset, since the reset's paths are
+timing exceptions. A bank that is not loading therefore clears at the
+second edge of a reset rather than the first. By then every port valid and
+ready is low, so nothing is accepted or answered from the old contents.
+``slot_valid`` and the recall buffer's ``stored`` count keep a plain reset,
+because a value left over the first edge would start a macro access in
+reset. Data registers that the ports read only with their valid, such as
+``l2_vic_done_id`` and ``l2_vic_done_dirty``, may hold other values than in
+release 1.1 after a reset in traffic, while that valid is low.
+
+The sweep counter's gate
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+One new gate, ``u_gate_sweep``, is built like the unit gates. It sits on the
+root of ``clk`` and gates the sweep counter (``sweep_active``,
+``sweep_run`` and ``sweep_set``), which moves only in reset and in the
+sweep. Its enable is a flop on the root clock, loaded from
+``reset_hold | sweep_active``: the stretched synchronized reset and the
+sweep. Its test enable is ``scan_en``. The gate's latch closes at the clock
+edge as seen at the gate, about 80 ps ahead of the counter's flops. After
+the uncertainty (30 ps), that lead and the latch's setup (40 ps), the
+enable has 850 ps for its clock-to-Q and wire, which take about 80 ps.
+Without the sweep term the gate would close two edges after the release,
+the counter would stop and most tag entries would keep their power-up
+contents. The four-state reset simulation starts the tag macros at X and
+requires every entry to read invalid, with tag 0 and good parity, after the
+sweep (*Gully-STAG verification*, section Reset simulation).
+
+No other bank was found that idles for long stretches and whose load is
+known a cycle ahead, so every other new gate is one that synthesis infers
+from a load enable. Port input stages keep the gates of release 1.1, and
+valid flags, macro enables, one-cycle outputs and gate-enable flops stay on
+their unit's clock. Readies stay low while a unit's gate is closed, wake-up
+takes at most four cycles and the snoop answer at most five, as in release
+1.1.
+
+Clock tree
+~~~~~~~~~~
+
+The tree of this level is built of BUFx4 to BUFx12f, with a BUFx4 at the
+head of each gated branch and a 45 ps slew aim at the registers, under the
+60 ps limit. The macro clock groups keep their BUFx12f and their lead of
+50 ps, since hold at the macro inputs rests on them. The tree plan is
+derived in *Gully-STAG floorplan*, section The low-power build.
+
+Power targets
+~~~~~~~~~~~~~
+
+Standard-cell power (clock network, registers and combinational logic, at
+the typical corner with extracted parasitics) is judged against release 1.1
+measured again in the same run, in the windows that the locked bench's
+FIGURE lines give.
+
+=================================== ============== ====================== ==========
+window                              release 1.1    low-power build        judged by
+=================================== ============== ====================== ==========
+full load, recall window            17.867 mW      at most 85%, 15.18 mW  sign-off
+                                                                          ``goals``
+                                                                          and own
+                                                                          check
+full load                           16.914 mW      at most 85%, 14.37 mW  own check
+snoop-only                          2.566 mW       at most 85%, 2.18 mW   own check
+idle                                0.512 mW       at most 100%           own check
+=================================== ============== ====================== ==========
+
+The own check fails when release 1.1 reads more than 1% off this table, or
+when the work served in a full-load window (snoops, fills, evictions,
+victims and recall lines per cycle) differs between the two levels by more
+than 0.5%. Sign-off's goal reads its own measure, in which release 1.1
+draws 17.561 mW, so 15.18 mW is a cut of 13.6% there. Setup slack at SS
+must stay at least +30 ps and hold slack at FF at least +7 ps, so that no
+power is bought with margin. Every other target of release 1.1 holds,
+including the idle and snoop-only ratios against this level's own full
+load. A swap to RVT is not counted as a saving, because it lowers leakage
+at SS, which the typical-corner figure hardly shows.
 
 Figures from runs
 -----------------

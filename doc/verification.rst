@@ -600,6 +600,72 @@ checks of run ``s1`` and of the ECO block (scan shift, reset simulation,
 power ratios, SLVT share, SRAM enables) ran with the spares in. The spares'
 open outputs are not a net, and the simulations and traces pass over them.
 
+The low-power build (release 1.5)
+---------------------------------
+
+The level ``gully_stag_lp`` runs the locked bench of release 1.2.1 on the
+1.1 copy with ``eco/lp_rtl.patch`` applied (``make bench-lp``), and
+sign-off's mutants, coverage, gate-level runs, equivalence and RTL check on
+that copy. The patch only changes when banks are clocked. A comparison of
+every output on every ``clk`` edge between the 1.1 copy and the patched
+copy, over the twelve bench runs and more seeds, was made once with a
+scratch harness that the repository does not keep. Every run matched except
+``resets``, where ``l2_vic_done_id`` and ``l2_vic_done_dirty`` differed on
+568 edges, all while ``l2_vic_done_valid`` was low on both copies, because a
+bank that is not loading clears at the second reset edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - check
+     - holds
+     - seen to fail on
+   * - bench (sign-off ``bench``)
+     - 16 of 16, snoop answer 3 cycles, intervals 1.000 and 2.000
+     - the stuck-rail fault
+   * - mutants and coverage
+     - 29 of 30 mutants, 17 of 20 in control logic, lines 99.49%, branches
+       99.15%
+     - sign-off's own bars
+   * - reset simulation
+     - 4 of 4, every tag entry invalid after the sweep, every gate shut at
+       power-up
+     - fault ``sweep_term`` (2,024 entries unknown)
+   * - own power check (``make lp-power-check``)
+     - 85% of 1.1 at full load and snoop-only, 100% at idle, 1.1 within 1%
+       of its table, equal windows and served work
+     - a snoop-only window shifted by 300 ns, and
+       ``tests/test_lp_power_check.py``
+   * - SRAM-enable test
+     - 8 of 8 on the patched RTL
+     - the planted extra enable
+
+The fault ``sweep_term`` (``tests/faults/lp/sweep_term.patch``) drops the
+sweep term from ``u_gate_sweep``'s enable. Sign-off plants it by appending
+it to the level's patch and runs ``make lp-reset-xsim``, the reset
+simulation of the patched RTL, which must fail with tag entries wrong after
+the sweep. The locked bench fails it too: no port opens, since the sweep
+never ends.
+
+Four mutants survived at this level. Since the bench is locked, none got a
+new test there:
+
+* 2, a constant index bit in the ``slot_word`` read behind
+  ``bypass_dirty`` (``stag_tag_side``): untouched bypass logic, where the
+  bench never meets a bypassed hit whose slot differs in its dirty bit.
+* 96 and 97, ``queue_load`` and ``pick_hit[13]`` stuck at 1: an enable held
+  on only reloads the value that the bank holds, so both are equivalent,
+  though the prover did not close them within its minute.
+* 111, ``evict_commit[1]`` inverted in ``evict_match`` (``stag_binv_engine``).
+  A missed drop on a real eviction is harmless, since the victim then writes
+  invalid over an invalid entry and a refill sets the same drop bit. A
+  spurious drop in a cycle with no eviction is not: a victim in flight whose
+  set and hit way equal those of the L1D's last eviction would have its
+  shadow write dropped and leave a stale entry. The bench's race test always
+  pairs the eviction with a refill, so it never reaches this case. It is
+  listed as a weakness.
+
 Figures
 -------
 
@@ -951,10 +1017,14 @@ every ready and valid output, ``l1_i_fill_cancel``,      in every sample
 ======================================================== ===========================
 
 Each design runs twice. The first run starts from unknown values alone. The
-second also shuts the six unit clock gates at power-up, the case of finding R9
-in *Gully-STAG design review*. The latch input of each ``u_gate_*.u_icg`` is
+second also shuts every ``stag_clock_gate`` at power-up (the six unit gates,
+and ``u_gate_sweep`` at the low-power level), the case of finding R9 in
+*Gully-STAG design review*. The latch input of each gate's ``u_icg`` is
 forced to be 1 only while its enable is a known 1, so a gate opens only when
-the reset path opens it. Without this an unknown enable gives an unknown
+the reset path opens it. In the RTL the testbench binds the force to every
+instance of ``stag_clock_gate``; for a netlist the script writes the force
+lines of every ``*.u_icg`` cell into ``clock_gates.svh``. The script requires
+the six unit gates by name and reports how many other gates it found. Without this an unknown enable gives an unknown
 gated clock, and in the RTL the edges of that clock reset the unit's
 registers, which would hide an enable that lacks the reset term. For each
 unknown output the script lists the number of unknown samples, the first one,
@@ -1031,6 +1101,19 @@ clock edge, so both cases fail. The testbench holds the output readies low
 because, with a ready high, synthesis simplifies
 ``valid & ~(valid & ready)`` and the netlist then clears an unreset valid by
 itself, which the RTL does not.
+
+Both runs also check the tag macros. At time 0 every entry of the eight
+``fakeram7_256x34`` instances must be unknown, so that a zero start cannot
+hide a missed write, and 276 cycles after the reset's release every one of
+the 2,048 entries must read invalid with tag 0 and good parity (state I is
+00 in bits 31:30, and bits 32 and 33 are the even parity of bits 14:0 and
+31:15). The arrays are read by hierarchical reference, and each macro
+instance counts itself through a bound probe, so the run fails unless it
+finds exactly eight. A patch that makes the sweep write set 0 in all of its
+cycles (``tests/faults/xsim/sweep_stuck.patch``, run by ``make
+reset-xsim-faults``) leaves 2,040 entries unknown and fails both runs, and
+so does the low-power level's planted fault, which drops the sweep term from
+``u_gate_sweep`` (2,024 entries).
 
 The RTL runs take under a second and the netlist runs a few seconds each.
 On the published blocks of release 1.0 and 1.1 at 1 ps and of the grade at

@@ -77,6 +77,8 @@ e1rel     566ed24       release PASS   74.0           0.0            7.3        
 rel1.4    1125f88       sign-off PASS  74.0           0.0            7.3           0        7,882.6 um2, 72.6%
 rel1.4r   1125f88       release PASS   74.0           0.0            7.3           0        7,882.6 um2, 72.6%
 rel1.4re  1125f88       release PASS   74.0           0.0            7.3           0        7,882.6 um2, 72.6%
+lp2       186475f       sign-off, part 44.7           0.0            9.5           0        7,324.6 um2, 59.3%
+lp3       a1a2c01       sign-off, FAIL 76.7           0.0            9.3           0        7,282.1 um2, 59.2%
 ========= ============= ============== ============== ============== ============= ======== =====================
 
 ========= ===================== ======================= ============
@@ -136,6 +138,8 @@ e1rel     1 edge (base)         120.000 x 175.000       1.2%
 rel1.4    1 edge (base)         120.000 x 175.000       1.2%
 rel1.4r   1 edge                120.000 x 175.000       1.2%
 rel1.4re  1 edge (base)         120.000 x 175.000       1.2%
+lp2       3 edges               129.330 x 190.080       0.9%
+lp3       3 edges               129.330 x 190.080       0.9%
 ========= ===================== ======================= ============
 
 ``signoff1``, ``signoff2`` and ``release1`` are whole runs of the sign-off command:
@@ -254,3 +258,12 @@ commit 1125f88, which rebuilt and signed off all five levels, ``rel1.4r``
 these rows are those of the compact ECO block (``rel1.4r``: the compact
 block), which equal those of ``s1`` and ``e1``, and their record is
 ``release1_4``.
+
+``lp0`` is the census of where release 1.1's power goes, from its sign-off
+run in ``release1.4`` and the hand-off power report, and ``lp1`` the clock
+tree trials on one placement of the 1.1 function, judged by the power
+estimate of the tree stage; neither has a row. ``lp2`` is the low-power
+level's tree routed on the 1.1 function, with a part of sign-off, and
+``lp3`` the level with its RTL patch, whose whole sign-off failed only
+``record``, because the configuration it ran under was a copy with another
+name. Their records are ``lp0`` to ``lp3``.
