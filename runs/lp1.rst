@@ -26,7 +26,10 @@ Trials
 
 All trials kept ``-max_skew 30`` and the macro clock groups (BUFx12f at each
 group and macro, 50 ps ahead of the registers). Tree figures are from the
-tree stage's log, power in mW from the estimate.
+tree stage's log, power in mW from the estimate. The figures of ``lpc7``
+are from a first version of the estimate, which read the activity by
+another route and priced logic lower; its clock figure compares with the
+others only roughly, and the tree failed the slew limit anyway.
 
 ======== =================== ========= ======== ======== ========== ======= ======= ======= ======
 trial    buffers (root)      slew aim  buffers  latency  skew       wire    clock   regs    logic
@@ -39,8 +42,8 @@ lpc3     x4 to x12f (x12f)   45 ps     1,391    279-295  16.5       22,481  6.52
 lpc4     x4 to x12f (x4)     32.6 ps   1,566    317-333  16.1       22,230  6.08    4.61    5.18
 lpc5     x2 to x12f (x2)     32.6 ps   1,985    368-387  19.2       24,272  6.16    4.60    5.28
 lpc6     x4 to x12f (x4)     45 ps     1,494    332-349  17.0       22,156  5.81    4.59    5.26
-lpc7     lpc6, gates leaves  45 ps     446      317-346  29.5       23,241  (357 ps slew)
-lpc10    lpc6, ICGx3 gates   45 ps     1,051    286-303  16.9       28,185  see below
+lpc7     lpc6, gates leaves  45 ps     446      317-346  29.5       23,241  5.03    4.56    2.71
+lpc10    lpc6, ICGx3 gates   45 ps     1,051    286-303  16.9       28,185  -       -       -
 ======== =================== ========= ======== ======== ========== ======= ======= ======= ======
 
 The root buffer decides most. With BUFx4 as root (``lpc4``, ``lpc6``) every
