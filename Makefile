@@ -545,14 +545,15 @@ CENSUS_BLOCK ?= $(ECO_BLOCK)
 CENSUS_SIGNOFF ?= build/signoff/gully_stag_$(ECO_NAME)
 CENSUS_LIMITS ?= signoff/gully_stag_lp.limits.toml
 CENSUS_DIR ?= $(PROJECT_ROOT)/build/lp_census
+CENSUS_DESIGN ?= $(ECO_DIR)/design.json
 
 .PHONY: power-census
 power-census:
 	test -s $(ECO_DIR)/design.json || $(MAKE) eco-src
 	test -s $(CENSUS_DIR)/power_report/power_report.json || \
-	  $(MAKE) power-report BLOCK_DIR=$(CENSUS_BLOCK) OWN_DESIGN=$(ECO_DIR)/design.json \
+	  $(MAKE) power-report BLOCK_DIR=$(CENSUS_BLOCK) OWN_DESIGN=$(CENSUS_DESIGN) \
 	    POWER_WORK=$(CENSUS_DIR)/power_work REPORT_DIR=$(CENSUS_DIR)
-	$(PYTHON) scripts/power_census.py --def $(CENSUS_BLOCK)/final.def --design $(ECO_DIR)/design.json \
+	$(PYTHON) scripts/power_census.py --def $(CENSUS_BLOCK)/final.def --design $(CENSUS_DESIGN) \
 	  --sdc $(FLOW_FUNC_SDC) --power-work $(CENSUS_DIR)/power_work \
 	  --handoff-report $(CENSUS_DIR)/power_report/power_report.json --signoff $(CENSUS_SIGNOFF) \
 	  --limits $(CENSUS_LIMITS) --work $(CENSUS_DIR)/census_work --out $(CENSUS_DIR)/census

@@ -58,6 +58,46 @@ The tree after routing, from sign-off's per-instance power: 132 BUFx12f
 flops draw 3.897 mW and the 4,433 HB delay cells 0.467 mW (1.1: 4,580 at
 0.469 mW).
 
+Power by unit
+-------------
+
+The project's power report in the recall window (6,747 to 7,947 ns), from
+the same ``make lp-power-check`` call as below, mW. Logic that synthesis
+named by number is given to the unit whose cells drive it or that it
+drives.
+
+=============== ============= ============= =============== =============
+unit            1.1 cells     1.1 power     low-power cells low-power
+=============== ============= ============= =============== =============
+tag side I      2,792         0.836         2,479           0.807
+tag side D      2,921         0.502         2,598           0.476
+arbiter         117           0.114         91              0.055
+snoop pipe      1,253         0.008         1,251           0.008
+victim engine   6,954         1.683         6,737           1.215
+replay tracker  14,494        1.262         14,148          1.150
+recall buffer   9,205         4.166         8,935           3.931
+register port   655           0.014         758             0.014
+checkers        2,062         0.109         2,521           0.146
+top level       241           0.143         284             0.118
+clock tree      1,636         6.893         1,061           3.376
+repair buffers  7,430         2.127         7,308           2.038
+=============== ============= ============= =============== =============
+
+Most of the saving is the clock tree's 3.5 mW. The victim engine lost 0.47
+mW with its entries' load enables, the recall buffer 0.24 mW with its check
+pairs and pointers, the tracker 0.11 mW and the arbiter 0.06 mW with the
+sweep counter's gate.
+
+Worst paths
+-----------
+
+From sign-off's reports: setup at SS from
+``u_recall_buffer.stage1_data[161]`` to ``u_recall_buffer.corrected_event``
+(+76.7 ps), then from ``u_binv_engine.new_line[32]`` to
+``u_replay_tracker.l2_replay_addr[22]`` (+79.7 ps); hold at FF from the
+input ``l1_d_rcl_data[272]`` to ``u_recall_buffer.stage1_data[272]`` (+9.3
+ps) and its neighbours, the L1 recall data inputs as in release 1.1.
+
 Own checks
 ----------
 
