@@ -88,6 +88,35 @@ mW with its entries' load enables, the recall buffer 0.24 mW with its check
 pairs and pointers, the tracker 0.11 mW and the arbiter 0.06 mW with the
 sweep counter's gate.
 
+Clock census after
+------------------
+
+``make power-census`` on the published block (``CENSUS_BLOCK`` the lp
+block, ``CENSUS_DESIGN`` its design file, ``CENSUS_SIGNOFF`` this run's
+sign-off folder), insertion at the slow corner with derates, power in
+sign-off's recall window. Run ``lp0`` gives the same table for release 1.1.
+
+=========================== ====== ======= ====== ======= ====== =========== ======
+part                        gates  buffers levels wire    sinks  insertion   mW
+                                                  (um)    a leaf (ps)
+=========================== ====== ======= ====== ======= ====== =========== ======
+clk, no unit gate           4      66      8-10   1,374   4.4    330-346     0.307
+``u_gate_tag``              67     139     6-8    4,351   7.7    340-359     0.496
+``u_gate_snoop``            14     52      7-9    1,047   5.7    329-343     0.001
+``u_gate_victim``           162    179     6-8    6,064   6.9    326-351     0.739
+``u_gate_tracker``          190    309     7-8    9,643   7.1    327-348     0.820
+``u_gate_recall``           225    278     6-7    6,211   7.4    317-340     1.486
+``u_gate_csr``              1      5       8      148     19.8   329-334     0.000
+macro clocks, tag           0      9       5      155     1.0    270-287     0.173
+macro clocks, recall        0      4       5      92      1.3    275-289     0.082
+``clk_cfg``                 4      20      4-5    191     5.3    136-139     0.016
+=========================== ====== ======= ====== ======= ====== =========== ======
+
+Of the 660 ICGx3 gates, 304 drive two buffers and most of the rest drive
+their flops directly, five to sixteen each. With ``clk_cfg``'s, the tree
+holds 132 BUFx12f (100 inside the tree, 19 at leaves and 13 at the
+macros), 477 BUFx6f, 425 BUFx4 and 27 BUFx8.
+
 Worst paths
 -----------
 
