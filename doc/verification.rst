@@ -844,7 +844,7 @@ had no test either. Each was applied by hand to a copy of the RTL and all
 twelve runs were repeated on it. The real RTL passes every run. With the
 bench of this revision, ``make bench`` draws the same mutants and scores 28
 of 30 in all modules and 20 of 20 in control logic. Survivors 3 and 22 are
-left. The bars pass with them, so ``signoff/pending`` does not list them,
+left. The bars pass with them, so the list of open items (``tb/pending``) does not list them,
 and the README names 22 as a weakness.
 
 ====== ========================================= ========================================= ===============================
