@@ -174,3 +174,39 @@ gully_stag_eco1,setup_slack_ns,0.040099
 gully_stag_eco1,synth_cells,40897
 gully_stag_eco1,timed_endpoints,38858
 gully_stag_eco1,wire_length_um,473880
+gully_stag_lp,bench_cycles,8341
+gully_stag_lp,bench_full_load_end_ns,5528
+gully_stag_lp,bench_full_load_evictions_per_cycle,0.298
+gully_stag_lp,bench_full_load_fills_per_cycle,0.983
+gully_stag_lp,bench_full_load_recall_end_ns,7928
+gully_stag_lp,bench_full_load_recall_evictions_per_cycle,0.187
+gully_stag_lp,bench_full_load_recall_fills_per_cycle,0.486
+gully_stag_lp,bench_full_load_recall_lines_per_cycle,0.247
+gully_stag_lp,bench_full_load_recall_recall_lines_per_cycle,0.5
+gully_stag_lp,bench_full_load_recall_snoops_per_cycle,0
+gully_stag_lp,bench_full_load_recall_start_ns,6728
+gully_stag_lp,bench_full_load_recall_victims_per_cycle,0.5
+gully_stag_lp,bench_full_load_snoops_per_cycle,0.25
+gully_stag_lp,bench_full_load_start_ns,1528
+gully_stag_lp,bench_full_load_victims_per_cycle,0.25
+gully_stag_lp,bench_idle_end_ns,3356
+gully_stag_lp,bench_idle_start_ns,956
+gully_stag_lp,bench_recall_interval_cycles,2
+gully_stag_lp,bench_snoop_interval_cycles,1
+gully_stag_lp,bench_snoop_latency_cycles,3
+gully_stag_lp,bench_snoop_only_end_ns,3356
+gully_stag_lp,bench_snoop_only_start_ns,956
+gully_stag_lp,cell_area_um2,7282.11
+gully_stag_lp,cell_power_mw,13.0173
+gully_stag_lp,core_area_um2,23221.9
+gully_stag_lp,die_area_um2,24583
+gully_stag_lp,excepted_endpoints,2214
+gully_stag_lp,exceptions,20
+gully_stag_lp,hold_slack_ns,0.009289
+gully_stag_lp,max_delays_ns,6
+gully_stag_lp,period_ns,1
+gully_stag_lp,power_mw,49.7776
+gully_stag_lp,setup_slack_ns,0.076701
+gully_stag_lp,synth_cells,40082
+gully_stag_lp,timed_endpoints,37916
+gully_stag_lp,wire_length_um,458546
