@@ -79,6 +79,8 @@ rel1.4r   1125f88       release PASS   74.0           0.0            7.3        
 rel1.4re  1125f88       release PASS   74.0           0.0            7.3           0        7,882.6 um2, 72.6%
 lp2       186475f       sign-off, part 44.7           0.0            9.5           0        7,324.6 um2, 59.3%
 lp3       a1a2c01       sign-off, FAIL 76.7           0.0            9.3           0        7,282.1 um2, 59.2%
+lp3r      4ec0c2f       sign-off PASS  76.7           0.0            9.3           0        7,282.1 um2, 59.2%
+lp3rel    89fd11e       release PASS   76.7           0.0            9.3           0        7,282.1 um2, 59.2%
 ========= ============= ============== ============== ============== ============= ======== =====================
 
 ========= ===================== ======================= ============
@@ -140,6 +142,8 @@ rel1.4r   1 edge                120.000 x 175.000       1.2%
 rel1.4re  1 edge (base)         120.000 x 175.000       1.2%
 lp2       3 edges               129.330 x 190.080       0.9%
 lp3       3 edges               129.330 x 190.080       0.9%
+lp3r      3 edges               129.330 x 190.080       0.9%
+lp3rel    3 edges               129.330 x 190.080       0.9%
 ========= ===================== ======================= ============
 
 ``signoff1``, ``signoff2`` and ``release1`` are whole runs of the sign-off command:
@@ -266,4 +270,6 @@ estimate of the tree stage; neither has a row. ``lp2`` is the low-power
 level's tree routed on the 1.1 function, with a part of sign-off, and
 ``lp3`` the level with its RTL patch, whose whole sign-off failed only
 ``record``, because the configuration it ran under was a copy with another
-name. Their records are ``lp0`` to ``lp3``.
+name. ``lp3r`` is the ``--record`` run of the same block under the level's
+own configuration, which wrote its row of ``runs/signoff.csv``, and
+``lp3rel`` its ``--release`` run. Their records are ``lp0`` to ``lp3``.

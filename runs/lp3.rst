@@ -156,11 +156,34 @@ with every tag entry invalid after the sweep and the six unit gates and
 level's full load, SLVT 0.9% (433 of 48,720 cells), and the SRAM-enable
 test 8 of 8.
 
+The level's own configuration
+-----------------------------
+
+The same published block was then judged under ``signoff/gully_stag_lp.toml``
+itself, with ``build/lp`` made again by ``make lp-src``:
+
+* run ``lp3r``, ``--record`` (``-j 4``, 35 minutes, beside the release run),
+  which wrote the level's row of ``runs/signoff.csv`` (commit 89fd11e)::
+
+      PASS  faults       2 of 2 items passed, 186 s
+      N/A   record       36 figures were written to runs/signoff.csv, not compared
+      SIGNOFF PASS gully_stag_lp: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+* run ``lp3rel``, ``--release`` (``-j 6``, 36 minutes)::
+
+      PASS  mutants      2 of 2 items passed, 1659 s
+      PASS  goals        7 of 7 items passed, 0 s
+      PASS  faults       2 of 2 items passed, 156 s
+      PASS  record       38 of 38 items passed, 0 s
+      SIGNOFF PASS gully_stag_lp: 31 passed; not applicable: antenna, rebuilt, levels
+
+Both faults, the stuck rail and the dropped sweep term, were caught.
+
 What was not checked here
 -------------------------
 
-The hand-off views of this block were not written, and the block was not
-built from a clean clone. Both are part of the release run. The mutant run
+The hand-off views of this block were not written here, and the block was
+built in the working tree. Both are part of the release run. The mutant run
 left four survivors, listed in *Gully-STAG verification*, section The
 low-power build; survivor 111 is a real case that the locked bench does not
 reach.
