@@ -81,6 +81,7 @@ lp2       186475f       sign-off, part 44.7           0.0            9.5        
 lp3       a1a2c01       sign-off, FAIL 76.7           0.0            9.3           0        7,282.1 um2, 59.2%
 lp3r      4ec0c2f       sign-off PASS  76.7           0.0            9.3           0        7,282.1 um2, 59.2%
 lp3rel    89fd11e       release PASS   76.7           0.0            9.3           0        7,282.1 um2, 59.2%
+rel1.5    4ec0c2f       sign-off PASS  74.0           0.0            7.3           0        7,882.6 um2, 72.6%
 ========= ============= ============== ============== ============== ============= ======== =====================
 
 ========= ===================== ======================= ============
@@ -144,6 +145,7 @@ lp2       3 edges               129.330 x 190.080       0.9%
 lp3       3 edges               129.330 x 190.080       0.9%
 lp3r      3 edges               129.330 x 190.080       0.9%
 lp3rel    3 edges               129.330 x 190.080       0.9%
+rel1.5    1 edge (base)         120.000 x 175.000       1.2%
 ========= ===================== ======================= ============
 
 ``signoff1``, ``signoff2`` and ``release1`` are whole runs of the sign-off command:
@@ -273,3 +275,10 @@ level's tree routed on the 1.1 function, with a part of sign-off, and
 name. ``lp3r`` is the ``--record`` run of the same block under the level's
 own configuration, which wrote its row of ``runs/signoff.csv``, and
 ``lp3rel`` its ``--release`` run. Their records are ``lp0`` to ``lp3``.
+
+``rel1.5`` (``release1.5``) is ``make signoff`` from a clean clone of
+commit 4ec0c2f. Its first five levels signed off with every figure within
+their record rows, and its figures in the rows are those of the compact ECO
+block, as in ``rel1.4``. Its low-power block is byte for byte that of
+``lp3``, and its low-power sign-off had not ended when the record was
+written. Its record is ``release1_5``.
