@@ -26,9 +26,12 @@ Verdicts
 
 Every one of these five passed ``record`` against its row of
 ``runs/signoff.csv`` (37 of 37 items each), so no figure moved. The
-low-power level was the last step. At the time of this record its flow,
-hand-off and own checks had passed, and the own power check and the level's
-sign-off were still running; their result is not part of this record.
+low-power level was the last step. Its flow, hand-off, own checks and the
+own power check against the release 1.1 block of the same run passed, the
+last with the figures of run ``lp3`` (13.334, 12.418, 1.897 and 0.463 mW,
+74.63%, 73.42%, 73.94% and 90.50% of release 1.1, the work served equal).
+The level's sign-off was still running when this record was written, and
+its result is not part of it.
 The clone holds no record row for the level, since the row was committed
 after 4ec0c2f, so its sign-off there is expected to fail ``record`` alone.
 
@@ -91,6 +94,6 @@ and the ``lp3r`` sign-off shared the machine.
 Not done
 --------
 
-The clone's own power check and sign-off of the low-power level had not
-ended when this record was written. ``git status`` of the clone was not
+The clone's sign-off of the low-power level had not ended when this record
+was written. ``git status`` of the clone was not
 read after the run.
