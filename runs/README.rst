@@ -280,5 +280,5 @@ own configuration, which wrote its row of ``runs/signoff.csv``, and
 commit 4ec0c2f. Its first five levels signed off with every figure within
 their record rows, and its figures in the rows are those of the compact ECO
 block, as in ``rel1.4``. Its low-power block is byte for byte that of
-``lp3``, its own power check passed, and its low-power sign-off had not
-ended when the record was written. Its record is ``release1_5``.
+``lp3``, its own power check passed, and its low-power sign-off failed only
+``record``, for want of the level's row in that commit. Its record is ``release1_5``.

@@ -30,10 +30,15 @@ low-power level was the last step. Its flow, hand-off, own checks and the
 own power check against the release 1.1 block of the same run passed, the
 last with the figures of run ``lp3`` (13.334, 12.418, 1.897 and 0.463 mW,
 74.63%, 73.42%, 73.94% and 90.50% of release 1.1, the work served equal).
-The level's sign-off was still running when this record was written, and
-its result is not part of it.
+The level's sign-off then passed every check but ``record``, which failed
+only for want of the row that commit 89fd11e added::
+
+    SIGNOFF FAIL gully_stag_lp (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
+
+
 The clone holds no record row for the level, since the row was committed
-after 4ec0c2f, so its sign-off there is expected to fail ``record`` alone.
+after 4ec0c2f. Its figures equal those of ``lp3``: setup +76.7 ps, hold +9.3
+ps, ``cell_power_mw`` 13.017.
 
 The same level was judged under its own configuration in the working tree,
 on the block of run ``lp3``:
@@ -94,6 +99,6 @@ and the ``lp3r`` sign-off shared the machine.
 Not done
 --------
 
-The clone's sign-off of the low-power level had not ended when this record
-was written. ``git status`` of the clone was not
+No sign-off of the low-power level ran in the clone at a commit that holds
+its row. ``git status`` of the clone was not
 read after the run.
