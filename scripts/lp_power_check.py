@@ -31,10 +31,6 @@ LEVELS = {"base": "release 1.1", "level": "low-power"}
 SERVED_KINDS = ("snoops", "fills", "evictions", "victims", "recall_lines")
 SERVED_TOLERANCE = 0.005
 
-# the bench prints the work served only in the full-load windows; the snoop
-# and idle runs drive fixed stimulus, so their windows are held to the same
-# start and end alone
-SERVED_WINDOWS = ("full_load_recall", "full_load")
 SERVED_FLOOR = 0.001
 
 # float slack at the bounds, for figures printed to three places
@@ -151,7 +147,7 @@ def judge(reports):
         one = base["windows"].get(window) if base else None
         two = level["windows"].get(window) if level else None
         row = {"base": one, "level": two, "table_mw": table, "share_bound": share, "bound_mw": bound,
-               "table_deviation": None, "ratio": None, "misses": [], "notes": []}
+               "table_deviation": None, "ratio": None, "misses": []}
         rows[window] = row
         judge_served(window, base, level, row)
         if one is None or two is None:
@@ -191,9 +187,6 @@ def judge_served(window, base, level, row):
     two = level["served"].get(window) if level else None
     row["served"] = {"base": one, "level": two}
     row["served_changes"] = {}
-    if window not in SERVED_WINDOWS and not one and not two:
-        row["notes"].append(f"{window}: the bench prints no work served, so only the window is compared")
-        return
     for key, figures in (("base", one), ("level", two)):
         if not figures:
             row["misses"].append(f"{window}: no figure of the work served from {LEVELS[key]}")
@@ -329,9 +322,6 @@ def main(argv=None):
     print()
     for line in served_lines(rows):
         print(line)
-    for row in rows.values():
-        for line in row["notes"]:
-            print(f"NOTE {line}")
     for line in misses:
         print(f"MISS {line}")
     try:

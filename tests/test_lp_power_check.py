@@ -103,11 +103,11 @@ def test_report_without_figures_fails(tmp_path, capsys):
     found = misses(capsys)
     for load in ("full_load", "snoop_only", "idle"):
         assert f"MISS low-power: no FIGURE lines of the {load} run in the report" in found
-    for window in ("full_load_recall", "full_load"):
+    for window in ("full_load_recall", "full_load", "snoop_only", "idle"):
         assert f"MISS {window}: no figure of the work served from low-power" in found
-    assert len(found) == 5
+    assert len(found) == 7
     result = json.loads((tmp_path / "out" / "lp_power_check.json").read_text())
-    assert {result["windows"][window]["verdict"] for window in ("full_load_recall", "full_load")} == {"FAIL"}
+    assert {row["verdict"] for row in result["windows"].values()} == {"FAIL"}
 
 
 def strip_served(tmp_path, loads):
@@ -123,12 +123,10 @@ def strip_served(tmp_path, loads):
     return paths
 
 
-def test_snoop_and_idle_windows_without_served_work_pass(tmp_path, capsys):
-    # the bench prints the work served only in the full-load run
-    assert check(tmp_path, *strip_served(tmp_path, ("snoop_only", "idle"))) == 0
-    found = capsys.readouterr().out
-    for window in ("snoop_only", "idle"):
-        assert f"NOTE {window}: the bench prints no work served, so only the window is compared" in found
+def test_snoop_and_idle_windows_without_served_work_fail(tmp_path, capsys):
+    assert check(tmp_path, *strip_served(tmp_path, ("snoop_only", "idle"))) == 1
+    assert misses(capsys) == [f"MISS {window}: no figure of the work served from {level}"
+                              for window in ("snoop_only", "idle") for level in ("release 1.1", "low-power")]
 
 
 def test_full_load_without_served_work_fails(tmp_path, capsys):
@@ -163,6 +161,8 @@ def figures(load, **values):
     figures("full_load", full_load_fills_per_cycle=0.975),
     figures("full_load", full_load_victims_per_cycle=0.251),
     figures("full_load", full_load_recall_snoops_per_cycle=0.001),
+    figures("snoop_only", snoop_only_snoops_per_cycle=0.251),
+    figures("idle", idle_victims_per_cycle=0.001),
 ])
 def test_served_work_within_its_bound_passes(tmp_path, capsys, change):
     assert check(tmp_path, CASES / "base.json", changed(tmp_path, change)) == 0
@@ -178,6 +178,14 @@ def test_served_work_within_its_bound_passes(tmp_path, capsys, change):
     (figures("full_load", full_load_replays_per_cycle=0.01),
      "full_load: full_load_replays_per_cycle only from the low-power level"),
     (figures("idle", idle_fills_per_cycle=-0.5), "low-power idle: idle_fills_per_cycle reads -0.5"),
+    (figures("snoop_only", snoop_only_snoops_per_cycle=0.248),
+     "snoop_only: the low-power level serves 0.248 snoops per cycle against 0.250 for release 1.1, -0.80%"),
+    (figures("snoop_only", snoop_only_fills_per_cycle=0.002),
+     "snoop_only: the low-power level serves 0.002 fills per cycle against 0.000 for release 1.1, +0.002 per cycle"),
+    (figures("idle", idle_snoops_per_cycle=0.002),
+     "idle: the low-power level serves 0.002 snoops per cycle against 0.000 for release 1.1, +0.002 per cycle"),
+    (lambda report: report["loads"]["idle"]["figures"].pop("idle_recall_lines_per_cycle"),
+     "idle: idle_recall_lines_per_cycle only from release 1.1"),
     (figures("full_load", full_load_per_cycle=0.5),
      "low-power: the full_load run's figure full_load_per_cycle belongs to no single window"),
 ])
