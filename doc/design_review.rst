@@ -951,11 +951,13 @@ from L6.
      - serious
      - The own power check compares the work served in each full-load
        window (snoops, fills, evictions, victims and recall lines per
-       cycle) and fails on a difference over 0.5%. The snoop-only and idle
-       runs of the locked bench print no served work, so those windows are
-       held to the same start and end alone. That is listed as a weakness.
+       cycle) and fails on a difference over 0.5%. In release 1.5 the
+       snoop-only and idle runs printed no served work, so those windows
+       were held to the same start and end alone. Since release 1.5.1 they
+       print the same five rates, and the check holds all four windows.
      - own power check on run ``lp3`` (all ten figures equal); test with
-       fills 1% low
+       fills 1% low; from release 1.5.1 tests with a changed snoop-only or
+       idle figure
    * - L7
      - A bank gate on a port's input registers cannot open from a
        registered valid, since the valid arrives 400 ps after the edge

@@ -1088,9 +1088,9 @@ idle                                0.512 mW       at most 100%           own ch
 =================================== ============== ====================== ==========
 
 The own check fails when release 1.1 reads more than 1% off this table, or
-when the work served in a full-load window (snoops, fills, evictions,
+when the work served in any of the four windows (snoops, fills, evictions,
 victims and recall lines per cycle) differs between the two levels by more
-than 0.5%. Sign-off's goal reads its own measure, in which release 1.1
+than 0.5%, or by more than 0.001 a cycle where release 1.1 serves none. Sign-off's goal reads its own measure, in which release 1.1
 draws 17.561 mW, so 15.18 mW is a cut of 13.6% there. Setup slack at SS
 must stay at least +30 ps and hold slack at FF at least +7 ps, so that no
 power is bought with margin. Every other target of release 1.1 holds,

@@ -634,9 +634,9 @@ bank that is not loading clears at the second reset edge.
      - fault ``sweep_term`` (2,024 entries unknown)
    * - own power check (``make lp-power-check``)
      - 85% of 1.1 at full load and snoop-only, 100% at idle, 1.1 within 1%
-       of its table, equal windows and served work
-     - a snoop-only window shifted by 300 ns, and
-       ``tests/test_lp_power_check.py``
+       of its table, equal windows and served work in all four windows
+     - a snoop-only window shifted by 300 ns, a changed snoop-only figure,
+       and ``tests/test_lp_power_check.py``
    * - SRAM-enable test
      - 8 of 8 on the patched RTL
      - the planted extra enable
@@ -688,7 +688,10 @@ FIGURE line                                    run              value on the cur
 ``full_load_recall_recall_lines_per_cycle``    full_load        0.500
 ``full_load_recall_start_ns``, ``_end_ns``     full_load        6728.0, 7928.0
 ``snoop_only_start_ns``, ``_end_ns``           snoop_only       956.0, 3356.0
+``snoop_only_snoops_per_cycle``                snoop_only       0.250
+``snoop_only_<kind>_per_cycle``                snoop_only       0.000 for the other four kinds
 ``idle_start_ns``, ``_end_ns``                 idle             956.0, 3356.0
+``idle_<kind>_per_cycle``                      idle             0.000 for all five kinds
 ``cycles``                                     every run        see Runs
 ============================================== ================ ================================
 
@@ -697,7 +700,10 @@ edge that launches the answer. The snoop interval is the mean number of
 cycles between acceptances, and the recall interval the mean number of
 cycles between lines on ``l2_rcl``. The full-load rates are served transfers
 per cycle over each steady window, and the ``_ns`` figures bound the windows
-that the power runs integrate over. The first window is the full-load point
+that the power runs integrate over. The snoop-only and idle runs print the
+same five rates over their windows (snoops, fills, evictions, victims and
+recall lines), so that the own power check of the low-power level can hold
+the work served equal in every window. The first window is the full-load point
 and the second the recall point of *Gully-STAG specification*, section Full
 load. The full-load figures are those of commit 53c9650, which changed the
 offered traffic of the run (run ``mix1``). Its earlier window served 0.970
