@@ -1,5 +1,5 @@
-Protocol models
-===============
+Gully-STAG protocol models
+==========================
 
 The coherence and replay rules of ``gully_stag`` are checked by two
 explicit-state models, written in Murphi for the rumur checker, and by a
