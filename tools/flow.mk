@@ -17,7 +17,9 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/gully_stag/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/gully_stag/$(FLOW_VARIANT)
 FLOW_OBJECTS = $(FLOW_WORK)/objects/asap7/gully_stag/$(FLOW_VARIANT)
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# the stock flow's makefile runs serially: under a parallel make it finds no
+# rule for the floorplan's constraint file
+ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(LAYPNR) REPAIR_HOOK=$(PROJECT_ROOT)/tools/repair_hold.tcl \
   FLOW_FUNC_SDC=$(FLOW_FUNC_SDC) \
