@@ -14,12 +14,24 @@ include model/models.mk
 include tools/eco.mk
 
 .DEFAULT_GOAL := check
-.PHONY: check bench bench-eco bench-grade bench-faults mutants pytest compare-builds early targets ci-flow signoff signoff-eco signoff-only handoff handoff-eco lint \
+.PHONY: check check-steps bench bench-eco bench-grade bench-faults mutants pytest compare-builds early targets ci-flow signoff signoff-eco signoff-only handoff handoff-eco lint \
   power-report ir-maps
 
-# continuous integration: function, the flow through global placement, and the checks on its result
-check: bench bench-eco bench-grade bench-compact bench-compact-eco1 bench-lp pytest ci-flow ci-flow-grade ci-flow-compact ci-flow-lp
+# continuous integration: function, the flow through global placement, and the
+# checks on its result. The steps run side by side, five at a time, with every
+# layout at 3 threads and every sign-off step at 3 cores, so that at most 15
+# cores are busy; the four layouts come first because they take longest
+CHECK_JOBS ?= 5
+CHECK_THREADS ?= 3
+CHECK_STEPS = ci-flow-lp ci-flow ci-flow-compact ci-flow-grade bench bench-lp bench-eco bench-grade bench-compact \
+  bench-compact-eco1 pytest
+
+check:
+	$(MAKE) -j $(CHECK_JOBS) --output-sync=target check-steps FLOW_THREADS=$(CHECK_THREADS) SIGNOFF_JOBS=$(CHECK_THREADS) \
+	  EQUIV_THREADS=$(CHECK_THREADS)
 	@echo "check: every step passed"
+
+check-steps: $(CHECK_STEPS)
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
