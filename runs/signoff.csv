@@ -15,12 +15,22 @@ gully_stag,bench_full_load_snoops_per_cycle,0.25
 gully_stag,bench_full_load_start_ns,1528
 gully_stag,bench_full_load_victims_per_cycle,0.25
 gully_stag,bench_idle_end_ns,3356
+gully_stag,bench_idle_evictions_per_cycle,0
+gully_stag,bench_idle_fills_per_cycle,0
+gully_stag,bench_idle_recall_lines_per_cycle,0
+gully_stag,bench_idle_snoops_per_cycle,0
 gully_stag,bench_idle_start_ns,956
+gully_stag,bench_idle_victims_per_cycle,0
 gully_stag,bench_recall_interval_cycles,2
 gully_stag,bench_snoop_interval_cycles,1
 gully_stag,bench_snoop_latency_cycles,3
 gully_stag,bench_snoop_only_end_ns,3356
+gully_stag,bench_snoop_only_evictions_per_cycle,0
+gully_stag,bench_snoop_only_fills_per_cycle,0
+gully_stag,bench_snoop_only_recall_lines_per_cycle,0
+gully_stag,bench_snoop_only_snoops_per_cycle,0.25
 gully_stag,bench_snoop_only_start_ns,956
+gully_stag,bench_snoop_only_victims_per_cycle,0
 gully_stag,cell_area_um2,7826.47
 gully_stag,core_area_um2,23221.9
 gully_stag,die_area_um2,24583
@@ -50,12 +60,22 @@ gully_stag_8533,bench_full_load_snoops_per_cycle,0.25
 gully_stag_8533,bench_full_load_start_ns,1434.4
 gully_stag_8533,bench_full_load_victims_per_cycle,0.25
 gully_stag_8533,bench_idle_end_ns,3148.1
+gully_stag_8533,bench_idle_evictions_per_cycle,0
+gully_stag_8533,bench_idle_fills_per_cycle,0
+gully_stag_8533,bench_idle_recall_lines_per_cycle,0
+gully_stag_8533,bench_idle_snoops_per_cycle,0
 gully_stag_8533,bench_idle_start_ns,898.1
+gully_stag_8533,bench_idle_victims_per_cycle,0
 gully_stag_8533,bench_recall_interval_cycles,2
 gully_stag_8533,bench_snoop_interval_cycles,1
 gully_stag_8533,bench_snoop_latency_cycles,3
 gully_stag_8533,bench_snoop_only_end_ns,3148.1
+gully_stag_8533,bench_snoop_only_evictions_per_cycle,0
+gully_stag_8533,bench_snoop_only_fills_per_cycle,0
+gully_stag_8533,bench_snoop_only_recall_lines_per_cycle,0
+gully_stag_8533,bench_snoop_only_snoops_per_cycle,0.25
 gully_stag_8533,bench_snoop_only_start_ns,898.1
+gully_stag_8533,bench_snoop_only_victims_per_cycle,0
 gully_stag_8533,cell_area_um2,7886.57
 gully_stag_8533,core_area_um2,23221.9
 gully_stag_8533,die_area_um2,24583
@@ -85,12 +105,22 @@ gully_stag_compact,bench_full_load_snoops_per_cycle,0.25
 gully_stag_compact,bench_full_load_start_ns,1528
 gully_stag_compact,bench_full_load_victims_per_cycle,0.25
 gully_stag_compact,bench_idle_end_ns,3356
+gully_stag_compact,bench_idle_evictions_per_cycle,0
+gully_stag_compact,bench_idle_fills_per_cycle,0
+gully_stag_compact,bench_idle_recall_lines_per_cycle,0
+gully_stag_compact,bench_idle_snoops_per_cycle,0
 gully_stag_compact,bench_idle_start_ns,956
+gully_stag_compact,bench_idle_victims_per_cycle,0
 gully_stag_compact,bench_recall_interval_cycles,2
 gully_stag_compact,bench_snoop_interval_cycles,1
 gully_stag_compact,bench_snoop_latency_cycles,3
 gully_stag_compact,bench_snoop_only_end_ns,3356
+gully_stag_compact,bench_snoop_only_evictions_per_cycle,0
+gully_stag_compact,bench_snoop_only_fills_per_cycle,0
+gully_stag_compact,bench_snoop_only_recall_lines_per_cycle,0
+gully_stag_compact,bench_snoop_only_snoops_per_cycle,0.25
 gully_stag_compact,bench_snoop_only_start_ns,956
+gully_stag_compact,bench_snoop_only_victims_per_cycle,0
 gully_stag_compact,cell_area_um2,7826.03
 gully_stag_compact,core_area_um2,19737.6
 gully_stag_compact,die_area_um2,21000
@@ -120,12 +150,22 @@ gully_stag_compact_eco1,bench_full_load_snoops_per_cycle,0.25
 gully_stag_compact_eco1,bench_full_load_start_ns,1528
 gully_stag_compact_eco1,bench_full_load_victims_per_cycle,0.25
 gully_stag_compact_eco1,bench_idle_end_ns,3356
+gully_stag_compact_eco1,bench_idle_evictions_per_cycle,0
+gully_stag_compact_eco1,bench_idle_fills_per_cycle,0
+gully_stag_compact_eco1,bench_idle_recall_lines_per_cycle,0
+gully_stag_compact_eco1,bench_idle_snoops_per_cycle,0
 gully_stag_compact_eco1,bench_idle_start_ns,956
+gully_stag_compact_eco1,bench_idle_victims_per_cycle,0
 gully_stag_compact_eco1,bench_recall_interval_cycles,2
 gully_stag_compact_eco1,bench_snoop_interval_cycles,1
 gully_stag_compact_eco1,bench_snoop_latency_cycles,3
 gully_stag_compact_eco1,bench_snoop_only_end_ns,3356
+gully_stag_compact_eco1,bench_snoop_only_evictions_per_cycle,0
+gully_stag_compact_eco1,bench_snoop_only_fills_per_cycle,0
+gully_stag_compact_eco1,bench_snoop_only_recall_lines_per_cycle,0
+gully_stag_compact_eco1,bench_snoop_only_snoops_per_cycle,0.25
 gully_stag_compact_eco1,bench_snoop_only_start_ns,956
+gully_stag_compact_eco1,bench_snoop_only_victims_per_cycle,0
 gully_stag_compact_eco1,cell_area_um2,7882.62
 gully_stag_compact_eco1,core_area_um2,19737.6
 gully_stag_compact_eco1,die_area_um2,21000
@@ -155,12 +195,22 @@ gully_stag_eco1,bench_full_load_snoops_per_cycle,0.25
 gully_stag_eco1,bench_full_load_start_ns,1528
 gully_stag_eco1,bench_full_load_victims_per_cycle,0.25
 gully_stag_eco1,bench_idle_end_ns,3356
+gully_stag_eco1,bench_idle_evictions_per_cycle,0
+gully_stag_eco1,bench_idle_fills_per_cycle,0
+gully_stag_eco1,bench_idle_recall_lines_per_cycle,0
+gully_stag_eco1,bench_idle_snoops_per_cycle,0
 gully_stag_eco1,bench_idle_start_ns,956
+gully_stag_eco1,bench_idle_victims_per_cycle,0
 gully_stag_eco1,bench_recall_interval_cycles,2
 gully_stag_eco1,bench_snoop_interval_cycles,1
 gully_stag_eco1,bench_snoop_latency_cycles,3
 gully_stag_eco1,bench_snoop_only_end_ns,3356
+gully_stag_eco1,bench_snoop_only_evictions_per_cycle,0
+gully_stag_eco1,bench_snoop_only_fills_per_cycle,0
+gully_stag_eco1,bench_snoop_only_recall_lines_per_cycle,0
+gully_stag_eco1,bench_snoop_only_snoops_per_cycle,0.25
 gully_stag_eco1,bench_snoop_only_start_ns,956
+gully_stag_eco1,bench_snoop_only_victims_per_cycle,0
 gully_stag_eco1,cell_area_um2,7850.86
 gully_stag_eco1,core_area_um2,23221.9
 gully_stag_eco1,die_area_um2,24583
@@ -190,12 +240,22 @@ gully_stag_lp,bench_full_load_snoops_per_cycle,0.25
 gully_stag_lp,bench_full_load_start_ns,1528
 gully_stag_lp,bench_full_load_victims_per_cycle,0.25
 gully_stag_lp,bench_idle_end_ns,3356
+gully_stag_lp,bench_idle_evictions_per_cycle,0
+gully_stag_lp,bench_idle_fills_per_cycle,0
+gully_stag_lp,bench_idle_recall_lines_per_cycle,0
+gully_stag_lp,bench_idle_snoops_per_cycle,0
 gully_stag_lp,bench_idle_start_ns,956
+gully_stag_lp,bench_idle_victims_per_cycle,0
 gully_stag_lp,bench_recall_interval_cycles,2
 gully_stag_lp,bench_snoop_interval_cycles,1
 gully_stag_lp,bench_snoop_latency_cycles,3
 gully_stag_lp,bench_snoop_only_end_ns,3356
+gully_stag_lp,bench_snoop_only_evictions_per_cycle,0
+gully_stag_lp,bench_snoop_only_fills_per_cycle,0
+gully_stag_lp,bench_snoop_only_recall_lines_per_cycle,0
+gully_stag_lp,bench_snoop_only_snoops_per_cycle,0.25
 gully_stag_lp,bench_snoop_only_start_ns,956
+gully_stag_lp,bench_snoop_only_victims_per_cycle,0
 gully_stag_lp,cell_area_um2,7282.11
 gully_stag_lp,cell_power_mw,13.0173
 gully_stag_lp,core_area_um2,23221.9
