@@ -57,6 +57,17 @@ bench-faults: grade-src compact-eco-src
 pytest:
 	$(PYTHON) -m pytest -q tests
 
+# the lookup order of the victim engine, which the proof about mutant 22 in
+# pytest assumes; outside CI, since its inductive step has not closed within
+# 25 minutes, and the time-out fails it
+PROOF_PATCHES ?=
+PROOF_TIMEOUT ?= 7200
+.PHONY: proof-lookup-order
+proof-lookup-order:
+	rm -rf build/proofs/lookup_order
+	mkdir -p build/proofs/lookup_order
+	timeout $(PROOF_TIMEOUT) $(PYTHON) tests/test_victim_engine_proofs.py build/proofs/lookup_order $(PROOF_PATCHES)
+
 # compares each level's published block with that of another build folder
 # (say, a clean clone's): layouts with the GDS dates left out, netlists, bumps
 BLOCKS = gully_stag gully_stag_$(ECO_NAME) gully_stag_$(GRADE_NAME) gully_stag_$(COMPACT_NAME) gully_stag_$(COMPACT_ECO_NAME) \

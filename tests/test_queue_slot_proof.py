@@ -5,9 +5,23 @@ import shutil
 import subprocess
 from pathlib import Path
 
+import pytest
+
 ROOT = Path(__file__).resolve().parent.parent
 FORMAL = ROOT / "tests" / "formal"
 RTL = Path(os.environ.get("STAG_PROOF_RTL", ROOT / "rtl"))
+LOW_POWER_PATCHES = ("eco/rtl.patch", "eco/lp_rtl.patch")
+
+
+def release_rtl(folder, patches):
+    source = folder / "src"
+    shutil.copytree(ROOT / "rtl", source / "rtl")
+    for patch in patches:
+        with open(ROOT / patch) as stream:
+            applied = subprocess.run(["patch", "-p1", "-s", "--no-backup-if-mismatch", "-d", str(source)],
+                                     stdin=stream, capture_output=True, text=True)
+        assert applied.returncode == 0, applied.stdout + applied.stderr
+    return source / "rtl"
 
 
 def ungate(text):
@@ -54,8 +68,12 @@ def ungate(text):
     return "\n".join(result), gated
 
 
-def test_queue_slot_zero_never_takes_a_fill(tmp_path):
-    files = [RTL / Path(name).name for name in json.loads((ROOT / "design.json").read_text())["files"]]
+# the low-power copy keeps the slot choice and write room, so its mutant 2
+# (slot 0's dirty flag read from slot 4) is unreachable for the same reason
+@pytest.mark.parametrize("patches", [(), LOW_POWER_PATCHES], ids=["rtl", "low-power"])
+def test_queue_slot_zero_never_takes_a_fill(tmp_path, patches):
+    rtl = release_rtl(tmp_path, patches) if patches else RTL
+    files = [rtl / Path(name).name for name in json.loads((ROOT / "design.json").read_text())["files"]]
     files = [str(path) for path in files if path.name != "stag_cfg_port.sv"]
     files += [str(FORMAL / "macro_stubs.sv"), str(FORMAL / "queue_slot_check.sv")]
 
