@@ -24,6 +24,7 @@ release commit   level                       release run    new level's verdict
 1.5     4ec0c2f  ``gully_stag_lp``           release1.5     FAIL on ``record`` alone, PASS
                                                             under its own row (``lp3r``,
                                                             ``lp3rel``)
+1.5.1            no new level                not made yet
 ======= ======== =========================== ============== ==================================
 
 The targets of every level are those of releases 1.0 and 1.1, with three
@@ -541,3 +542,34 @@ Left open at the low-power level:
   synthesis. The level's ICGx3 netlist was judged routed, by sign-off.
 * The tree's mean arrival at FF is 11 ps earlier than release 1.1's, so a
   top balanced to the 1.1 views must be timed again with the new ones.
+
+Release 1.5.1
+-------------
+
+Release 1.5.1 changes no RTL, constraint, floorplan or flow input at any
+level, so its blocks are those of release 1.5. The bench, which is no
+longer frozen, only gains lines:
+
+* The snoop-only and idle runs print the work served in their windows
+  (snoops, fills, evictions, victims and recall lines a cycle), and the
+  low-power level's own power check holds it within 0.5% between release
+  1.1 and the level in all four windows, as it did at full load.
+* The races run adds a victim of a way that a refill took after evicting
+  it, with no later eviction on that side, behind zero to fifteen open
+  victims. It catches the low-power level's mutant 111, so that level
+  scores 29 of 30 and 18 of 20.
+
+Proofs by k-induction settle mutant 2 of the low-power level as
+unreachable, show that mutant 22 of the other levels reads the design's
+drop masks if the victim engine keeps its lookup order, whose own proof has
+not closed, and show that mutants 96 and 97 of the low-power level differ
+from the design for one cycle inside a reset (*Gully-STAG verification*,
+section Proofs about the survivors). Mutants 22, 96 and 97 remain
+survivors.
+
+The ten new bench figures of each level were written to its row by
+``--record`` runs of the design and bench checks, and the function checks
+passed at all six levels on the release 1.5 blocks (record ``bench2``).
+``make check`` now runs its steps five at a time on at most 15 cores.
+
+The release run of release 1.5.1 from a clean clone has not been made yet.

@@ -187,7 +187,7 @@ plusargs                     what it checks                                  cov
                              within five cycles
 ``+test=recall_stream``      victims of dirty L1D lines offered every cycle, S3          1,881   0.02
                              ``l2_rcl_ready`` always high, 150 lines
-``+test=races``              directed races, then 3,000 cycles of random     R2, R3, R4, 23,511  0.38
+``+test=races``              directed races, then 3,000 cycles of random     R2, R3, R4, 29,156  0.45
                              traffic on six sets                             R5, S1, S2,
                                                                              S3, S5
 ``+test=errors``             tag parity per group and side through INJECT,   R8, S4      8,681   0.16
@@ -251,7 +251,14 @@ The directed races are these:
 * a replay with the rest of the block parked, once for a marked miss whose
   victim has closed before the fill and once for a fill cancelled while its
   victim is open, the victim then completing well after its invalidation.
-  One more miss is held on the side after each pair, up to fifteen.
+  One more miss is held on the side after each pair, up to fifteen,
+* a victim of a line that was filled into its way by a refill that evicted
+  the way's previous line, with no later eviction on that side, on either
+  side and behind zero to fifteen other open victims whose invalidations are
+  held on the other side. The line is snooped after the victim closes and
+  again after the other victims close, and it must miss both times (drop
+  rule, *Gully-STAG specification*, section Back-invalidation). This race
+  was added in release 1.5.1.
 
 The lookups of queued writes have twins for the reference model in
 ``tests/cases`` (``bypass_snoop_at_fill_commit.seq`` and
@@ -262,7 +269,7 @@ sequence fix the edges at which the block takes its inputs. The races sweep
 those edges instead.
 
 The ports do not show which victim entry or tracker entry a transfer takes,
-so the last two races are repeated until every entry has been used. Each
+so the last three races are repeated until every entry has been used. Each
 refill race starts with no victim open, and the misses held on one side
 leave the other side's entries free.
 
@@ -625,8 +632,9 @@ bank that is not loading clears at the second reset edge.
      - 16 of 16, snoop answer 3 cycles, intervals 1.000 and 2.000
      - the stuck-rail fault
    * - mutants and coverage
-     - 29 of 30 mutants, 17 of 20 in control logic, lines 99.49%, branches
-       99.15%
+     - 29 of 30 mutants, 18 of 20 in control logic with the bench of
+       release 1.5.1 (17 of 20 in release 1.5), lines 99.49%, branches
+       99.15% in release 1.5
      - sign-off's own bars
    * - reset simulation
      - 4 of 4, every tag entry invalid after the sweep, every gate shut at
@@ -648,23 +656,39 @@ simulation of the patched RTL, which must fail with tag entries wrong after
 the sweep. The locked bench fails it too: no port opens, since the sweep
 never ends.
 
-Four mutants survived at this level. Since the bench is locked, none got a
-new test there:
+Four mutants survived this level's sign-off in release 1.5, when the bench
+was locked. Their fates in release 1.5.1 are these:
 
-* 2, a constant index bit in the ``slot_word`` read behind
-  ``bypass_dirty`` (``stag_tag_side``): untouched bypass logic, where the
-  bench never meets a bypassed hit whose slot differs in its dirty bit.
-* 96 and 97, ``queue_load`` and ``pick_hit[13]`` stuck at 1: an enable held
-  on only reloads the value that the bank holds, so both are equivalent,
-  though the prover did not close them within its minute.
-* 111, ``evict_commit[1]`` inverted in ``evict_match`` (``stag_binv_engine``).
-  A missed drop on a real eviction is harmless, since the victim then writes
-  invalid over an invalid entry and a refill sets the same drop bit. A
-  spurious drop in a cycle with no eviction is not: a victim in flight whose
-  set and hit way equal those of the L1D's last eviction would have its
-  shadow write dropped and leave a stale entry. The bench's race test always
-  pairs the eviction with a refill, so it never reaches this case. It is
-  listed as a weakness.
+* 111, the eviction-commit term of one victim entry's drop compare inverted
+  (``stag_binv_engine``), is caught by the races run. Sign-off's text names
+  ``evict_commit[1]``, which is element 0 of the two-element array, the L1I
+  side, for entry 8. The entry then sets its drop bit whenever the side's
+  last committed eviction has its set, so a victim whose way saw no fill or
+  eviction after its lookup drops its invalid write and the shadow entry
+  keeps the line. The race of a victim behind a refill that evicted its way
+  (section Runs) fails on it with ``snoop 229 of line 10c840e609 (set 9)
+  accepted at edge 22131 answered hit, expected miss``. The same change
+  applied by hand on the L1D side fails with ``snoop 620 of line 10c840e62e
+  (set 46) accepted at edge 22313 answered dirty, expected miss``. Both
+  changes pass all twelve runs of the release 1.5 bench.
+* 2, the dirty flag of write queue slot 0 of the L1D tag side's bypass read
+  from slot 4, is mutant 3 of release 1.0 on the patched copy. The patch
+  does not change the slot choice or the write room, and the queue slot
+  proof passes on the low-power copy too (``tests/test_queue_slot_proof.py``,
+  case ``low-power``), so slot 0 never holds a fill and the mutant is
+  unreachable. No test can catch it, and none was added.
+* 96 and 97, ``queue_load`` and ``pick_hit[13]`` stuck at 1, are not proved
+  equivalent, and the release 1.5 argument that an enable held on only
+  reloads the held value is wrong (section Proofs about the survivors).
+  They can change ``l2_vic_done_id`` and ``l2_vic_done_dirty`` while
+  ``l2_vic_done_valid`` is low, inside a reset, which *Gully-STAG
+  specification* (section Register banks) leaves free at this level, so no
+  test at the ports can catch them. They stay survivors.
+
+With the release 1.5.1 bench, sign-off's mutant check of the low-power copy
+draws the same 50 mutants and scores 29 of 30 in all modules and 18 of 20 in
+control logic, with coverage passing (run ``bench2m``, ``--only
+mutants,coverage``).
 
 Figures
 -------
@@ -935,14 +959,77 @@ that counted queued fills by slot over eight runs, and found none in slots 0
 and 1, is not kept either. Slot 1 is not covered by the proof, and the
 inductive step for it fails, which may come from an unreachable start state.
 
-Mutant 22 changes no output. The tracking flag only lets fills and
-evictions set the entry's drop mask, and the mask is read only while the
-entry has invalidations pending. Those come from the lookup result of the
-entry's next victim, and the lookup before it clears the mask and sets the
-flag in both designs. A bounded check of the victim engine against this
-mutant, with the tag arbiter's lookup pipeline in front of both, found no
-output difference in the first 18 cycles from a start of zeros. An unbounded
-proof did not finish in ten minutes.
+Mutant 22 sets the tracking flag of a closing entry instead of clearing
+it. The flag only lets fills and evictions set the entry's drop mask, and
+the mask is read only while the entry has invalidations pending. Those come
+from the lookup result of the entry's next victim, and the lookup before it
+clears the mask and sets the flag in both designs. A bounded check of the
+victim engine against this mutant, with the tag arbiter's lookup pipeline in
+front of both, found no output difference in the first 18 cycles from a
+start of zeros. The unbounded proof of release 1.5.1 holds only under an
+assumed lookup order whose own proof has not closed (section Proofs about
+the survivors), so the mutant is undecided and stays a survivor.
+
+Proofs about the survivors
+--------------------------
+
+The survivors of the victim engine were taken to SymbiYosys with the setup
+of the slot 0 proof: the whole ``gully_stag``, four cycles of reset and then
+every input free apart from ``scan_en`` and ``test_mode``, the macros and the
+register port as black boxes, and each unit clock gate replaced by a clock
+enable from its gate enable register. The checkers are bound into the top
+(``tests/formal/victim_tracking_check.sv``, ``bank_reload_check.sv``). A
+proof counts only when the base case and the inductive step both pass.
+
+========= ========================================== ======================== ========
+mutant    property                                   result                   time
+========= ========================================== ======================== ========
+22 (1.0)  the mutant's drop mask equals the design's proved by k-induction at 28 s
+          for every entry with invalidations pending depth 4, given the
+                                                     lookup order
+22 (1.1)  as for 1.0, on the 1.1 copy                as for 1.0               23 s
+22        the lookup order of the victim entries     undecided                stopped
+96, 97    a bank changes without its load only at    proved by k-induction at 32 s
+          the first edge of a reset, and the next    depth 8
+          edge loads zero into it
+96, 97    a bank never changes without its load      false at the first edge
+                                                     of a reset
+2 (low-   slot 0 never takes a fill                  proved by k-induction    about
+power)                                                                        60 s
+========= ========================================== ======================== ========
+
+The times are those of pytest (``tests/test_victim_engine_proofs.py`` and
+``tests/test_queue_slot_proof.py``) on two cores, with the patching and
+preparation of the RTL included.
+
+The lookup order states that every queued, head or read entry is open, not
+looked up and held in exactly one of these places, that a result arrives
+only for an open, tracked entry that is not looked up, that a closed entry
+has no flag, pending mask or lookup, and that the open count, the queue
+count and the queue pointers agree. ``make proof-lookup-order`` asserts it.
+Its base case passes at depth 4, but the inductive step did not finish in
+any of these attempts, each stopped without a result: the SMT engine with
+yices at depths 4, 6 and 8 with the mask property (8 to 15 minutes), the
+same at depth 4 on the order alone (23 minutes), PDR on the order alone (25
+minutes, still at frame 27) and with the mask property (9 minutes), and the
+order with a count of each entry's places in place of the pairwise
+distinctness of the queue slots (depths 2 and 4, 15 minutes each). Without
+that distinctness the step fails in seconds. The mask property was seen to
+fail on a checker whose mutant keeps its mask at the lookup read, a change
+that does alter the drop decision: the inductive step fails after 11
+seconds, on a state that meets every assumed rule of the lookup order.
+
+For 96 and 97, the banks of the low-power copy load their value masked by
+``rst_n`` and take the reset seen at the previous edge in their load. At the
+first edge of a reset a bank with no event therefore keeps its value in the
+design and clears in the mutant, and the step of the invariant that no bank
+changes without its load fails there, on ``open_q`` and ``looked_q`` of entry
+13. What is proved is that such an edge is always the first of a reset and
+that the next edge loads zero in both designs. The proof was seen to fail on
+a copy whose ``queue_load`` lacks the reset term. State loaded in the cycle
+of difference is not reset: with 96, ``head_index`` and ``head_line`` can
+differ, and with 97 entry 13 can close at the second reset edge in one
+design only. This was reasoned from the RTL and not run.
 
 Not checked
 -----------

@@ -282,3 +282,13 @@ their record rows, and its figures in the rows are those of the compact ECO
 block, as in ``rel1.4``. Its low-power block is byte for byte that of
 ``lp3``, its own power check passed, and its low-power sign-off failed only
 ``record``, for want of the level's row in that commit. Its record is ``release1_5``.
+
+``bench2r_*`` are the ``--record`` runs of the design and bench checks of
+each level at commit 3f17ec8, which wrote the ten served-work figures of the
+snoop-only and idle windows into every row, and ``bench2_*`` the function
+checks (bench, coverage, mutants, gate-level runs and record) of each level
+with the bench of release 1.5.1, all passing. ``bench2m`` is the mutant
+check of a low-power copy that first showed mutant 111 caught, and ``pw1``
+the own power check with the served work of every window. ``ci16`` is
+``.ci/run`` with the parallel ``make check``. None of these timed a layout,
+so they have no row, and their record is ``bench2``.
