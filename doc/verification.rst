@@ -680,10 +680,11 @@ was locked. Their fates in release 1.5.1 are these:
 * 96 and 97, ``queue_load`` and ``pick_hit[13]`` stuck at 1, are not proved
   equivalent, and the release 1.5 argument that an enable held on only
   reloads the held value is wrong (section Proofs about the survivors).
-  They can change ``l2_vic_done_id`` and ``l2_vic_done_dirty`` while
-  ``l2_vic_done_valid`` is low, inside a reset, which *Gully-STAG
+  By the RTL they can change ``l2_vic_done_id`` and ``l2_vic_done_dirty``
+  while ``l2_vic_done_valid`` is low, inside a reset, which *Gully-STAG
   specification* (section Register banks) leaves free at this level, so no
-  test at the ports can catch them. They stay survivors.
+  test at the ports can catch them. A differential simulation found no
+  output changed by either. They stay survivors.
 
 With the release 1.5.1 bench, sign-off's mutant check of the low-power copy
 draws the same 50 mutants and scores 29 of 30 in all modules and 18 of 20 in
@@ -1029,7 +1030,22 @@ that the next edge loads zero in both designs. The proof was seen to fail on
 a copy whose ``queue_load`` lacks the reset term. State loaded in the cycle
 of difference is not reset: with 96, ``head_index`` and ``head_line`` can
 differ, and with 97 entry 13 can close at the second reset edge in one
-design only. This was reasoned from the RTL and not run.
+design only. This was reasoned from the RTL.
+
+Both mutants were then simulated against the low-power copy with a scratch
+harness that the repository does not keep: a module bound into
+``gully_stag`` recorded all 39 output ports at every ``clk`` edge in Verilator,
+for the twelve bench runs and the resets run with seeds 2 to 40, on the
+design and on each mutant edited into the RTL by hand. No output differed
+at any of the 851,461 edges of each copy, and the bench passed on both
+mutants in every run. Inside the engine the mutated bank differed only
+between the first and second edge of a reset (136 edges for 96, 35 for 97),
+and with 96 ``head_index`` and ``head_line`` then differed until the head's
+next load, always while ``head_valid`` was low on both copies. The twelve
+bench runs never had entry 13 open at a reset, so only the extra resets runs
+exercised 97, and no run made entry 13 close at the second edge of a reset
+in one copy only, the case that could change ``l2_vic_done_id`` and
+``l2_vic_done_dirty`` while their valid is low. The mutants stay survivors.
 
 Not checked
 -----------

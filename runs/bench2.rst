@@ -59,6 +59,13 @@ mutants,coverage``), gave the same draw and score, and the failing lines of
 mutant 111 that *Gully-STAG verification* quotes in section The low-power
 build.
 
+Mutants 96 and 97 were also simulated against the low-power copy with a
+scratch harness that records every output port at every ``clk`` edge, over
+the twelve runs and the resets run with seeds 2 to 40 (851,461 edges a
+copy). No output differed, and the bench passed on both. The result and its
+limits are in *Gully-STAG verification*, section Proofs about the
+survivors.
+
 Own power check
 ---------------
 
