@@ -1015,7 +1015,16 @@ same at depth 4 on the order alone (23 minutes), PDR on the order alone (25
 minutes, still at frame 27) and with the mask property (9 minutes), and the
 order with a count of each entry's places in place of the pairwise
 distinctness of the queue slots (depths 2 and 4, 15 minutes each). Without
-that distinctness the step fails in seconds. The mask property was seen to
+that distinctness the step fails in seconds. A later attempt in a scratch
+folder, which the repository does not keep, cut the model to the victim
+engine and the tag arbiter with free inputs and free invalidation state, and
+proved the order in three layers (counts, then each entry's place tracked
+by ghost bits, then the order itself), each by k-induction with only the
+earlier layers assumed (about 17 minutes in all). It passed only with a
+memory preparation that keeps the queue's read register apart. With the
+preparation of the other proofs, which merges ``head_index`` into the queue
+memory's read port, the second layer's step failed at once, and the cause
+was not found. That proof is therefore not counted. The mask property was seen to
 fail on a checker whose mutant keeps its mask at the lookup read, a change
 that does alter the drop decision: the inductive step fails after 11
 seconds, on a state that meets every assumed rule of the lookup order.
