@@ -24,7 +24,8 @@ release commit   level                       release run    new level's verdict
 1.5     4ec0c2f  ``gully_stag_lp``           release1.5     FAIL on ``record`` alone, PASS
                                                             under its own row (``lp3r``,
                                                             ``lp3rel``)
-1.5.1            no new level                not made yet
+1.5.1   81dab05  no new level                release1.5.1   PASS at all six, release bars PASS
+                                                            (ECO and low-power levels)
 ======= ======== =========================== ============== ==================================
 
 The targets of every level are those of releases 1.0 and 1.1, with three
@@ -572,4 +573,21 @@ The ten new bench figures of each level were written to its row by
 passed at all six levels on the release 1.5 blocks (record ``bench2``).
 ``make check`` now runs its steps five at a time on at most 15 cores.
 
-The release run of release 1.5.1 from a clean clone has not been made yet.
+Run ``release1.5.1`` was ``make signoff`` in a clean clone of commit 81dab05
+(3 hours 24 minutes). It signed off all six levels, each within its record
+row, and rebuilt every block byte for byte as the working tree's::
+
+    SIGNOFF PASS gully_stag: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS gully_stag_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS gully_stag_8533: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS gully_stag_compact: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS gully_stag_compact_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS gully_stag_lp: 31 passed; not applicable: antenna, rebuilt, levels
+
+The ``--release`` runs of ``gully_stag_eco1`` and ``gully_stag_lp`` in the
+same clone passed (31 passed each). Timing, power, drop and area equal
+release 1.5's, and every own check passed with release 1.5's figures.
+``.ci/run`` in a fresh clone of 03d1914 passed in 527 s.
+
+Left open: mutant 22 is undecided, mutants 96 and 97 survive, and the
+lookup order of the victim engine has no proof that counts.

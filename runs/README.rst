@@ -82,6 +82,9 @@ lp3       a1a2c01       sign-off, FAIL 76.7           0.0            9.3        
 lp3r      4ec0c2f       sign-off PASS  76.7           0.0            9.3           0        7,282.1 um2, 59.2%
 lp3rel    89fd11e       release PASS   76.7           0.0            9.3           0        7,282.1 um2, 59.2%
 rel1.5    4ec0c2f       sign-off PASS  74.0           0.0            7.3           0        7,882.6 um2, 72.6%
+rel1.5.1  81dab05       sign-off PASS  76.7           0.0            9.3           0        7,282.1 um2, 59.2%
+rel1.5.1e 81dab05       release PASS   40.1           0.0            9.3           0        7,848.7 um2, 61.6%
+rel1.5.1l 81dab05       release PASS   76.7           0.0            9.3           0        7,282.1 um2, 59.2%
 ========= ============= ============== ============== ============== ============= ======== =====================
 
 ========= ===================== ======================= ============
@@ -146,6 +149,9 @@ lp3       3 edges               129.330 x 190.080       0.9%
 lp3r      3 edges               129.330 x 190.080       0.9%
 lp3rel    3 edges               129.330 x 190.080       0.9%
 rel1.5    1 edge (base)         120.000 x 175.000       1.2%
+rel1.5.1  3 edges               129.330 x 190.080       0.9%
+rel1.5.1e not reported          129.330 x 190.080       1.0%
+rel1.5.1l 3 edges               129.330 x 190.080       0.9%
 ========= ===================== ======================= ============
 
 ``signoff1``, ``signoff2`` and ``release1`` are whole runs of the sign-off command:
@@ -292,3 +298,12 @@ check of a low-power copy that first showed mutant 111 caught, and ``pw1``
 the own power check with the served work of every window. ``ci16`` is
 ``.ci/run`` with the parallel ``make check``. None of these timed a layout,
 so they have no row, and their record is ``bench2``.
+
+``rel1.5.1`` (``release1.5.1``) is ``make signoff`` from a clean clone of
+commit 81dab05, which rebuilt and signed off all six levels with the bench
+of release 1.5.1, and ``rel1.5.1e`` and ``rel1.5.1l`` (``release1.5.1re``
+and ``release1.5.1rl``) are the ``--release`` runs of the release 1.1 ECO
+and of the low-power level in the same clone. The figures of ``rel1.5.1``
+are those of the low-power block, the last level of the run. Every block
+was byte for byte that of the working tree. Their record is
+``release1_5_1``.
