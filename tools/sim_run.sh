@@ -3,7 +3,7 @@ set -e
 
 usage() {
   echo "usage: $0 [--cells] [--zero-start] [--define NAME] [--timescale U/P] [--vcd FILE] [--stop-ps N]" >&2
-  echo "          [--status FILE] [--threads N] [--seed N] FILE_LIST TOP [+PLUSARG...]" >&2
+  echo "          [--status FILE] [--threads N] [--seed N] [--random-start MODULE SEED] FILE_LIST TOP [+PLUSARG...]" >&2
   exit 2
 }
 
@@ -23,6 +23,7 @@ while [ $# -gt 0 ]; do
     --status) options="$options --status $2 --status-ended"; shift 2 ;;
     --threads) threads=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
+    --random-start) options="$options --two-state=random:$3 --two-state-module $2"; shift 3 ;;
     --*) usage ;;
     *) break ;;
   esac
@@ -48,7 +49,8 @@ if [ -n "$stop_ps" ]; then
   options="$options -timeout $((stop_ps * per_ps))"
 fi
 
-# four states from an unknown start unless --zero-start; every file on the
+# four states from an unknown start unless --zero-start, or MODULE in two
+# states from a random start drawn from SEED with --random-start; every file on the
 # one timescale, so that stop times and dumps count in its precision whatever
 # the cell models say
 exec poppy sim -f "$list" --top "$top" --timescale-override "$timescale" --threads "$threads" --seed "$seed" $options "$@"
