@@ -24,7 +24,7 @@ include tools/eco.mk
 CHECK_JOBS ?= 5
 CHECK_THREADS ?= 3
 CHECK_STEPS = ci-flow-lp ci-flow ci-flow-compact ci-flow-grade bench bench-lp bench-eco bench-grade bench-compact \
-  bench-compact-eco1 pytest
+  bench-compact-eco1 bench-start pytest
 
 check:
 	$(MAKE) -j $(CHECK_JOBS) --output-sync=target check-steps FLOW_THREADS=$(CHECK_THREADS) SIGNOFF_JOBS=$(CHECK_THREADS) \
@@ -52,6 +52,19 @@ bench-faults: grade-src compact-eco-src
 	$(PYTHON) scripts/bench_faults.py $(ECO_DIR)/design.json $(GRADE_DIR)/design.json || status=1; \
 	$(PYTHON) scripts/bench_faults.py $(COMPACT_ECO_DIR)/design.json --source $(COMPACT_ECO_DIR)/src \
 	  --faults tests/faults/$(COMPACT_ECO_NAME) --work build/bench_faults_$(COMPACT_ECO_NAME) || status=1; \
+	exit $$status
+
+# the idle run of every level's bench from an unknown start and from eight
+# random ones, judged from the first clk edge of the power-on reset
+BENCH_START_DESIGNS = design.json $(ECO_DIR)/design.json $(GRADE_DIR)/design.json $(COMPACT_ECO_DIR)/design.json \
+  $(LP_DIR)/design.json
+
+.PHONY: bench-start
+bench-start: grade-src compact-eco-src lp-src
+	status=0; \
+	for design in $(BENCH_START_DESIGNS); do \
+	  $(PYTHON) scripts/bench_start.py $$design || status=1; \
+	done; \
 	exit $$status
 
 pytest:
