@@ -1,5 +1,5 @@
 diff --git a/rtl/gully_stag.sv b/rtl/gully_stag.sv
-index 987316d..9bbe625 100644
+index 70884d5..be775bc 100644
 --- a/rtl/gully_stag.sv
 +++ b/rtl/gully_stag.sv
 @@ -136,6 +136,16 @@ module gully_stag
@@ -19,13 +19,14 @@ index 987316d..9bbe625 100644
    // wake-up samples of the port valids
    logic wake_snoop;
    logic wake_victim;
-@@ -328,6 +338,29 @@ module gully_stag
+@@ -335,6 +345,30 @@ module gully_stag
      end
    end
  
 +  // sweep counter gate
 +  // the counter moves only in reset and in the sweep, so its gate opens on
-+  // the stretched reset and on sweep_active, registered like a unit enable.
++  // the stretched reset and on sweep_active, registered like a unit enable,
++  // and opens as soon as a reset asserts, like the unit gates.
 +  // the gate's clock leads the counter's by about 80 ps of insertion, so
 +  // enable_sweep has 1000 - 30 - 80 - 40 (latch setup) = 850 ps for its
 +  // clock to q and wire, which take about 80 ps
@@ -41,7 +42,7 @@ index 987316d..9bbe625 100644
 +
 +  stag_clock_gate u_gate_sweep (
 +    .clk        (clk),
-+    .enable     (enable_sweep),
++    .enable     (enable_sweep | reset_asserted),
 +    .test_enable(scan_en),
 +    .gated_clk  (clk_sweep)
 +  );
@@ -49,7 +50,7 @@ index 987316d..9bbe625 100644
    // tag arrays
    logic        lookup_cycle;
    logic [43:6] lookup_line;
-@@ -356,6 +389,7 @@ module gully_stag
+@@ -363,6 +397,7 @@ module gully_stag
  
    stag_tag_arb u_tag_arb (
      .clk               (clk_tag),
@@ -57,7 +58,7 @@ index 987316d..9bbe625 100644
      .rst_n             (core_rst_n),
      .snoop_valid       (snoop_head_valid),
      .snoop_line        (snoop_head_line),
-@@ -427,6 +461,7 @@ module gully_stag
+@@ -434,6 +469,7 @@ module gully_stag
    stag_tag_side u_tag_side_i (
      .clk                 (clk_tag),
      .rst_n               (core_rst_n),
@@ -65,7 +66,7 @@ index 987316d..9bbe625 100644
      .scan_en             (scan_en),
      .lookup_cycle        (lookup_cycle),
      .lookup_line         (lookup_line),
-@@ -470,6 +505,7 @@ module gully_stag
+@@ -477,6 +513,7 @@ module gully_stag
    stag_tag_side u_tag_side_d (
      .clk                 (clk_tag),
      .rst_n               (core_rst_n),
@@ -73,7 +74,7 @@ index 987316d..9bbe625 100644
      .scan_en             (scan_en),
      .lookup_cycle        (lookup_cycle),
      .lookup_line         (lookup_line),
-@@ -560,6 +596,7 @@ module gully_stag
+@@ -567,6 +604,7 @@ module gully_stag
    stag_binv_engine u_binv_engine (
      .clk               (clk_victim),
      .rst_n             (core_rst_n),
@@ -81,7 +82,7 @@ index 987316d..9bbe625 100644
      .l2_vic_valid      (l2_vic_valid),
      .l2_vic_ready      (l2_vic_ready),
      .l2_vic_addr       (l2_vic_addr),
-@@ -641,6 +678,7 @@ module gully_stag
+@@ -648,6 +686,7 @@ module gully_stag
    ) u_replay_tracker (
      .clk             (clk_tracker),
      .rst_n           (core_rst_n),
@@ -89,7 +90,7 @@ index 987316d..9bbe625 100644
      .l1_i_miss_valid (l1_i_miss_valid),
      .l1_i_miss_ready (l1_i_miss_ready),
      .l1_i_miss_addr  (l1_i_miss_addr),
-@@ -699,6 +737,7 @@ module gully_stag
+@@ -706,6 +745,7 @@ module gully_stag
    stag_recall_buffer u_recall_buffer (
      .clk                 (clk_recall),
      .rst_n               (core_rst_n),
@@ -97,7 +98,7 @@ index 987316d..9bbe625 100644
      .scan_en             (scan_en),
      .rcl_valid           (l1_d_rcl_valid & port_open),
      .rcl_ready           (l1_d_rcl_ready),
-@@ -781,8 +820,12 @@ module gully_stag
+@@ -788,8 +828,12 @@ module gully_stag
    logic [1:0] error_way_seen;
    logic [7:0] error_set_seen;
  
@@ -111,7 +112,7 @@ index 987316d..9bbe625 100644
    end
  
    // data side first, then the lowest way
-@@ -798,10 +841,13 @@ module gully_stag
+@@ -805,10 +849,13 @@ module gully_stag
      end
    end
  

@@ -238,6 +238,13 @@ module gully_stag
                          | request_pending | (|inject_parity)
                          | tag_error_event | corrected_event | uncorrectable_event | rail_error_event;
 
+  // a reset opens every unit gate as soon as it asserts, so that each unit
+  // takes its reset at the first clk edge of the reset whatever its enable
+  // flop held before; the enable flops load reset_hold at that edge
+  logic reset_asserted;
+
+  assign reset_asserted = ~core_rst_n;
+
   always_ff @(posedge clk) begin
     enable_tag <= enable_tag_next;
     enable_snoop <= enable_snoop_next;
@@ -249,42 +256,42 @@ module gully_stag
 
   stag_clock_gate u_gate_tag (
     .clk        (clk),
-    .enable     (enable_tag),
+    .enable     (enable_tag | reset_asserted),
     .test_enable(scan_en),
     .gated_clk  (clk_tag)
   );
 
   stag_clock_gate u_gate_snoop (
     .clk        (clk),
-    .enable     (enable_snoop),
+    .enable     (enable_snoop | reset_asserted),
     .test_enable(scan_en),
     .gated_clk  (clk_snoop)
   );
 
   stag_clock_gate u_gate_victim (
     .clk        (clk),
-    .enable     (enable_victim),
+    .enable     (enable_victim | reset_asserted),
     .test_enable(scan_en),
     .gated_clk  (clk_victim)
   );
 
   stag_clock_gate u_gate_tracker (
     .clk        (clk),
-    .enable     (enable_tracker),
+    .enable     (enable_tracker | reset_asserted),
     .test_enable(scan_en),
     .gated_clk  (clk_tracker)
   );
 
   stag_clock_gate u_gate_recall (
     .clk        (clk),
-    .enable     (enable_recall),
+    .enable     (enable_recall | reset_asserted),
     .test_enable(scan_en),
     .gated_clk  (clk_recall)
   );
 
   stag_clock_gate u_gate_csr (
     .clk        (clk),
-    .enable     (enable_csr),
+    .enable     (enable_csr | reset_asserted),
     .test_enable(scan_en),
     .gated_clk  (clk_csr)
   );

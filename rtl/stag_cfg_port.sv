@@ -31,7 +31,6 @@ module stag_cfg_port (
   logic        cfg_up;
   logic        cfg_live;
   logic        armed;
-  logic        live_before;
   logic        req_flag;
   logic        req_flag_next;
   logic        cfg_ack_next;
@@ -78,8 +77,8 @@ module stag_cfg_port (
     .sync_out({ack_seen, clk_up_seen})
   );
 
-  // a request held high from the start of a register port reset is not taken
-  // again, but one raised during or after the reset is
+  // a request held high at the first clk_cfg edge of a register port reset
+  // is not taken again, but one raised after that edge is
   assign start = (state == IDLE) & cfg_live & armed & cfg_req & ~ack_seen;
   assign answer = (state == REQ) & cfg_live & ack_seen & clk_up_seen;
 
@@ -144,8 +143,8 @@ module stag_cfg_port (
       state <= state_next;
     end
     req_flag <= req_flag_next;
-    live_before <= cfg_live;
-    armed <= ~cfg_req | (armed & ~(live_before & ~cfg_live));
+    // the first edge of a port reset is the one that clears cfg_up
+    armed <= ~cfg_req | (armed & ~(cfg_up & ~rst_cfg_n));
   end
 
   always_ff @(posedge clk_cfg) begin
