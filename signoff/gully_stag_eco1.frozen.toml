@@ -3,70 +3,81 @@
 start = "build/gully_stag/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "_64237_",
-  "_64238_",
-  "_64239_",
-  "_64240_",
-  "_64241_",
-  "_64242_",
-  "_64243_",
-  "_64244_",
-  "_64245_",
-  "_64246_",
-  "_64247_",
-  "_64248_",
-  "_64249_",
-  "_64250_",
-  "_64251_",
-  "_64252_",
-  "_64253_",
-  "_64254_",
-  "_64255_",
-  "_64256_",
-  "_64257_",
-  "_64258_",
-  "_64259_",
-  "_64260_",
-  "_64261_",
-  "_64262_",
-  "_64263_",
-  "_64264_",
-  "_64265_",
-  "_64266_",
-  "_64267_",
-  "_64268_",
-  "_64269_",
-  "_64270_",
-  "_64271_",
-  "_64272_",
-  "_64273_",
-  "_64274_",
-  "_64275_",
-  "_64276_",
-  "_64277_",
-  "_64278_",
-  "_64279_",
-  "_64280_",
-  "_64281_",
-  "_64282_",
-  "_64283_",
-  "_64284_",
-  "_64285_",
-  "_64286_",
-  "_64287_",
-  "_64288_",
-  "_64289_",
-  "_64290_",
-  "_64291_",
-  "_64292_",
-  "rebuffer4733",
-  "rebuffer6628",
-  "rebuffer6640",
-  "rebuffer6641",
-  "rebuffer6642",
-  "rebuffer6643",
-  "rebuffer6644",
-  "rebuffer6645",
+  "_64377_",
+  "_64378_",
+  "_64379_",
+  "_64380_",
+  "_64381_",
+  "_64382_",
+  "_64383_",
+  "_64384_",
+  "_64385_",
+  "_64386_",
+  "_64387_",
+  "_64388_",
+  "_64389_",
+  "_64390_",
+  "_64391_",
+  "_64392_",
+  "_64393_",
+  "_64394_",
+  "_64395_",
+  "_64396_",
+  "_64397_",
+  "_64398_",
+  "_64399_",
+  "_64400_",
+  "_64401_",
+  "_64402_",
+  "_64403_",
+  "_64404_",
+  "_64405_",
+  "_64406_",
+  "_64407_",
+  "_64408_",
+  "_64409_",
+  "_64410_",
+  "_64411_",
+  "_64412_",
+  "_64413_",
+  "_64414_",
+  "_64415_",
+  "_64416_",
+  "_64417_",
+  "_64418_",
+  "_64419_",
+  "_64420_",
+  "_64421_",
+  "_64422_",
+  "_64423_",
+  "_64424_",
+  "_64425_",
+  "_64426_",
+  "_64427_",
+  "_64428_",
+  "_64429_",
+  "_64430_",
+  "_64431_",
+  "_64432_",
+  "rebuffer2992",
+  "rebuffer2995",
+  "rebuffer2996",
+  "rebuffer2997",
+  "rebuffer2998",
+  "rebuffer4421",
+  "rebuffer5574",
+  "rebuffer5575",
+  "rebuffer5577",
+  "rebuffer5578",
+  "rebuffer5579",
+  "rebuffer5580",
+  "rebuffer5581",
+  "rebuffer5766",
+  "rebuffer5767",
+  "rebuffer5768",
+  "rebuffer5769",
+  "rebuffer5770",
+  "rebuffer5771",
   "u_cfg_port.rdata_hold[22]$_DFFE_PP__1151",
   "u_cfg_port.rdata_hold[23]$_DFFE_PP__1152",
   "u_cfg_port.rdata_hold[24]$_DFFE_PP__1153",
