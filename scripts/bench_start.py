@@ -10,7 +10,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
 
-from reset_xsim import KIT_CELL, bench_timescale, macro_models  # noqa: E402
+from reset_xsim import KIT_CELL, bench_timescale, macro_models, main_period  # noqa: E402
 from scan_shift_sim import SimError, kit_models  # noqa: E402
 
 DUT_MODULE = "gully_stag"
@@ -92,7 +92,7 @@ def main():
         if design.get("top") != DUT_MODULE:
             raise SimError(f"the design's top is {design.get('top')}, the testbench instantiates {DUT_MODULE}")
         timescale = bench_timescale(design)
-        plusargs = test_plusargs(design, args.test)
+        plusargs = test_plusargs(design, args.test) + [f"+period_ns={main_period(design):.10g}"]
         work.mkdir(parents=True, exist_ok=True)
         listing = file_list(design, work)
     except (SimError, OSError, KeyError, TypeError, ValueError) as error:
@@ -112,8 +112,7 @@ def main():
         else:
             print(f"bench start: {what}, {' '.join(plusargs)}: pass")
     verdict = "FAIL" if failed else "PASS"
-    print(f"bench start {verdict}: {design_path.relative_to(ROOT) if design_path.is_relative_to(ROOT) else design_path}, "
-          f"{len(starts) - failed} of {len(starts)} starts passed")
+    print(f"bench start {verdict}: {args.design}, {len(starts) - failed} of {len(starts)} starts passed")
     return 1 if failed else 0
 
 
