@@ -11,13 +11,13 @@ ROOT = Path(__file__).resolve().parent.parent
 
 GROUPS = ["clock network", "registers", "combinational", "standard cells"]
 
-# window, its run, the hand-off figure of release 1.1, the share of it and the
-# plan's bound, both in standard cells
+# window, its run, the hand-off figure of release 1.1 (the block laid out with
+# the reset mends), the share of it and the plan's bound, both in standard cells
 WINDOWS = {
-    "full_load_recall": ("full_load", 17.867, 0.85, 15.18),
-    "full_load": ("full_load", 16.914, 0.85, 14.37),
-    "snoop_only": ("snoop_only", 2.566, 0.85, 2.18),
-    "idle": ("idle", 0.512, 1.00, 0.512),
+    "full_load_recall": ("full_load", 17.755, 0.85, 15.18),
+    "full_load": ("full_load", 16.683, 0.85, 14.37),
+    "snoop_only": ("snoop_only", 2.366, 0.85, 2.18),
+    "idle": ("idle", 0.494, 1.00, 0.512),
 }
 TABLE_TOLERANCE = 0.01
 

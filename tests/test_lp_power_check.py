@@ -11,6 +11,21 @@ sys.path.insert(0, str(ROOT / "scripts"))
 import lp_power_check  # noqa: E402
 
 
+# the cases were cut from the reports of release 1.5, so they are judged
+# against the hand-off figures of release 1.1 of that time
+RELEASE_1_5_WINDOWS = {
+    "full_load_recall": ("full_load", 17.867, 0.85, 15.18),
+    "full_load": ("full_load", 16.914, 0.85, 14.37),
+    "snoop_only": ("snoop_only", 2.566, 0.85, 2.18),
+    "idle": ("idle", 0.512, 1.00, 0.512),
+}
+
+
+@pytest.fixture(autouse=True)
+def release_1_5_windows(monkeypatch):
+    monkeypatch.setattr(lp_power_check, "WINDOWS", RELEASE_1_5_WINDOWS)
+
+
 def check(tmp_path, base, level):
     return lp_power_check.main(["--base", str(base), "--level", str(level), "--out", str(tmp_path / "out")])
 
