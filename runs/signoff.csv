@@ -31,19 +31,19 @@ gully_stag,bench_snoop_only_recall_lines_per_cycle,0
 gully_stag,bench_snoop_only_snoops_per_cycle,0.25
 gully_stag,bench_snoop_only_start_ns,956
 gully_stag,bench_snoop_only_victims_per_cycle,0
-gully_stag,cell_area_um2,7826.47
+gully_stag,cell_area_um2,7848.03
 gully_stag,core_area_um2,23221.9
 gully_stag,die_area_um2,24583
-gully_stag,excepted_endpoints,2136
+gully_stag,excepted_endpoints,2150
 gully_stag,exceptions,20
-gully_stag,hold_slack_ns,0.009201
+gully_stag,hold_slack_ns,0.010282
 gully_stag,max_delays_ns,6
 gully_stag,period_ns,1
-gully_stag,power_mw,54.2608
-gully_stag,setup_slack_ns,0.04012
-gully_stag,synth_cells,40795
-gully_stag,timed_endpoints,38732
-gully_stag,wire_length_um,469486
+gully_stag,power_mw,54.1514
+gully_stag,setup_slack_ns,0.086601
+gully_stag,synth_cells,40835
+gully_stag,timed_endpoints,38728
+gully_stag,wire_length_um,461122
 gully_stag_8533,bench_cycles,8347
 gully_stag_8533,bench_full_load_end_ns,5184.4
 gully_stag_8533,bench_full_load_evictions_per_cycle,0.298
@@ -76,19 +76,19 @@ gully_stag_8533,bench_snoop_only_recall_lines_per_cycle,0
 gully_stag_8533,bench_snoop_only_snoops_per_cycle,0.25
 gully_stag_8533,bench_snoop_only_start_ns,898.1
 gully_stag_8533,bench_snoop_only_victims_per_cycle,0
-gully_stag_8533,cell_area_um2,7886.57
+gully_stag_8533,cell_area_um2,7893.39
 gully_stag_8533,core_area_um2,23221.9
 gully_stag_8533,die_area_um2,24583
-gully_stag_8533,excepted_endpoints,2212
+gully_stag_8533,excepted_endpoints,2226
 gully_stag_8533,exceptions,20
-gully_stag_8533,hold_slack_ns,0.010838
+gully_stag_8533,hold_slack_ns,0.010581
 gully_stag_8533,max_delays_ns,6.9375
 gully_stag_8533,period_ns,0.9375
-gully_stag_8533,power_mw,57.7632
-gully_stag_8533,setup_slack_ns,0.047197
-gully_stag_8533,synth_cells,41269
-gully_stag_8533,timed_endpoints,38858
-gully_stag_8533,wire_length_um,471580
+gully_stag_8533,power_mw,57.802
+gully_stag_8533,setup_slack_ns,0.062692
+gully_stag_8533,synth_cells,41462
+gully_stag_8533,timed_endpoints,38854
+gully_stag_8533,wire_length_um,444023
 gully_stag_compact,bench_cycles,8341
 gully_stag_compact,bench_full_load_end_ns,5528
 gully_stag_compact,bench_full_load_evictions_per_cycle,0.298
@@ -121,19 +121,19 @@ gully_stag_compact,bench_snoop_only_recall_lines_per_cycle,0
 gully_stag_compact,bench_snoop_only_snoops_per_cycle,0.25
 gully_stag_compact,bench_snoop_only_start_ns,956
 gully_stag_compact,bench_snoop_only_victims_per_cycle,0
-gully_stag_compact,cell_area_um2,7826.03
+gully_stag_compact,cell_area_um2,7873.46
 gully_stag_compact,core_area_um2,19737.6
 gully_stag_compact,die_area_um2,21000
-gully_stag_compact,excepted_endpoints,2212
+gully_stag_compact,excepted_endpoints,2226
 gully_stag_compact,exceptions,20
-gully_stag_compact,hold_slack_ns,0.009261
+gully_stag_compact,hold_slack_ns,0.00967
 gully_stag_compact,max_delays_ns,6
 gully_stag_compact,period_ns,1
-gully_stag_compact,power_mw,54.246
-gully_stag_compact,setup_slack_ns,0.067597
-gully_stag_compact,synth_cells,40897
-gully_stag_compact,timed_endpoints,38858
-gully_stag_compact,wire_length_um,454442
+gully_stag_compact,power_mw,54.2066
+gully_stag_compact,setup_slack_ns,0.06032
+gully_stag_compact,synth_cells,40821
+gully_stag_compact,timed_endpoints,38854
+gully_stag_compact,wire_length_um,461753
 gully_stag_compact_eco1,bench_cycles,8341
 gully_stag_compact_eco1,bench_full_load_end_ns,5528
 gully_stag_compact_eco1,bench_full_load_evictions_per_cycle,0.298
@@ -166,19 +166,19 @@ gully_stag_compact_eco1,bench_snoop_only_recall_lines_per_cycle,0
 gully_stag_compact_eco1,bench_snoop_only_snoops_per_cycle,0.25
 gully_stag_compact_eco1,bench_snoop_only_start_ns,956
 gully_stag_compact_eco1,bench_snoop_only_victims_per_cycle,0
-gully_stag_compact_eco1,cell_area_um2,7882.62
+gully_stag_compact_eco1,cell_area_um2,7873.46
 gully_stag_compact_eco1,core_area_um2,19737.6
 gully_stag_compact_eco1,die_area_um2,21000
-gully_stag_compact_eco1,excepted_endpoints,2212
+gully_stag_compact_eco1,excepted_endpoints,2226
 gully_stag_compact_eco1,exceptions,20
-gully_stag_compact_eco1,hold_slack_ns,0.007278
+gully_stag_compact_eco1,hold_slack_ns,0.009658
 gully_stag_compact_eco1,max_delays_ns,6
 gully_stag_compact_eco1,period_ns,1
-gully_stag_compact_eco1,power_mw,54.2241
-gully_stag_compact_eco1,setup_slack_ns,0.07403
-gully_stag_compact_eco1,synth_cells,40883
-gully_stag_compact_eco1,timed_endpoints,38858
-gully_stag_compact_eco1,wire_length_um,456591
+gully_stag_compact_eco1,power_mw,54.2065
+gully_stag_compact_eco1,setup_slack_ns,0.06032
+gully_stag_compact_eco1,synth_cells,41187
+gully_stag_compact_eco1,timed_endpoints,38854
+gully_stag_compact_eco1,wire_length_um,461763
 gully_stag_eco1,bench_cycles,8341
 gully_stag_eco1,bench_full_load_end_ns,5528
 gully_stag_eco1,bench_full_load_evictions_per_cycle,0.298
@@ -211,19 +211,19 @@ gully_stag_eco1,bench_snoop_only_recall_lines_per_cycle,0
 gully_stag_eco1,bench_snoop_only_snoops_per_cycle,0.25
 gully_stag_eco1,bench_snoop_only_start_ns,956
 gully_stag_eco1,bench_snoop_only_victims_per_cycle,0
-gully_stag_eco1,cell_area_um2,7850.86
+gully_stag_eco1,cell_area_um2,7869.42
 gully_stag_eco1,core_area_um2,23221.9
 gully_stag_eco1,die_area_um2,24583
-gully_stag_eco1,excepted_endpoints,2212
+gully_stag_eco1,excepted_endpoints,2226
 gully_stag_eco1,exceptions,20
-gully_stag_eco1,hold_slack_ns,0.009113
+gully_stag_eco1,hold_slack_ns,0.009287
 gully_stag_eco1,max_delays_ns,6
 gully_stag_eco1,period_ns,1
-gully_stag_eco1,power_mw,54.329
-gully_stag_eco1,setup_slack_ns,0.040099
-gully_stag_eco1,synth_cells,40897
-gully_stag_eco1,timed_endpoints,38858
-gully_stag_eco1,wire_length_um,473880
+gully_stag_eco1,power_mw,54.216
+gully_stag_eco1,setup_slack_ns,0.087398
+gully_stag_eco1,synth_cells,40967
+gully_stag_eco1,timed_endpoints,38854
+gully_stag_eco1,wire_length_um,465981
 gully_stag_lp,bench_cycles,8341
 gully_stag_lp,bench_full_load_end_ns,5528
 gully_stag_lp,bench_full_load_evictions_per_cycle,0.298
@@ -256,17 +256,17 @@ gully_stag_lp,bench_snoop_only_recall_lines_per_cycle,0
 gully_stag_lp,bench_snoop_only_snoops_per_cycle,0.25
 gully_stag_lp,bench_snoop_only_start_ns,956
 gully_stag_lp,bench_snoop_only_victims_per_cycle,0
-gully_stag_lp,cell_area_um2,7282.11
-gully_stag_lp,cell_power_mw,13.0173
+gully_stag_lp,cell_area_um2,7374.16
+gully_stag_lp,cell_power_mw,13.4365
 gully_stag_lp,core_area_um2,23221.9
 gully_stag_lp,die_area_um2,24583
-gully_stag_lp,excepted_endpoints,2214
+gully_stag_lp,excepted_endpoints,2230
 gully_stag_lp,exceptions,20
-gully_stag_lp,hold_slack_ns,0.009289
+gully_stag_lp,hold_slack_ns,0.010964
 gully_stag_lp,max_delays_ns,6
 gully_stag_lp,period_ns,1
-gully_stag_lp,power_mw,49.7776
-gully_stag_lp,setup_slack_ns,0.076701
-gully_stag_lp,synth_cells,40082
-gully_stag_lp,timed_endpoints,37916
-gully_stag_lp,wire_length_um,458546
+gully_stag_lp,power_mw,50.1935
+gully_stag_lp,setup_slack_ns,0.048829
+gully_stag_lp,synth_cells,40035
+gully_stag_lp,timed_endpoints,37912
+gully_stag_lp,wire_length_um,448322
