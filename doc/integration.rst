@@ -51,24 +51,23 @@ the grades. What differs:
   937.5 ps, one ``clk`` period. A minimum ``rst_n`` low time of 20 ns is 22
   cycles of the grade's clock.
 * The clock trees are the grade's own, so the top must balance against the
-  grade's arrivals (table below, run ``g1``). The chains hold 546 or 547
-  flops as in 1.1.
-* Power at full load is higher with the clock. Sign-off read 57.76 mW over
-  the recall window of the full-load run, against 54.26 mW for 1.0, and a
-  static drop of 2.26% on VDD and 1.46% on VSS, against 2.4% allowed, both
-  at the recall buffer's check-bit register file (run ``bench1``). Both are
-  estimates, since the SRAM views are typical only and the macros' power is
-  that of Liberty and the specification's figures.
+  grade's arrivals (table below). The chains hold 546 or 547 flops as in
+  1.1.
+* Power at full load is higher with the clock. Sign-off read 57.80 mW over
+  the recall window of the full-load run, against 54.15 mW for 1.0, and a
+  static drop of 2.26% on VDD and 1.48% on VSS, against 2.4% allowed (run
+  ``mend1``). Both are estimates, since the SRAM views are typical only and
+  the macros' power is that of Liberty and the specification's figures.
 
 =========== ========== ========== ========== =====================
 clock       SS         TT         FF         skew at the registers
 =========== ========== ========== ========== =====================
-``clk``     283.0 ps   214.4 ps   175.6 ps   21.0 ps (SS)
-``clk_cfg`` 109.5 ps   80.8 ps    64.4 ps
+``clk``     299.7 ps   225.3 ps   183.4 ps   23.0 ps
+``clk_cfg`` 100.1 ps   74.3 ps    59.5 ps
 =========== ========== ========== ========== =====================
 
-These are mean arrivals at the port registers in run ``g1``. The port
-registers of ``clk`` lie within 13.9 ps of its mean arrival.
+These are sign-off's mean arrivals at the registers in run ``mend1``. The
+port registers of ``clk`` lie within 11.8 ps of its mean arrival.
 
 The low-power build
 -------------------
@@ -87,14 +86,14 @@ floorplan, bump map or pin connections. What differs:
   ``build/gully_stag_lp/handoff`` under the same file names as the other
   releases.
 * Standard-cell power at the typical corner is about three quarters of
-  1.1's: 13.33 mW against 17.87 mW in the recall window of the full-load
-  run, 12.42 against 16.91 mW at full load, 1.90 against 2.57 mW with
-  snoops alone and 0.46 against 0.51 mW when parked (run ``lp3``, the
+  1.1's: 13.74 mW against 17.76 mW in the recall window of the full-load
+  run, 12.80 against 16.68 mW at full load, 1.96 against 2.37 mW with
+  snoops alone and 0.34 against 0.49 mW when parked (run ``mend1``, the
   project's power report on both blocks). The macros draw the same power.
 * The clock tree is the level's own. Its mean arrival at the registers is
-  within a few picoseconds of 1.1's at SS and about 11 ps earlier at FF
-  (table below), and the Liberty views carry it. A top balanced to the 1.1
-  views should be timed again with these.
+  about 41 ps later than 1.1's at SS and 10 ps later at FF (table below),
+  and the Liberty views carry it. A top balanced to the 1.1 views must be
+  timed again with these.
 * The chains hold 546 or 547 flops on ``clk`` and 63 on ``clk_cfg`` as in
   1.1, in another order; ``gully_stag.scan_chains.csv`` gives it.
 * A bank that is not loading clears at the second edge of a reset rather
@@ -104,12 +103,12 @@ floorplan, bump map or pin connections. What differs:
 =========== ================= ================= =====================
 clock       SS                FF                skew at the registers
 =========== ================= ================= =====================
-``clk``     309.3 ps (305.9)  176.7 ps (188.1)  35.3 ps (28.1)
+``clk``     342.4 ps (301.8)  196.4 ps (186.5)  33.6 ps (23.1)
 =========== ================= ================= =====================
 
-These are sign-off's mean arrivals at the registers of run ``lp3``, with
-release 1.1's in brackets. The port registers of ``clk`` lie within 15.8
-ps of the mean (1.1: 14.7 ps).
+These are sign-off's mean arrivals at the registers in run ``mend1``, with
+release 1.1's in brackets. The port registers of ``clk`` lie within 13.8
+ps of the mean (1.1: 14.2 ps).
 
 The compact block
 -----------------
@@ -341,7 +340,8 @@ registers. From the first ``clk`` edge after it is asserted, every ready and
 every valid output is low, and a snoop accepted before it gets no answer.
 After its release the block sweeps its tag arrays for 256 cycles, and the
 first ``clk`` edge that can accept a transfer is the 261st. A register port
-request that is open across it is completed after the sweep.
+request still open three ``clk_cfg`` cycles after ``rst_n`` is asserted is
+completed after the sweep.
 
 ``rst_cfg_n`` alone returns the register port to idle: ``cfg_ack`` falls,
 and no register is written except by a request that had already reached the
@@ -472,7 +472,12 @@ the surrounding logic must keep, beyond the valid/ready handshakes:
   after its acceptance.
 * The L1 acts on an invalidation only when its tag matches, and answers each
   invalidation with recall once on ``l1_d_rcl``.
-* L2 offers no victim of a line that already has an open victim.
+* L2 offers no victim of a line that already has an open victim, or with the
+  ID of an open victim.
+* The L1s accept invalidations and answer recalls, and L2 accepts ``l2_rcl``
+  and ``l2_replay``, without waiting for any of their own misses, fills or
+  replays, because a victim completes and a cancelled miss is replayed only
+  after those transfers.
 
 The first and third rules were found by the protocol models, which fail
 without them (*Gully-STAG protocol models*).

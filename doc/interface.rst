@@ -160,23 +160,26 @@ Snoops
 
 A snoop accepted at edge N is answered with the same ID. Without contention
 the answer is launched at edge N+3, and it is never launched later than edge
-N+5 while no victim or fill traffic competes. Answers come in the order of
-acceptance, at most one per cycle. The block accepts one snoop per cycle when
-no other traffic is present.
+N+5 while no victim or fill traffic competes, at any rate of evictions that
+the L1s may send. Answers come in the order of acceptance, at most one per
+cycle. The block accepts one snoop per cycle when no other traffic is
+present.
 
 Let L be the edge that launches the answer. The answer reflects every commit
 at or before edge N and none at or after edge L-1. Whether a commit between
 those edges is reflected is not specified, so a reference model accepts
 either answer there. The status is:
 
-1. dirty, when ``CTRL.filter_off`` is 1;
-2. dirty, when the tag parity check fails on any entry of the set on either
-   side (the error is counted);
-3. dirty, when an open victim of the same line has sent, or will send, an
-   invalidation with recall (see Victims), until its ``l2_vic_done_valid``;
-4. dirty, when the L1D entry holds the line in E or M;
-5. hit, when L1D holds it in S or L1I holds it in any valid state;
-6. miss otherwise.
+1. Dirty, when ``CTRL.filter_off`` is 1.
+2. Dirty, when the tag parity check fails on any entry of the set on either
+   side (the error is counted).
+3. Dirty, when an open victim of the same line has sent, or will send, an
+   invalidation with recall (see Victims), until its ``l2_vic_done_valid``.
+   A victim that is open at every edge from N to L-1 counts here, and one
+   that is open at only some of them may or may not.
+4. Dirty, when the L1D entry holds the line in E or M.
+5. Hit, when L1D holds it in S or L1I holds it in any valid state.
+6. Miss otherwise.
 
 Every snoop is looked up, also while ``CTRL.filter_off`` is 1, so a tag
 parity error that it finds is counted in every case.
@@ -209,12 +212,14 @@ cycle. A cancelled fill changes no shadow entry.
 A cancelled miss is raised on ``l2_replay`` once no victim of its line is
 open, and never earlier than one cycle after the ``l2_vic_done_valid`` of the
 last such victim, so L2 receives the recalled data before the replayed miss.
-Once raised, ``l2_replay_valid`` is held until accepted. A victim of the same
-line accepted while the replay waits for ``l2_replay_ready`` leaves the miss
-marked, so its next fill is cancelled and replayed again after that victim. The
-entry stays tracked after the replay, is unmarked, and waits for the new fill,
-which is checked in the same way. Replays of different misses may come in any
-order.
+Once raised, ``l2_replay_valid`` is held until accepted. While a cancelled
+miss may be raised, ``l2_replay_valid`` is never low for more than eight
+consecutive cycles. A victim of the same line accepted at the edge that
+launches the replay, or while the replay waits for ``l2_replay_ready``, leaves
+the miss marked, so its next fill is cancelled and replayed again after that
+victim. The entry stays tracked after the replay, is unmarked, and waits for
+the new fill, which is checked in the same way. Replays of different misses
+may come in any order.
 
 Evictions
 ---------
@@ -230,9 +235,9 @@ Victims
 
 A victim accepted from L2 takes one of 16 victim entries; ``l2_vic_ready`` is
 low while all 16 are open. L2 must not offer a victim of a line that already
-has an open victim. The victim looks up both sides of its set. Its lookup
-reflects every commit at or before its acceptance edge, and commits after
-that may or may not be reflected.
+has an open victim, or with the ID of an open victim. The victim looks up both
+sides of its set. Its lookup reflects every commit at or before its acceptance
+edge, and commits after that may or may not be reflected.
 
 For each way of each side:
 
@@ -265,6 +270,11 @@ and any modified line has been transferred on ``l2_rcl``.
 ``l2_rcl`` is accepted at least one edge before the completion is launched. A
 victim with no hit completes without any invalidation.
 
+While every invalidation is accepted as it is raised, a victim sends its first
+invalidation, or completes without one, within 200 cycles of its acceptance.
+It completes within 32 cycles of the last of its invalidations, recall
+answers and ``l2_rcl`` transfer.
+
 Completions, invalidations and recall lines of different victims may come in
 any order.
 
@@ -279,7 +289,9 @@ with the victim's L2 ID. ``l2_rcl_data`` is the corrected data and
 uncorrectable error, the data and check bits of that word are passed as
 received and ``l2_rcl_uncorrectable`` is 1. Lines leave in the order in which
 their answers were accepted. With ``l2_rcl_ready`` always high the buffer
-sustains one line every two cycles.
+sustains one line every two cycles. While the buffer holds a line whose answer
+was accepted more than four cycles earlier, ``l2_rcl_valid`` is never low for
+more than eight consecutive cycles.
 
 Check bits. Data bit j of a word (0 to 63) has an 8-bit column h(j). Columns
 0 to 55 are the 56 values of weight three in increasing order (0x07, 0x0B,
@@ -297,10 +309,11 @@ Error indication
 ``l2_err_rail`` is a two-rail pair, 01 or 10 while no error is seen. Every
 tag lookup checks the parity of all eight entries of the set, and every
 recall line entering the buffer checks all eight words. A failure makes
-``l2_err_rail`` 00 or 11 for at least one cycle, within four cycles of the
-lookup's answer or of the line's acceptance. Which code word is shown when
-there is no error depends on the data. A fault in the checker itself also
-shows as 00 or 11 in normal traffic.
+``l2_err_rail`` 00 or 11 for at least one cycle, within four cycles of a
+snoop's answer, of a victim's first invalidation (or of its completion when it
+sends none), or of the line's acceptance. Which code word is shown when there
+is no error depends on the data. A fault in the checker itself also shows as
+00 or 11 in normal traffic.
 
 A fill still waiting in a write queue is checked with its own parity bits,
 including an error injected through ``INJECT``, in place of the array's old
@@ -331,7 +344,8 @@ address name              access contents
 0x14    RAIL_ERRORS       RW     cycles in which ``l2_err_rail`` was 00 or 11
 0x18    INJECT            RW     bit 0: invert parity bit 0, bit 1: invert parity bit 1, of
                                  the next committed fill on either side. Each bit clears when
-                                 used
+                                 used. When fills of both sides commit at the same edge, one
+                                 of them, either side, takes the bits
 0x1C    TAG_ERR_LINE      RW     the first lookup with a tag parity error since reset or the
                                  last write, below
 ======= ================= ====== ===========================================================
@@ -438,32 +452,44 @@ and writes one set in each of the next 256 cycles, and the readies are
 registered at the 260th edge. The first ``clk_cfg`` edge that samples
 ``cfg_req`` after ``rst_cfg_n`` rises is the sixth: two edges pass the reset
 synchronizer, three more pass the port's own reset flop and its two-flop
-synchronizer, and the sixth loads the request. A request raised before that
-edge is taken there and not earlier.
+synchronizer, and the sixth loads the request. A request that is already
+high at the first ``clk_cfg`` edge after ``rst_cfg_n`` is asserted is
+abandoned: it gets no ``cfg_ack``, it gives one access or none, and the
+requester must lower ``cfg_req`` before its next request. A request raised
+after that edge is taken at the sixth edge after the release and not earlier.
+At power-up the port's flops start at any value, so a request that is
+already high at the first edge may instead be taken at the sixth edge after
+the release and acknowledged.
 
 A reset of ``clk_cfg`` alone returns the register port to idle: ``cfg_ack``
 falls and no register is written except by a request that had already reached
 the ``clk`` domain, which is completed once. A reset of ``clk`` alone keeps
-``cfg_ack`` low until the sweep has ended. A request that is open then is
-completed after the sweep. In every case a register port request gives one
-access or none, and never an access to an address other than the one
-requested.
+``cfg_ack`` low from three ``clk_cfg`` cycles after its assertion until the
+sweep has ended. An acknowledge in those three cycles is that of an access
+made before the reset, whose effect the reset clears. A request still open
+after them is completed after the sweep. In every case a register port request
+gives one access or none, and never an access to an address other than the
+one requested.
 
 Idle and wake-up
 ----------------
 
 Units with no work stop their clocks. An input ready may then be low although
 the unit has room. A valid input wakes its unit, and the ready rises within
-four cycles. The block is parked when no input valid is high, no transfer is
-in progress and no victim, replay or recall line is outstanding (misses may
-wait for their fills). From 32 cycles after the last transfer of a parked
-block until a valid input wakes a unit, every input ready (``snp_req_ready``,
-``l2_vic_ready``, ``l1_d_rcl_ready`` and the miss, fill and eviction readies
-of both sides) is low. The snoop latency counts from acceptance. Outside reset, the
-sweep and wake-up, ``snp_req_ready`` is never low for more than eight
-consecutive cycles, and ``l2_vic_ready`` likewise while fewer than 16 victims
-are open, whatever fill and eviction traffic the L1s send (at most one fill
-and one eviction per side every two cycles).
+four cycles, so a transfer offered to a parked unit just after edge K is
+accepted at edge K+5 at the latest. The block is parked when no input valid is
+high, no transfer is in progress and no victim, replay or recall line is
+outstanding (misses may wait for their fills). From 32 cycles after the last
+transfer of a parked block until a valid input wakes a unit, every input ready
+(``snp_req_ready``, ``l2_vic_ready``, ``l1_d_rcl_ready`` and the miss, fill
+and eviction readies of both sides) is low. The snoop latency counts from
+acceptance. Outside reset, the sweep and wake-up, ``snp_req_ready`` is never
+low for more than eight consecutive cycles, and ``l2_vic_ready`` likewise
+while fewer than 16 victims are open, whatever fill and eviction traffic the
+L1s send (at most one fill and one eviction per side every two cycles). In the
+same conditions, a fill, an eviction or a recall answer that is offered waits
+at most eight cycles for its ready, and so does a miss while at least two
+tracker entries are free.
 
 SRAM enables
 ------------

@@ -2,8 +2,8 @@ Gully-STAG releases
 ===================
 
 Gully-STAG is released as levels of one block. Each release adds a level or
-lays one out again, and the blocks of earlier releases are left as they
-were. A release is signed off by ``make signoff`` in a clean clone of its
+lays one out again. Release 1.5.2 mends RTL that every level shares, so all
+six blocks were laid out again from it. A release is signed off by ``make signoff`` in a clean clone of its
 commit with an empty build folder, at 8 threads and 8 jobs. The command
 rebuilds every level from synthesis, writes its hand-off views, and runs the
 project's own checks and the sign-off command on it. The new level is then
@@ -26,6 +26,8 @@ release commit   level                       release run    new level's verdict
                                                             ``lp3rel``)
 1.5.1   81dab05  no new level                release1.5.1   PASS at all six, release bars PASS
                                                             (ECO and low-power levels)
+1.5.2   478fda6  every level laid out again  release1.5.2   not ended when written; ``mend1``
+                                                            PASS at all six
 ======= ======== =========================== ============== ==================================
 
 The targets of every level are those of releases 1.0 and 1.1, with three
@@ -591,3 +593,69 @@ release 1.5's, and every own check passed with release 1.5's figures.
 
 Left open: mutant 22 is undecided, mutants 96 and 97 survive, and the
 lookup order of the victim engine has no proof that counts.
+
+Release 1.5.2
+-------------
+
+Release 1.5.2 mends two reset faults in the RTL that all six levels share,
+and lays every level out again with the mends. No constraint, floorplan or
+flow setting changed, and the ECOs of releases 1.1 and 1.4 ran again on the
+new 1.0 and compact blocks.
+
+* A register request raised in the first three ``clk_cfg`` cycles of a
+  register port reset and held was never acknowledged, because the port
+  disarmed any request that was high when its own reset flops fell, three
+  edges into the reset. The port now disarms only a request that is high at
+  the first edge of the reset, and takes one raised after that edge at the
+  sixth edge after the release (*Gully-STAG interface*, section Resets).
+* At power-up, a unit whose gate-enable flop came up low got no gated edge
+  at the first ``clk`` edge of the reset, so its valids and readies kept
+  their start values for one cycle. The synchronized reset now opens every
+  unit gate, and the low-power level's sweep gate, from its assertion
+  (*Gully-STAG specification*, section Resets).
+
+The bench judges the power-on reset from its first ``clk`` edge, as every
+other reset, and both resets now assert at 0.1 ns. The resets run raises a
+write inside a minimum-length ``rst_cfg_n`` after each of its edges and
+before it. ``make bench-start`` runs every level's bench from an unknown
+start and from eight random ones (*Gully-STAG verification*, section
+Runs). On the RTL of release 1.5.1, the writes raised after
+edges 1, 2 and 3 were never acknowledged, and six of the eight random starts
+failed at edge 1. Both pass on the mended RTL at every level.
+
+The 1.1 ECO on the new 1.0 block added 233 cells, removed 85, moved none and
+routed 571 nets again (bounds 310, 0 and 740). The compact ECO again took two
+spare cells of cluster 4 and routed 6 nets again, with only metal and via
+layers changed. The low-power level's own power check now compares against
+the relaid 1.1 block, whose hand-off figures are 0.6% to 7.8% lower than
+before, with the plan's bounds kept.
+
+Run ``mend1`` laid out every level in the working tree and signed each off
+with ``--record``:
+
+============================= ========= ========= ========= ========= ========= =========
+figure                        1.0       1.1       grade     compact   comp. ECO low-power
+============================= ========= ========= ========= ========= ========= =========
+setup at SS                   +86.6 ps  +87.4 ps  +62.7 ps  +60.3 ps  +60.3 ps  +48.8 ps
+hold at FF                    +10.3 ps  +9.3 ps   +10.6 ps  +9.7 ps   +9.7 ps   +11.0 ps
+static IR drop, VDD           2.13%     2.13%     2.26%     2.25%     2.25%     2.06%
+full-load power               54.2 mW   54.2 mW   57.8 mW   54.2 mW   54.2 mW   50.2 mW
+placed cells                  49,921    50,069    51,041    50,878    50,878    49,491
+SLVT share                    1.5%      1.5%      1.2%      0.6%      0.6%      0.6%
+mutants, all and control      28/30,    28/30,    28/30,    28/30,    28/30,    29/30,
+                              20/20     20/20     20/20     20/20     20/20     18/20
+============================= ========= ========= ========= ========= ========= =========
+
+Setup rose by 15 to 47 ps at 1.0, 1.1 and the grade and fell by 14 to 28 ps
+at the compact and low-power levels, where it stays above the low-power
+level's goal of +30 ps. The low-power level draws 13.44 mW of standard-cell
+power in the recall window (goal at most 15.18 mW), and 77.4%, 76.7%, 83.0%
+and 67.9% of the relaid release 1.1 in the recall, full-load, snoop-only and
+idle windows. Its clock now arrives about 41 ps later than 1.1's at SS.
+
+The release run ``release1.5.2``, ``make signoff`` in a clean clone of
+commit 478fda6, had not ended when this was written.
+
+Left open: mutant 22 is undecided, mutants 96 and 97 survive, and a register
+request held high through the first ``clk_cfg`` edge of the power-on reset
+may be taken, by the RTL, which no run tests.

@@ -175,10 +175,10 @@ Both snoop and victim lookups use the bypass. During the read cycle, the
 queue content just after R (the writes committed at or before R and not yet
 written) is compared with the lookup's set. For each side and way, the
 youngest matching queued write replaces the macro data in the compare.
-Writes committed after R are not seen. Parity is checked on the macro data
-only, so a damaged entry is reported even when a queued write will replace it.
-A lookup, snoop or victim, that finds a parity error counts once in
-``TAG_ERRORS``.
+Writes committed after R are not seen. Parity is checked on the word that
+the compare uses, so a way that a queued write replaces takes that write's
+parity bits, with any error injected through ``INJECT``. A lookup, snoop or
+victim, that finds a parity error counts once in ``TAG_ERRORS``.
 
 The set compare runs in parallel with the macro access, so only a two-input
 select is added ahead of the tag compare.
@@ -425,15 +425,17 @@ Resets
 Each domain has its own active-low reset, ``rst_n`` for ``clk`` and
 ``rst_cfg_n`` for ``clk_cfg``. Each is asserted asynchronously at its
 ``stag_reset_sync`` and released through it two edges after the pin rises.
-Logic behind the synchronizer resets synchronously. The unit-gate enables
-include the synchronized reset, stretched over the enable flop and the ICG
-latch, so a unit whose gate was closed is still clocked through its reset.
+Logic behind the synchronizer resets synchronously. The synchronized reset
+opens every unit gate from its assertion, ahead of the enable flop, so every
+unit is clocked at the first ``clk`` edge of a reset whatever its enable flop
+held. The enable flops load the stretched reset at that edge and keep the
+gates open until two cycles after the release.
 
 Minimum lengths. Both clocks run during reset.
 
-* ``rst_n``. Inside the ``clk`` domain five cycles would do: two for the
-  reset synchronizer, one for the unit-gate enable flop, one for the ICG
-  latch and one gated edge to load the reset state. The longer need is on
+* ``rst_n``. Inside the ``clk`` domain one edge would do, because the
+  synchronized reset asserts with the pin and opens every unit gate, so the
+  first edge loads every reset state. The longer need is on
   the ``clk_cfg`` side, which learns of a ``clk`` reset through its two-flop
   synchronizer and must have registered it before the ``clk`` side leaves
   reset, so that a request abandoned there, or left in the held registers at
@@ -451,17 +453,20 @@ A reset of one domain alone:
 * ``rst_n`` alone resets all ``clk`` registers, the victim table, the
   tracker, the recall buffer and ``stag_csr``, and the sweep follows. A
   snoop accepted before the reset gets no answer. The ``clk_cfg`` side keeps
-  its state, and no acknowledge reaches ``cfg_ack`` until the sweep has
-  ended. A request that is open then is completed after the sweep. If the
-  ``clk`` side had already made the access but its acknowledge had not
-  crossed, the reset has cleared the access's effect and it is made again.
+  its state, and no acknowledge reaches ``cfg_ack`` from three ``clk_cfg``
+  cycles after the assertion until the sweep has ended. An acknowledge in
+  those three cycles is that of an access made before the reset, whose
+  effect the reset clears. A request still open after them is completed
+  after the sweep. If the ``clk`` side had already made its access, the reset
+  has cleared the access's effect and it is made again.
 * ``rst_cfg_n`` alone lowers ``cfg_ack`` and leaves the ``clk`` domain
   running. A request whose flag was already raised is completed once
   in the ``clk`` domain (FLUSH), and no other access is made.
 
 No port accepts a transfer while the logic behind it is in reset. All readies
-are registered and low from the assertion of ``rst_n`` until the sweep has
-ended, and all valid outputs are low in that time. The ``clk_cfg`` side
+are registered and low from the first ``clk`` edge after ``rst_n`` is
+asserted until the sweep has ended, and all valid outputs are low in that
+time, from any start state. The ``clk_cfg`` side
 starts no request while it is in reset, and the ``clk`` side makes no access
 while it is in reset or sweeping.
 
@@ -473,7 +478,9 @@ tag sides with the arbiter, the snoop pipe, the victim engine, the replay
 tracker, the recall buffer and ``stag_csr``) sits high in the ``clk`` tree,
 at the unit's branch. Its enable is registered in an always-on flop and is
 the OR of the unit's own work, the always-on valid flops of its input ports,
-the stretched synchronized reset and the sweep. Below the unit gates,
+the stretched synchronized reset and the sweep. The synchronized reset is
+also ORed in after the flop, so a reset opens the gate before its first
+edge. Below the unit gates,
 register banks are gated by their load enables, which synthesis infers.
 While the core is parked, only the port valid flops, the synchronizers, the
 reset synchronizers and the gate-enable flops are clocked.
@@ -1040,7 +1047,8 @@ root of ``clk`` and gates the sweep counter (``sweep_active``,
 ``sweep_run`` and ``sweep_set``), which moves only in reset and in the
 sweep. Its enable is a flop on the root clock, loaded from
 ``reset_hold | sweep_active``: the stretched synchronized reset and the
-sweep. Its test enable is ``scan_en``. The gate's latch closes at the clock
+sweep. As at the unit gates, the synchronized reset also opens it from its
+assertion. Its test enable is ``scan_en``. The gate's latch closes at the clock
 edge as seen at the gate, about 80 ps ahead of the counter's flops. After
 the uncertainty (30 ps), that lead and the latch's setup (40 ps), the
 enable has 850 ps for its clock-to-Q and wire, which take about 80 ps.
@@ -1078,20 +1086,24 @@ FIGURE lines give.
 =================================== ============== ====================== ==========
 window                              release 1.1    low-power build        judged by
 =================================== ============== ====================== ==========
-full load, recall window            17.867 mW      at most 85%, 15.18 mW  sign-off
+full load, recall window            17.755 mW      at most 85%, 15.18 mW  sign-off
                                                                           ``goals``
                                                                           and own
                                                                           check
-full load                           16.914 mW      at most 85%, 14.37 mW  own check
-snoop-only                          2.566 mW       at most 85%, 2.18 mW   own check
-idle                                0.512 mW       at most 100%           own check
+full load                           16.683 mW      at most 85%, 14.37 mW  own check
+snoop-only                          2.366 mW       at most 85%, 2.18 mW   own check
+idle                                0.494 mW       at most 100%, 0.512 mW own check
 =================================== ============== ====================== ==========
 
-The own check fails when release 1.1 reads more than 1% off this table, or
+Release 1.1's column is the hand-off of its block as laid out with the reset
+mends. The bounds in mW are 85% (100% when idle) of release 1.1 as it was
+laid out before (17.867, 16.914, 2.566 and 0.512 mW) and are kept. The own
+check fails when release 1.1 reads more than 1% off this table, or
 when the work served in any of the four windows (snoops, fills, evictions,
 victims and recall lines per cycle) differs between the two levels by more
-than 0.5%, or by more than 0.001 a cycle where release 1.1 serves none. Sign-off's goal reads its own measure, in which release 1.1
-draws 17.561 mW, so 15.18 mW is a cut of 13.6% there. Setup slack at SS
+than 0.5%, or by more than 0.001 a cycle where release 1.1 serves none. Sign-off's goal reads its
+own measure, in which release 1.1 draws 17.457 mW, so 15.18 mW is a cut of
+13.0% there. Setup slack at SS
 must stay at least +30 ps and hold slack at FF at least +7 ps, so that no
 power is bought with margin. Every other target of release 1.1 holds,
 including the idle and snoop-only ratios against this level's own full

@@ -29,7 +29,9 @@ Its first edge is drawn from the seed and the test's name, so that the runs
 meet the crossing at many phases. It falls between a tenth and nine tenths
 of the way along the grid that the edges of both clocks fall on (500 ps at
 1.0 ns, 156.25 ps at 0.9375 ns), so that no two edges meet, and the bench
-fails if they ever do. Both resets are held for the 20 ns minimum of
+fails if they ever do. Both resets assert at 0.1 ns, before the first edge
+of either clock, so that a flop with an asynchronous reset sees the
+assertion from any start state. They are held for the 20 ns minimum of
 *Gully-STAG interface*, section Resets, in whole ``clk`` cycles (20 at
 1.0 ns, 22 at 0.9375 ns). Inputs change and outputs are sampled at
 the falling edge of ``clk``, so a transfer is known to be accepted at the
@@ -83,7 +85,8 @@ output                      check
 ``l2_err_rail``             a code word outside an error window. Each real error must
                             show 00 or 11 within four cycles (see below)
 readies and valid outputs   low from the first edge after ``rst_n`` is asserted until
-                            256 cycles after its release, and any transfer offered
+                            256 cycles after its release, at power-on as at every
+                            other reset, and any transfer offered
                             from the release on is accepted within 300 cycles. In
                             the resets run the first one is accepted at exactly
                             edge 261 after the release
@@ -99,7 +102,10 @@ input readies               low in a parked block, from 32 cycles after the last
                             read raised right after the release of ``rst_cfg_n`` is
                             not acknowledged before the sixth ``clk_cfg`` edge plus
                             the edges that a read of an idle port takes when raised
-                            for an edge at the same phase of ``clk``
+                            for an edge at the same phase of ``clk``. A write raised
+                            inside ``rst_cfg_n`` is acknowledged exactly there, with
+                            the old value, and one high at the reset's first edge
+                            is not acknowledged
 =========================== ===========================================================
 
 Every run drains its traffic at the end, fails on any transfer that stays
@@ -200,8 +206,9 @@ plusargs                     what it checks                                  cov
                              writes, ignored addresses and low address bits,
                              ``filter_off``, STATUS under load, and each
                              reset kind in each cycle of a write
-``+test=resets``             register reads raised in the sweep, the first   R6, R7, R9, 13,661  0.22
-                             read after ``rst_cfg_n``, each reset alone and  S6
+``+test=resets``             register reads raised in the sweep, the first   R6, R7, R9, 16,766  0.55
+                             read after ``rst_cfg_n``, writes raised inside  S6
+                             ``rst_cfg_n``, each reset alone and
                              both together in mid-traffic at the minimum
                              length, transfers offered from the release on
                              and the edge of the first acceptance, resets at
@@ -288,6 +295,24 @@ transfer. Afterwards the written register must hold its old or its new value,
 every other register its old value (its reset value where ``rst_n`` took
 part), and no acknowledge may appear without a request. Note that a
 zero-delay simulation cannot show the mixed capture of S6 itself.
+
+Requests inside a register port reset. The resets run asserts ``rst_cfg_n``
+between two ``clk_cfg`` edges for the minimum of four cycles and raises a
+write of TAG_ERRORS either before the assertion or just after one of the
+four edges of the reset, held until acknowledged. A write raised after an
+edge must be acknowledged at exactly the edge that an idle write, raised for
+an edge at the phase of the sixth edge after the release, gives, and must
+answer with the old value, so a second access would show. The write that is
+high at the reset's first edge must get no acknowledge within 100 ``clk_cfg``
+edges, and TAG_ERRORS must then read its old or its new value.
+
+Start states. The sign-off bench starts every register at 0. ``make
+bench-start`` (in CI) runs the idle run of each level's bench in the
+simulator with the block started from unknown values in four states and from
+eight random two-state starts (``scripts/bench_start.py``, seeds 1 to 8),
+so that the reset checks meet the outputs that an unreset start leaves at
+the first edge. A run passes only with ``BENCH PASS`` and no failure. With
+the unit gates' reset term taken out, pytest sees it fail at edge 1.
 
 Tag error line (release 1.1)
 ----------------------------
@@ -1074,6 +1099,9 @@ Not checked
   lookup of the same set is in flight. The tests never overlap the two.
 * REPLAY_ENTRIES other than 32. The bench takes the value of the
   specification.
+* Runs other than idle from a start state that is not all zeros, and a
+  register request held high through the first ``clk_cfg`` edge of the
+  power-on reset.
 
 Own sign-off checks
 -------------------

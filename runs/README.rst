@@ -85,6 +85,12 @@ rel1.5    4ec0c2f       sign-off PASS  74.0           0.0            7.3        
 rel1.5.1  81dab05       sign-off PASS  76.7           0.0            9.3           0        7,282.1 um2, 59.2%
 rel1.5.1e 81dab05       release PASS   40.1           0.0            9.3           0        7,848.7 um2, 61.6%
 rel1.5.1l 81dab05       release PASS   76.7           0.0            9.3           0        7,282.1 um2, 59.2%
+mend1     9acc434       sign-off PASS  86.6           0.0            10.3          0        7,848.0 um2, 61.6%
+mend1e    9acc434       sign-off PASS  87.4           0.0            9.3           0        7,869.4 um2, 61.7%
+mend1g    9acc434       sign-off PASS  62.7           0.0            10.6          0        7,893.4 um2, 61.8%
+mend1c    9acc434       sign-off PASS  60.3           0.0            9.7           0        7,873.5 um2, 72.5%
+mend1ce   9acc434       sign-off PASS  60.3           0.0            9.7           0        7,873.5 um2, 72.5%
+mend1l    9acc434       sign-off PASS  48.8           0.0            11.0          0        7,374.2 um2, 59.6%
 ========= ============= ============== ============== ============== ============= ======== =====================
 
 ========= ===================== ======================= ============
@@ -152,6 +158,12 @@ rel1.5    1 edge (base)         120.000 x 175.000       1.2%
 rel1.5.1  3 edges               129.330 x 190.080       0.9%
 rel1.5.1e not reported          129.330 x 190.080       1.0%
 rel1.5.1l 3 edges               129.330 x 190.080       0.9%
+mend1     1 edge                129.330 x 190.080       1.5%
+mend1e    1 edge (base)         129.330 x 190.080       1.5%
+mend1g    1 edge                129.330 x 190.080       1.2%
+mend1c    1 edge                120.000 x 175.000       0.6%
+mend1ce   1 edge (base)         120.000 x 175.000       0.6%
+mend1l    1 edge                129.330 x 190.080       0.6%
 ========= ===================== ======================= ============
 
 ``signoff1``, ``signoff2`` and ``release1`` are whole runs of the sign-off command:
@@ -307,3 +319,10 @@ and of the low-power level in the same clone. The figures of ``rel1.5.1``
 are those of the low-power block, the last level of the run. Every block
 was byte for byte that of the working tree. Their record is
 ``release1_5_1``.
+
+``mend1`` to ``mend1l`` are the six levels laid out again in the working
+tree with the reset mends of release 1.5.2 (variants ``release_eco``,
+``release_eco1``, ``release_8533_eco``, ``release_compact_eco``,
+``release_compact_eco1`` and ``release_lp_eco``), each signed off with
+``--record``. Slack and hold are sign-off's, area and utilization the
+router's report of the final stage. Their record is ``mend1``.
