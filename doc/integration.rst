@@ -137,23 +137,23 @@ and the ports, port budgets and modes of release 1.0. What differs:
   ``build/gully_stag_compact/handoff`` with the same file names as the other
   releases. The chains hold 546 or 547 flops on ``clk`` and 63 on
   ``clk_cfg``, as in 1.1.
-* The clock trees are the block's own (table below, run ``c1``).
-* Sign-off read 54.25 mW over the recall window of the full-load run and a
-  static drop of 2.25% on VDD and 1.33% on VSS, both at the check-bit
-  register file, against 2.4% allowed. Both are estimates, since the SRAM
-  views are typical only. The drop is higher than 1.0's 2.17%, because the
-  nearest VDD bump of that register file is 44.8 um away (40.1 um in 1.0)
-  and the cells sit denser.
+* The clock trees are the block's own (table below, run ``mend1``).
+* Sign-off read 54.21 mW over the recall window of the full-load run and a
+  static drop of 2.25% on VDD at the check-bit register file and 1.37% on
+  VSS, against 2.4% allowed (run ``mend1``). Both are estimates, since the
+  SRAM views are typical only. The drop is higher than 1.0's 2.13%, because
+  the nearest VDD bump of that register file is 44.8 um away (40.1 um in
+  1.0) and the cells sit denser.
 
 =========== ========== ========== ========== =====================
 clock       SS         TT         FF         skew at the registers
 =========== ========== ========== ========== =====================
-``clk``     284.2 ps   214.9 ps   175.9 ps   26.4 ps (SS)
-``clk_cfg`` 117.2 ps   87.0 ps    69.6 ps
+``clk``     297.2 ps   224.6 ps   183.4 ps   24.5 ps
+``clk_cfg`` 96.9 ps    71.9 ps    57.5 ps
 =========== ========== ========== ========== =====================
 
-These are mean arrivals at the port registers in run ``c1``. The port
-registers of ``clk`` lie within 13.9 ps of its mean arrival at SS.
+These are sign-off's mean arrivals at the registers in run ``mend1``. The
+port registers of ``clk`` lie within 15.5 ps of its mean arrival.
 
 Spare cells and the metal-only ECO
 ----------------------------------
@@ -290,17 +290,17 @@ clocks enter on the south edge and have their own trees inside the block.
 Port budgets are counted from the mean arrival of the clock at the block's
 registers, so the chip's tree must balance the block's insertion delay
 against the registers on the other side of each interface. The Liberty views
-give the insertion delay as built. In run ``release1.0`` it was:
+give the insertion delay as built. In run ``mend1`` it was:
 
 =========== ========== ========== ========== =====================
 clock       SS         TT         FF         skew at the registers
 =========== ========== ========== ========== =====================
-``clk``     305.8 ps   230.9 ps   188.2 ps   24.6 ps (SS)
-``clk_cfg`` 97.3 ps    72.2 ps    57.8 ps
+``clk``     300.8 ps   227.5 ps   186.0 ps   24.0 ps
+``clk_cfg`` 96.5 ps    71.6 ps    57.2 ps
 =========== ========== ========== ========== =====================
 
-The port registers of ``clk`` lie within 14.8 ps of its mean arrival. The
-SRAM clock pins are on the register tree and are reached 251 to 272 ps after
+The port registers of ``clk`` lie within 12.8 ps of its mean arrival. The
+SRAM clock pins are on the register tree and are reached 245 to 262 ps after
 the ``clk`` pin at SS.
 
 Both clocks must run while either reset is asserted.
@@ -485,7 +485,7 @@ without them (*Gully-STAG protocol models*).
 Power
 -----
 
-Power at TT in run ``release1.0``, from the bench windows of each load on the
+Power at TT in run ``release1.5.2``, from the bench windows of each load on the
 routed netlist with its extracted parasitics (``power_report/``). Macro
 figures rest on the kit's typical-only SRAM views and are estimates, and so
 are the totals.
@@ -493,9 +493,9 @@ are the totals.
 ===================== ========== ========== ========== ==========
 figure (mW)           idle       snoop-only full load  recall
 ===================== ========== ========== ========== ==========
-standard cells        0.492      2.518      16.847     17.797
-macros (estimate)     1.418      23.017     34.045     34.156
-total (estimate)      1.910      25.535     50.892     51.953
+standard cells        0.475      2.320      16.620     17.688
+macros (estimate)     1.418      23.016     34.040     34.147
+total (estimate)      1.892      25.336     50.660     51.835
 ===================== ========== ========== ========== ==========
 
 Full load is the served mix of *Gully-STAG specification*, section Full
@@ -503,9 +503,9 @@ load: 0.25 snoops, 0.25 victims with their recall lines, and about one fill a
 cycle. The recall column is the second window of the same run, with the
 recall path at one line every other cycle and no snoops. The idle figure is
 the block's share of the chip's standby budget, with the core parked but
-powered. Idle standard-cell power is 2.92% and snoop-only 14.95% of full
+powered. Idle standard-cell power is 2.86% and snoop-only 13.96% of full
 load, against the specification's 15% and 35%. The sign-off command reads
-54.26 mW over the recall window, since it adds 1.31 mW to each 64x256 to
+54.15 mW over the recall window, since it adds 1.31 mW to each 64x256 to
 reach the requirements' figure.
 
 IR drop and its share
@@ -514,14 +514,14 @@ IR drop and its share
 The specification's limit is a static drop of 3% of the supply on each rail
 at 1.25 times full-load power, checked by sign-off as 2.4% at full-load
 power. It covers the block's grid from the bumps down to the cells. The
-sign-off figure of run ``release1.0`` is 2.17% on VDD (15.2 mV at the recall
-buffer's check-bit macro) and 1.38% on VSS over the recall window, which is
-2.71% and 1.72% at 1.25 times the power. The drop maps of ``ir_maps/``,
-which take the macros at the requirements' IR figures, read 1.54% and 1.39%
-at 1.25 times the power.
+sign-off figure of run ``mend1`` is 2.13% on VDD (14.9 mV at the recall
+buffer's check-bit macro) and 1.37% on VSS over the recall window, which is
+2.67% and 1.71% at 1.25 times the power. The drop maps of ``ir_maps/`` (run
+``release1.5.2``), which take the macros at the requirements' IR figures,
+read 1.48% and 1.37% at 1.25 times the power.
 
 The drops of the levels add. The block takes 3% of the chip's static drop
-budget for its own grid, and at its measured worst it uses 2.71% of that at
+budget for its own grid, and at its measured worst it uses 2.67% of that at
 1.25 times full load. The package, the bumps and any grid of the top lie
 above the block and must fit their drops into what the chip's budget leaves
 after the block's 3%. A chip that feeds the block through a grid of its own
