@@ -94,7 +94,7 @@ floorplan, bump map or pin connections. What differs:
   about 41 ps later than 1.1's at SS and 10 ps later at FF (table below),
   and the Liberty views carry it. A top balanced to the 1.1 views must be
   timed again with these.
-* The chains hold 546 or 547 flops on ``clk`` and 63 on ``clk_cfg`` as in
+* The chains hold 546 or 547 flops on ``clk`` and 62 on ``clk_cfg`` as in
   1.1, in another order; ``gully_stag.scan_chains.csv`` gives it.
 * A bank that is not loading clears at the second edge of a reset rather
   than the first. The port behaviour in reset is that of 1.1: every valid
@@ -135,7 +135,7 @@ and the ports, port budgets and modes of release 1.0. What differs:
 * Every view is the block's own: GDS, LEF, netlist, SPEF, Liberty, chains
   and power reports. ``make handoff-compact`` writes them into
   ``build/gully_stag_compact/handoff`` with the same file names as the other
-  releases. The chains hold 546 or 547 flops on ``clk`` and 63 on
+  releases. The chains hold 546 or 547 flops on ``clk`` and 62 on
   ``clk_cfg``, as in 1.1.
 * The clock trees are the block's own (table below, run ``mend1``).
 * Sign-off read 54.21 mW over the recall window of the full-load run and a
@@ -433,7 +433,7 @@ Scan
 
 There are 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14
 shift on ``clk`` and hold 544 or 545 flops each, and chain 15 shifts on
-``clk_cfg`` and holds 63, in all 8,233 flops. The synchronizer flops are on
+``clk_cfg`` and holds 62, in all 8,232 flops. The synchronizer flops are on
 no chain. ASAP7's scan flop has only an inverted output, so a chain inverts
 its data at every flop, and the position of a flop in
 ``gully_stag.scan_order.txt`` gives the parity of its bit at ``scan_out``. Chain order follows the placement and is read

@@ -26,8 +26,8 @@ release commit   level                       release run    new level's verdict
                                                             ``lp3rel``)
 1.5.1   81dab05  no new level                release1.5.1   PASS at all six, release bars PASS
                                                             (ECO and low-power levels)
-1.5.2   478fda6  every level laid out again  release1.5.2   not ended when written; ``mend1``
-                                                            PASS at all six
+1.5.2   478fda6  every level laid out again  release1.5.2   PASS at all six, release bars PASS
+                                                            (1.0, 1.1 and the grade)
 ======= ======== =========================== ============== ==================================
 
 The targets of every level are those of releases 1.0 and 1.1, with three
@@ -653,9 +653,29 @@ power in the recall window (goal at most 15.18 mW), and 77.4%, 76.7%, 83.0%
 and 67.9% of the relaid release 1.1 in the recall, full-load, snoop-only and
 idle windows. Its clock now arrives about 41 ps later than 1.1's at SS.
 
-The release run ``release1.5.2``, ``make signoff`` in a clean clone of
-commit 478fda6, had not ended when this was written.
+Run ``release1.5.2`` was ``make signoff`` in a clean clone of commit
+478fda6. After 1.0 and 1.1, the make was ended and the rest of its recipe
+(the grade, the compact levels and the low-power level) ran by hand in the
+same clone, side by side, so that it ended within 2 hours 57 minutes. Two
+hand-offs that ran at once clashed in their shared power-report folder and
+were run again one after another. It signed off all six levels, each within
+its record row, and rebuilt every block as the working tree's::
+
+    SIGNOFF PASS gully_stag: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS gully_stag_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS gully_stag_8533: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS gully_stag_compact: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS gully_stag_compact_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS gully_stag_lp: 31 passed; not applicable: antenna, rebuilt, levels
+
+Every own check passed at every level, and the low-power level's own power
+check passed with the shares above. The ``--release`` runs of 1.0, 1.1 and
+the grade passed on the same blocks in the working tree. ``.ci/run`` in a
+fresh clone of dab97b1 passed with two steps at a time on two cores each.
 
 Left open: mutant 22 is undecided, mutants 96 and 97 survive, and a register
 request held high through the first ``clk_cfg`` edge of the power-on reset
-may be taken, by the RTL, which no run tests.
+may be taken, by the RTL, which no run tests. The hand-offs of two levels
+cannot be made at once, and ``make signoff`` alone takes about four hours.
+The ``--release`` runs of the compact levels and the low-power level had not
+ended when this was written.

@@ -91,6 +91,10 @@ mend1g    9acc434       sign-off PASS  62.7           0.0            10.6       
 mend1c    9acc434       sign-off PASS  60.3           0.0            9.7           0        7,873.5 um2, 72.5%
 mend1ce   9acc434       sign-off PASS  60.3           0.0            9.7           0        7,873.5 um2, 72.5%
 mend1l    9acc434       sign-off PASS  48.8           0.0            11.0          0        7,374.2 um2, 59.6%
+rel1.5.2  478fda6       sign-off PASS  48.8           0.0            11.0          0        7,374.2 um2, 59.6%
+rel1.5.2r 478fda6       release PASS   86.6           0.0            10.3          0        7,848.0 um2, 61.6%
+rel1.5.2e 478fda6       release PASS   87.4           0.0            9.3           0        7,869.4 um2, 61.7%
+rel1.5.2g 478fda6       release PASS   62.7           0.0            10.6          0        7,893.4 um2, 61.8%
 ========= ============= ============== ============== ============== ============= ======== =====================
 
 ========= ===================== ======================= ============
@@ -164,6 +168,10 @@ mend1g    1 edge                129.330 x 190.080       1.2%
 mend1c    1 edge                120.000 x 175.000       0.6%
 mend1ce   1 edge (base)         120.000 x 175.000       0.6%
 mend1l    1 edge                129.330 x 190.080       0.6%
+rel1.5.2  1 edge                129.330 x 190.080       0.6%
+rel1.5.2r 1 edge                129.330 x 190.080       1.5%
+rel1.5.2e 1 edge (base)         129.330 x 190.080       1.5%
+rel1.5.2g 1 edge                129.330 x 190.080       1.2%
 ========= ===================== ======================= ============
 
 ``signoff1``, ``signoff2`` and ``release1`` are whole runs of the sign-off command:
@@ -326,3 +334,12 @@ tree with the reset mends of release 1.5.2 (variants ``release_eco``,
 ``release_compact_eco1`` and ``release_lp_eco``), each signed off with
 ``--record``. Slack and hold are sign-off's, area and utilization the
 router's report of the final stage. Their record is ``mend1``.
+
+``rel1.5.2`` (``release1.5.2``) is ``make signoff`` from a clean clone of
+commit 478fda6, whose grade, compact, compact ECO and low-power parts ran by
+hand in the same clone once the make had passed 1.1. It signed off all six
+levels within the rows of ``mend1`` and rebuilt every block as the working
+tree's, and its figures in the rows are those of the low-power block.
+``rel1.5.2r``, ``rel1.5.2e`` and ``rel1.5.2g`` are the ``--release`` runs of
+1.0, 1.1 and the grade on the same blocks in the working tree. Their record
+is ``release1_5_2``.
