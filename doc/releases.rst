@@ -27,7 +27,7 @@ release commit   level                       release run    new level's verdict
 1.5.1   81dab05  no new level                release1.5.1   PASS at all six, release bars PASS
                                                             (ECO and low-power levels)
 1.5.2   478fda6  every level laid out again  release1.5.2   PASS at all six, release bars PASS
-                                                            (1.0, 1.1 and the grade)
+                                                            at all six
 ======= ======== =========================== ============== ==================================
 
 The targets of every level are those of releases 1.0 and 1.1, with three
@@ -669,13 +669,11 @@ its record row, and rebuilt every block as the working tree's::
     SIGNOFF PASS gully_stag_lp: 31 passed; not applicable: antenna, rebuilt, levels
 
 Every own check passed at every level, and the low-power level's own power
-check passed with the shares above. The ``--release`` runs of 1.0, 1.1 and
-the grade passed on the same blocks in the working tree. ``.ci/run`` in a
+check passed with the shares above. The ``--release`` runs of all six
+levels passed on the same blocks in the working tree. ``.ci/run`` in a
 fresh clone of dab97b1 passed with two steps at a time on two cores each.
 
 Left open: mutant 22 is undecided, mutants 96 and 97 survive, and a register
 request held high through the first ``clk_cfg`` edge of the power-on reset
 may be taken, by the RTL, which no run tests. The hand-offs of two levels
 cannot be made at once, and ``make signoff`` alone takes about four hours.
-The ``--release`` runs of the compact levels and the low-power level had not
-ended when this was written.

@@ -95,6 +95,9 @@ rel1.5.2  478fda6       sign-off PASS  48.8           0.0            11.0       
 rel1.5.2r 478fda6       release PASS   86.6           0.0            10.3          0        7,848.0 um2, 61.6%
 rel1.5.2e 478fda6       release PASS   87.4           0.0            9.3           0        7,869.4 um2, 61.7%
 rel1.5.2g 478fda6       release PASS   62.7           0.0            10.6          0        7,893.4 um2, 61.8%
+rel1.5.2c 478fda6       release PASS   60.3           0.0            9.7           0        7,873.5 um2, 72.5%
+rel1.5.2m 478fda6       release PASS   60.3           0.0            9.7           0        7,873.5 um2, 72.5%
+rel1.5.2l 478fda6       release PASS   48.8           0.0            11.0          0        7,374.2 um2, 59.6%
 ========= ============= ============== ============== ============== ============= ======== =====================
 
 ========= ===================== ======================= ============
@@ -172,6 +175,9 @@ rel1.5.2  1 edge                129.330 x 190.080       0.6%
 rel1.5.2r 1 edge                129.330 x 190.080       1.5%
 rel1.5.2e 1 edge (base)         129.330 x 190.080       1.5%
 rel1.5.2g 1 edge                129.330 x 190.080       1.2%
+rel1.5.2c 1 edge                120.000 x 175.000       0.6%
+rel1.5.2m 1 edge (base)         120.000 x 175.000       0.6%
+rel1.5.2l 1 edge                129.330 x 190.080       0.6%
 ========= ===================== ======================= ============
 
 ``signoff1``, ``signoff2`` and ``release1`` are whole runs of the sign-off command:
@@ -340,6 +346,7 @@ commit 478fda6, whose grade, compact, compact ECO and low-power parts ran by
 hand in the same clone once the make had passed 1.1. It signed off all six
 levels within the rows of ``mend1`` and rebuilt every block as the working
 tree's, and its figures in the rows are those of the low-power block.
-``rel1.5.2r``, ``rel1.5.2e`` and ``rel1.5.2g`` are the ``--release`` runs of
-1.0, 1.1 and the grade on the same blocks in the working tree. Their record
+``rel1.5.2r``, ``rel1.5.2e``, ``rel1.5.2g``, ``rel1.5.2c``, ``rel1.5.2m``
+and ``rel1.5.2l`` are the ``--release`` runs of the six levels on the same
+blocks in the working tree. Their record
 is ``release1_5_2``.

@@ -39,10 +39,10 @@ rest of its recipe ran by hand in the same clone with the same variables
   The low-power level's own checks, ``make lp-power-check`` and sign-off
   followed its hand-off.
 
-The ``--release`` runs of 1.0, 1.1 and the grade ran in the working tree on
-the same blocks (``make compare-builds`` below) from 17:39. Those of the
-compact levels and of the low-power level were not run, so that the release
-run had the machine.
+The ``--release`` runs ran in the working tree on the same blocks (``make
+compare-builds`` below): those of 1.0, 1.1 and the grade one after another
+from 17:39, and those of the compact levels and the low-power level from
+20:31 and 20:46, once the release run had ended its sign-offs or nearly.
 
 Verdicts
 --------
@@ -67,6 +67,9 @@ level), so every figure lies within 2% of the rows that run ``mend1`` wrote.
     SIGNOFF PASS gully_stag: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS gully_stag_eco1: 31 passed; not applicable: antenna, rebuilt, levels
     SIGNOFF PASS gully_stag_8533: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS gully_stag_compact: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS gully_stag_compact_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS gully_stag_lp: 31 passed; not applicable: antenna, rebuilt, levels
 
 ``make compare-builds OTHER_BUILD=`` the clone's build folder read
 ``final.def``, ``final.gds``, ``synth.v`` and the bump feed points of all six
