@@ -636,12 +636,15 @@ nearest metal of the pin.
 Known weaknesses
 ----------------
 
-* Power and IR rest on the kit's typical-only SRAM views, so they are
-  estimates (full load 50.9 mW, recall window 52.0 mW at TT).
-* The sign-off drop on VDD is 2.17% of the 2.4% allowed at full-load power,
-  at the recall buffer's check-bit macro, whose Liberty view charges 5.56 mW
+* Power and IR rest on the kit's typical-only SRAM views, so the figures of
+  sections Power and IR drop and its share are estimates.
+* The sign-off drop on VDD (section IR drop and its share) is worst at the
+  recall buffer's check-bit macro, whose Liberty view charges 5.56 mW
   against the requirements' 2 mW.
-* Hold at FF is +9.2 ps, at the L1 recall data inputs. A top that times the
+* Hold at FF is +10.3 ps at 1.0 (run ``release1.5.2``), from the L1
+  instruction miss address inputs to the replay tracker's miss line
+  registers, and +9.3 ps at 1.1, on the scan path from a register of the
+  TAG_ERR_LINE logic to the next flop of its chain. A top that times the
   block flat can read hold inside it some picoseconds worse.
 * The rate of the three stated full-load streams cannot be served at once:
   with a snoop in every cycle the recall path carries 0.25 lines a cycle, and
@@ -649,7 +652,7 @@ Known weaknesses
 * DRC ran on a sample of the die's windows, as the sign-off command takes
   them, and LVS traced metal to the cells' pins without device extraction,
   since the kit has no LVS deck.
-* The sign-off RTL check leaves 8 of 26,558 compare points (the replay
+* The sign-off RTL check leaves 8 of 26,555 compare points (the replay
   tracker's occupancy count and the two L1 miss readies) to 64 random runs
   of 20,000 cycles.
 

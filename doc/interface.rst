@@ -457,6 +457,9 @@ high at the first ``clk_cfg`` edge after ``rst_cfg_n`` is asserted is
 abandoned: it gets no ``cfg_ack``, it gives one access or none, and the
 requester must lower ``cfg_req`` before its next request. A request raised
 after that edge is taken at the sixth edge after the release and not earlier.
+When ``rst_cfg_n`` is asserted again before the third ``clk_cfg`` edge after
+its release, the two resets act as one, and a request raised after the first
+edge of the earlier one is taken at the sixth edge after the later release.
 At power-up the port's flops start at any value, so a request that is
 already high at the first edge may instead be taken at the sixth edge after
 the release and acknowledged.

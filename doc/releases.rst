@@ -675,5 +675,8 @@ fresh clone of dab97b1 passed with two steps at a time on two cores each.
 
 Left open: mutant 22 is undecided, mutants 96 and 97 survive, and a register
 request held high through the first ``clk_cfg`` edge of the power-on reset
-may be taken, by the RTL, which no run tests. The hand-offs of two levels
-cannot be made at once, and ``make signoff`` alone takes about four hours.
+may be taken, by the RTL, which no run tests. No bench run asserts
+``rst_cfg_n`` again before the third ``clk_cfg`` edge after its release,
+where the two resets act as one (*Gully-STAG interface*, section Resets).
+The hand-offs of two levels cannot be made at once, and ``make signoff``
+alone takes about four hours.

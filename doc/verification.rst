@@ -1102,6 +1102,10 @@ Not checked
 * Runs other than idle from a start state that is not all zeros, and a
   register request held high through the first ``clk_cfg`` edge of the
   power-on reset.
+* A register port reset asserted again before the third ``clk_cfg`` edge
+  after its release. The resets run asserts ``rst_cfg_n`` once per case, so
+  the rule of *Gully-STAG interface*, section Resets, for two resets that
+  act as one is not run by the bench.
 
 Own sign-off checks
 -------------------
